@@ -1,0 +1,449 @@
+Brno-RRX interface
+==================
+
+Brno-RRX takes 10-bit complex samples from one wideband digitizer, demodulates and decodes up to three Proximity-1 sessions at a time, and sends the decoded frames to the host on a 4-bit port. The host configures it over a serial register ring. This note gives what is seen at the chip ports, the registers, and the ports of the hardened lane ``rrx_lane``, fully enough to verify from. The design behind it is in the plan.
+
+All core-domain figures are in cycles of ``clk_core`` (8.51 ns). Bit fields are written ``[msb:lsb]``.
+
+Chip ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - edge
+     - clock
+     - function
+   * - ``smp_data[9:0]``
+     - in
+     - south
+     - ``smp_clk``, both edges
+     - two's complement sample, I at the rising and Q at the falling edge
+   * - ``smp_clk``
+     - in
+     - south
+     - 
+     - forwarded sample clock, 40 MHz
+   * - ``out_clk``
+     - out
+     - south
+     - 
+     - ``clk_half`` (half the core clock) forwarded to the host
+   * - ``out_valid``
+     - out
+     - south
+     - ``out_clk``
+     - high for every nibble of a burst
+   * - ``out_data[3:0]``
+     - out
+     - south
+     - ``out_clk``
+     - burst nibbles, most significant first
+   * - ``core_clk``
+     - in
+     - west
+     - 
+     - core clock, 117.5 MHz in ``func``, 20 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - west
+     - asynchronous
+     - chip reset, active low
+   * - ``slot_strobe``
+     - in
+     - west
+     - asynchronous
+     - schedule-slot boundary, a rising edge starts a swap
+   * - ``ring_clk``
+     - in
+     - west
+     - 
+     - configuration ring clock, 10 MHz
+   * - ``ring_din``
+     - in
+     - west
+     - ``ring_clk``
+     - ring input from the previous part
+   * - ``ring_dout``
+     - out
+     - west
+     - ``ring_clk``
+     - ring output to the next part
+   * - ``status[4:0]``
+     - out
+     - north
+     - ``clk_core``
+     - frozen flags, swap in progress and attention
+   * - ``scan_mode``
+     - in
+     - east
+     - static
+     - test clock and reset bypass select
+   * - ``scan_en``
+     - in
+     - east
+     - ``clk_core``
+     - scan shift enable
+   * - ``scan_in[1:0]``
+     - in
+     - east
+     - ``clk_core``
+     - scan chain inputs
+   * - ``scan_out[1:0]``
+     - out
+     - east
+     - ``clk_core``
+     - scan chain outputs
+
+Functional operation needs ``scan_mode`` and ``scan_en`` low. The pad ring adds 12 VDD, 12 VSS, 11 IOVDD and 11 IOVSS pads, placed as the pad table gives.
+
+Sample input
+------------
+
+``smp_data`` is valid from 4 ns after each ``smp_clk`` edge until 1 ns after the next edge. The chip captures I at a rising edge and Q at the following falling edge, and the pair forms one sample. Samples go through an 8-entry asynchronous FIFO into ``clk_core`` and are broadcast to every lane as a one-cycle ``smp_valid`` with ``smp_i`` and ``smp_q``. The read side takes at most one entry every two cycles and never stalls. Samples that find the FIFO full are dropped, and ``FLAGS.fifo_overflow`` is set. At 40 MS/s this happens only while the read side is held in reset, which drops samples anyway.
+
+A lane that is frozen ignores ``smp_valid``, so its samples are dropped.
+
+Output port
+-----------
+
+``out_clk`` is ``clk_half``, a divide-by-two of ``clk_core`` (58.75 MHz, 17.02 ns), forwarded through its pad. ``out_valid`` and ``out_data`` are launched on the falling edge of ``clk_half``, so the host samples them at the rising edge of ``out_clk`` in the middle of the eye. The host needs 3 ns of setup and 1.5 ns of hold there, into 10 pF.
+
+A burst is one descriptor word followed by 1 to 64 data words of one frame. Each 32-bit word goes out as eight nibbles, bits [31:28] first. ``out_valid`` is high on every nibble of a burst, and low for at least one ``out_clk`` cycle between bursts.
+
+.. list-table:: Burst descriptor
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [31:30]
+     - ``lane``
+     - lane that received the frame
+   * - [29:25]
+     - ``session``
+     - session the frame belongs to
+   * - [24]
+     - ``first``
+     - this burst holds the frame's first word
+   * - [23]
+     - ``last``
+     - this burst holds the frame's last word
+   * - [22]
+     - ``crc_ok``
+     - the frame's CRC-32 matched; 0 in a burst that is not the last
+   * - [21:16]
+     - ``words``
+     - data words in this burst, minus one
+   * - [15:12]
+     - 
+     - zero
+   * - [11:0]
+     - ``length``
+     - frame length in bytes, 6 to 2,048
+
+Data words hold the frame's bytes in order, the first byte in bits [31:24]. The unused bytes of a frame's last word are zero. The frame is the Proximity-1 transfer frame from its first header byte to its last data byte. Neither the marker nor the CRC-32 field is sent.
+
+A frame is sent only once it is complete. The arbiter serves the lanes in round-robin order, one burst per grant. A lane's bursts go out in order and are exactly 64 words long except for its frame's last. The bursts of frames from different lanes interleave, and the host reassembles them by the ``lane`` field. Frames of one lane are never interleaved with each other. When three frames complete together, lane 0, 1 and 2 are served in that order if the last grant went to lane 2, and otherwise from the lane after the last one served.
+
+Configuration ring
+------------------
+
+The ring is a daisy chain of parts on ``ring_clk`` (10 MHz). Both ``ring_din`` and ``ring_dout`` are timed against the rising edge of ``ring_clk``: ``ring_din`` arrives at most 12 ns after the edge and is held 2 ns, and ``ring_dout`` is valid at most 12 ns after the edge and held at least 2 ns.
+
+The line idles low. A packet is 48 bits, sent most significant bit first.
+
+.. list-table:: Ring packet
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [47]
+     - ``start``
+     - always 1
+   * - [46:43]
+     - ``part``
+     - addressed part; Brno-RRX is part 2
+   * - [42:41]
+     - ``op``
+     - 0 read, 1 write, 2 read reply, 3 write reply
+   * - [40]
+     - ``refused``
+     - set by the addressed part when it refused the access
+   * - [39:32]
+     - ``address``
+     - register address
+   * - [31:0]
+     - ``data``
+     - write data, or read data in a reply
+
+Every packet is stored and forwarded. Its first bit leaves on ``ring_dout`` exactly 56 ``ring_clk`` cycles after its first bit arrived on ``ring_din``. A packet for another part, and any reply, passes unchanged. A read or write for part 2 is carried out, and the packet leaves as the matching reply with the read data or the write data, and with ``refused`` set if the access was refused. The ring master must leave at least 16 idle bits between packets. A packet that starts sooner is lost, and the part sends nothing for it.
+
+An access is refused when the address is not in the register map, when the core domain is in reset, or where a register below says so. A refused write changes nothing, and a refused read returns zero.
+
+Registers
+---------
+
+The registers are in the core domain. Ring accesses reach them through a request and acknowledge handshake, so a write takes effect before its reply leaves the part, and two accesses never overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x52525801
+     - part identifier and version
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - [2:0] lane soft reset, [4] sample path soft reset, [5] output port soft reset
+   * - 0x02
+     - ``FLAGS``
+     - RW1C
+     - 0
+     - sticky flags, listed below
+   * - 0x03
+     - ``STATE``
+     - RO
+     - 0
+     - [4:0] lane 0 session, [5] lane 0 session valid, [12:8] and [13] lane 1, [20:16] and [21] lane 2, [24] swap in progress, [27:25] lane frozen flags
+   * - 0x04
+     - ``SCHEDULE``
+     - RW
+     - 0
+     - the next slot: [4:0] lane 0 session, [5] lane 0 enabled, [12:8] and [13] lane 1, [20:16] and [21] lane 2
+   * - 0x05
+     - ``NEW_SESSION``
+     - RW1S
+     - 0
+     - bit ``s`` set: session ``s`` has never been saved
+   * - 0x06
+     - ``FRAME_CONFIG``
+     - RW
+     - 1
+     - [1:0] marker error tolerance in bits
+   * - 0x08
+     - ``CTX_ADDR``
+     - RW
+     - 0
+     - [4:0] word, [12:8] session
+   * - 0x09
+     - ``CTX_DATA_LO``
+     - RW
+     - 0
+     - context word bits [31:0]
+   * - 0x0A
+     - ``CTX_DATA_HI``
+     - RW
+     - 0
+     - context word bits [63:32]
+   * - 0x0B
+     - ``CTX_CMD``
+     - WO
+     - 
+     - 1 writes ``CTX_DATA`` to the context store, 2 reads the store into ``CTX_DATA``
+   * - 0x10 + ``l``
+     - ``FRAMES_OK``
+     - RO
+     - 0
+     - [15:0] frames of lane ``l`` with a good CRC, wrapping
+   * - 0x14 + ``l``
+     - ``FRAMES_BAD``
+     - RO
+     - 0
+     - [15:0] frames of lane ``l`` with a bad CRC, wrapping
+   * - 0x18 + ``l``
+     - ``DROP_FULL``
+     - RO
+     - 0
+     - [15:0] frames of lane ``l`` dropped because the buffer was full, wrapping
+   * - 0x1C + ``l``
+     - ``DROP_SLOT``
+     - RO
+     - 0
+     - [15:0] frames of lane ``l`` dropped at a slot boundary, wrapping
+   * - 0x20
+     - ``SWAP_COUNT``
+     - RO
+     - 0
+     - [15:0] swaps carried out, wrapping
+
+Reserved bits read zero and are ignored on writes.
+
+.. list-table:: ``FLAGS`` bits
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when
+   * - 0
+     - ``duplicate``
+     - a schedule named one session for two lanes and was refused
+   * - 1
+     - ``ctx_refused``
+     - a host context write was refused
+   * - 2
+     - ``fifo_overflow``
+     - a sample found the FIFO full
+   * - 3
+     - ``strobe_ignored``
+     - a strobe came during a swap
+   * - 10:8
+     - ``drop_full``
+     - lane ``l`` dropped a frame because its buffer was full
+   * - 14:12
+     - ``drop_slot``
+     - lane ``l`` dropped a frame at a slot boundary
+   * - 18:16
+     - ``bad_crc``
+     - lane ``l`` received a frame with a bad CRC
+
+Writing 1 to a ``FLAGS`` bit clears it. A flag that is set in the same cycle as a clearing write stays set.
+
+Context store access
+~~~~~~~~~~~~~~~~~~~~
+
+The host reaches the context store through ``CTX_ADDR``, ``CTX_DATA_LO``, ``CTX_DATA_HI`` and ``CTX_CMD``. A write to ``CTX_CMD`` finishes its store access before its ring reply leaves.
+
+- A context write (``CTX_CMD`` = 1) is refused and flagged ``ctx_refused`` when its session is valid on a lane, or is named by the old or the new schedule of a swap in progress. Otherwise it writes the word.
+- A context read (``CTX_CMD`` = 2) is never refused. It returns what the store holds. A session on a lane has its live state in the lane, and the store holds its last save. A read during a save returns the word as it was before or after that save wrote it, never a mixture.
+- ``CTX_CMD`` values other than 1 and 2 are refused.
+
+Words 0 to 7 of a session are set-up words that belong to the host. A restore loads them, and a save never writes them. Words 8 to 31 are loop state that belongs to the lane. The host writes the set-up words of a new session and sets its ``NEW_SESSION`` bit. While that bit is set, a restore loads defined start values in place of the stored loop state, and the session's first save clears the bit. The word layout is in the plan.
+
+Schedule and swap
+-----------------
+
+``SCHEDULE`` names the session of each lane for the next slot. It is sampled at the rising edge of ``slot_strobe`` (after a two-stage synchronizer), so a write during a swap applies to the next one.
+
+A swap runs as follows.
+
+1. A schedule that names one session for two enabled lanes is refused. ``duplicate`` is set, and no swap takes place: every lane keeps its session and runs on.
+2. Every lane that holds a valid session and is out of reset is asked to freeze. It freezes at its next coded-pair boundary, or at once if it has had no sample for 32 cycles, drains its loop pipelines and raises its frozen flag.
+3. Each frozen lane saves its loop state (24 words) to its session as soon as it is frozen. A lane without a valid session saves nothing.
+4. Once every save is written, each lane's session-valid bit is set from the new schedule, and every enabled lane restores its new session (32 words). A lane scheduled idle, or held in reset, restores nothing and stays frozen without a valid session.
+5. When every restore has been loaded, the lanes with a valid session are released together and the swap ends.
+
+A strobe during a swap is ignored and flagged ``strobe_ignored``. A strobe while every lane is idle and the schedule is all idle still counts as a swap. From the last participating lane's freeze to the end of the swap takes at most 117 cycles.
+
+A lane without a valid session is held frozen, with empty pipelines, from reset until a restore has loaded it. Restores only ever load a frozen lane.
+
+Status port
+-----------
+
+``status[2:0]`` are the frozen flags of lanes 0 to 2, ``status[3]`` is high from the strobe that starts a swap until its lanes are released, and ``status[4]`` is high while any ``FLAGS`` bit is set. All five come from registers in ``clk_core``. A swap's length in cycles is measured at the port from the last rising edge among the frozen flags of the lanes that ran at the strobe to the falling edge of ``status[3]``.
+
+Frames
+------
+
+Each lane feeds its decoded bits to its own frame unit. The unit searches for the 24-bit attached sync marker 0xFAF320 and its complement 0x050CDF, each with at most ``FRAME_CONFIG`` tolerance bits in error, the true marker taking precedence. On a complement hit it tells its lane to invert every later bit, and the lane keeps that choice in its session state.
+
+After the marker, the unit reads the 5-byte transfer frame header. Its frame length field (header bits 21 to 31 counted from the first bit sent, 11 bits) gives the frame length minus one. The unit then takes the remaining bytes and the 32-bit CRC that follows them. The CRC is CRC-32 with the polynomial 0x00A00805, preset to all ones, computed over the frame bytes most significant bit first, and not inverted at the end. A frame with a bad CRC is sent with ``crc_ok`` clear and counted in ``FRAMES_BAD``. After a frame's CRC, the unit searches for the next marker.
+
+The frame buffer holds 512 words. Words are written as the frame arrives, and a frame's space is freed as its bursts are sent. A word that would overwrite an unread word drops the whole frame: its words written so far are freed, it is counted in ``DROP_FULL``, and the unit skips its remaining bits and CRC before it searches again. Up to eight complete frames can wait in a lane. A ninth is dropped in the same way.
+
+At a slot boundary the decoder flushes the old session's remaining bits and marks the last one. Only then does the frame unit return to marker search and take the new session's number for its frames. A frame still incomplete at that point is dropped and counted in ``DROP_SLOT``. After the lane is released, it delivers bits only once it holds a full traceback depth of the new session's decisions.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously. Each clock domain leaves reset through its own two-stage synchronizer, so the domains are released in their own time, and logic that crosses between them waits until both sides are out of reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - what the rest sees
+   * - core domain (release of ``rst_n`` in ``clk_core``)
+     - every lane, the context store pipeline, the swap sequencer, the frame units, the output port, the registers
+     - ring accesses are refused, samples are dropped at the FIFO read side
+   * - sample domain (release in ``smp_clk``)
+     - DDR capture and FIFO write side
+     - no samples reach the FIFO
+   * - ring domain (release in ``ring_clk``)
+     - ring node
+     - ``ring_dout`` low, packets arriving are lost
+   * - lane soft reset (``CONTROL[l]``)
+     - lane ``l`` and the write side of its frame unit; its session-valid bit is cleared
+     - the frame in progress is dropped uncounted, complete frames are kept; a swap does not wait for the lane, and it stays frozen until a later restore
+   * - sample path soft reset (``CONTROL[4]``)
+     - DDR capture and both FIFO pointers; the write side through its own synchronizer
+     - no samples reach the lanes
+   * - output port soft reset (``CONTROL[5]``)
+     - the burst arbiter and the read side of every frame unit
+     - ``out_valid`` low; the frame in flight is abandoned and its space freed; complete frames waiting are kept and sent after the reset; ``out_clk`` keeps running
+
+A soft reset is held for as long as its bit is 1. No port accepts a transfer while the logic behind it is in reset: the ring refuses register accesses while the core domain is in reset, the FIFO write side drops samples while its read side is in reset, and the output port sends nothing while it is in reset. A transfer that arrives in the first cycle after a reset ends is accepted.
+
+Lane ports
+----------
+
+``rrx_lane`` runs wholly on ``clk_core``. Every output comes from a register. The sequencer drives the swap inputs, and the context store returns read data six cycles after a request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``clk``
+     - in
+     - ``clk_core``
+   * - ``rst_n``
+     - in
+     - lane reset, asynchronous assert, released synchronously to ``clk``
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - test mode and shift enable
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - the lane's two scan chains
+   * - ``smp_valid``, ``smp_i[9:0]``, ``smp_q[9:0]``
+     - in
+     - one sample for a cycle; pulses are at least two cycles apart
+   * - ``freeze_req``
+     - in
+     - while high, the lane freezes at its next coded-pair boundary and stays frozen; when it falls the lane resumes
+   * - ``frozen``
+     - out
+     - the lane takes no samples, its pipelines are empty and no loop update is in flight
+   * - ``ctx_slot[1:0]``
+     - in
+     - the bank that a request registered at the end of this cycle may address
+   * - ``ctx_save``, ``ctx_restore``
+     - in
+     - one-cycle starts of a save or a restore, only while frozen
+   * - ``ctx_new``
+     - in
+     - with ``ctx_restore``: load start values in place of words 8 to 31
+   * - ``ctx_req``, ``ctx_we``, ``ctx_word[4:0]``, ``ctx_wdata[63:0]``
+     - out
+     - one context request; ``ctx_word`` modulo 4 equals the ``ctx_slot`` of the cycle before
+   * - ``ctx_rvalid``, ``ctx_rword[4:0]``, ``ctx_rdata[63:0]``
+     - in
+     - restore data, six cycles after its request
+   * - ``ctx_done``
+     - out
+     - one cycle when the last save request has been issued, or the last restore word has been loaded
+   * - ``bit_valid``, ``bit_data``
+     - out
+     - one decoded bit; pulses are at least four cycles apart
+   * - ``bit_end``
+     - out
+     - one cycle after the old session's last flushed bit, at a freeze
+   * - ``pol_flip``
+     - in
+     - one cycle: invert every bit that leaves after the next cycle
+
+A save sends words 8 to 31, each once, and a restore requests words 0 to 31, each once. In each cycle the lane requests at most one word, in the bank that ``ctx_slot`` allows, so a save takes 24 cycles and a restore 32 plus the read latency.
