@@ -6,7 +6,7 @@ module rrx_clock_mux (
   output wire clk_out
 );
 
-  sg13g2_mux2_2 cell (
+  sg13g2_mux2_2 select (
     .A0(func_clk),
     .A1(test_clk),
     .S(scan_mode),
