@@ -102,7 +102,7 @@ Functional operation needs ``scan_mode`` and ``scan_en`` low. The pad ring adds 
 Sample input
 ------------
 
-``smp_data`` is valid from 4 ns after each ``smp_clk`` edge until 1 ns after the next edge. The chip captures I at a rising edge and Q at the following falling edge, and the pair forms one sample. Samples go through an 8-entry asynchronous FIFO into ``clk_core`` and are broadcast to every lane as a one-cycle ``smp_valid`` with ``smp_i`` and ``smp_q``. The read side takes at most one entry every two cycles and never stalls. Samples that find the FIFO full are dropped, and ``FLAGS.fifo_overflow`` is set. At 40 MS/s this happens only while the read side is held in reset, which drops samples anyway.
+``smp_data`` is valid from 4 ns after each ``smp_clk`` edge until 1 ns after the next edge. The chip captures I at a rising edge and Q at the following falling edge, and the pair forms one sample. Samples go through an 8-entry asynchronous FIFO into ``clk_core`` and are broadcast to every lane as a one-cycle ``smp_valid`` with ``smp_i`` and ``smp_q``. The read side takes at most one entry every two cycles and never stalls. Samples that find the FIFO full are dropped, and ``FLAGS.fifo_overflow`` is set. While the read side is held in reset, the write side is held clear and drops samples without setting the flag, so at 40 MS/s the flag never rises in normal operation.
 
 A lane that is frozen ignores ``smp_valid``, so its samples are dropped.
 
@@ -348,11 +348,11 @@ Frames
 
 Each lane feeds its decoded bits to its own frame unit. The unit searches for the 24-bit attached sync marker 0xFAF320 and its complement 0x050CDF, each with at most ``FRAME_CONFIG`` tolerance bits in error, the true marker taking precedence. On a complement hit it tells its lane to invert every later bit, and the lane keeps that choice in its session state.
 
-After the marker, the unit reads the 5-byte transfer frame header. Its frame length field (header bits 21 to 31 counted from the first bit sent, 11 bits) gives the frame length minus one. The unit then takes the remaining bytes and the 32-bit CRC that follows them. The CRC is CRC-32 with the polynomial 0x00A00805, preset to all ones, computed over the frame bytes most significant bit first, and not inverted at the end. A frame with a bad CRC is sent with ``crc_ok`` clear and counted in ``FRAMES_BAD``. After a frame's CRC, the unit searches for the next marker.
+After the marker, the unit reads the 5-byte transfer frame header. Its frame length field (header bits 21 to 31 counted from the first bit sent, 11 bits) gives the frame length minus one. The unit then takes the remaining bytes and the 32-bit CRC that follows them. The CRC is CRC-32 with the polynomial 0x00A00805, preset to all ones, computed over the frame bytes most significant bit first, and not inverted at the end. A frame with a bad CRC is sent with ``crc_ok`` clear and counted in ``FRAMES_BAD``. After a frame's CRC, the unit searches for the next marker. A header whose frame length field is under 5 (no data byte) is counted in ``FRAMES_BAD``, nothing is sent, and the unit searches again.
 
 The frame buffer holds 512 words. Words are written as the frame arrives, and a frame's space is freed as its bursts are sent. A word that would overwrite an unread word drops the whole frame: its words written so far are freed, it is counted in ``DROP_FULL``, and the unit skips its remaining bits and CRC before it searches again. Up to eight complete frames can wait in a lane. A ninth is dropped in the same way.
 
-At a slot boundary the decoder flushes the old session's remaining bits and marks the last one. Only then does the frame unit return to marker search and take the new session's number for its frames. A frame still incomplete at that point is dropped and counted in ``DROP_SLOT``. After the lane is released, it delivers bits only once it holds a full traceback depth of the new session's decisions.
+At a slot boundary the decoder flushes the old session's remaining bits and marks the last one. Only then does the frame unit return to marker search and take the new session's number for its frames, which the sequencer shows from the strobe on. Until the first such mark after a reset, the unit follows the lane's current session number. A frame still incomplete at that point is dropped and counted in ``DROP_SLOT``. After the lane is released, it delivers bits only once it holds a full traceback depth of the new session's decisions.
 
 Resets
 ------
@@ -382,7 +382,7 @@ Resets
      - no samples reach the lanes
    * - output port soft reset (``CONTROL[5]``)
      - the burst arbiter and the read side of every frame unit
-     - ``out_valid`` low; the frame in flight is abandoned and its space freed; complete frames waiting are kept and sent after the reset; ``out_clk`` keeps running
+     - ``out_valid`` low, and a burst cut by the reset is shorter than its descriptor says, so the host discards it; the frame in flight (whose first word has been read) is abandoned and its space freed; complete frames waiting are kept and sent after the reset, including one whose descriptor alone had gone out; ``out_clk`` keeps running
 
 A soft reset is held for as long as its bit is 1. No port accepts a transfer while the logic behind it is in reset: the ring refuses register accesses while the core domain is in reset, the FIFO write side drops samples while its read side is in reset, and the output port sends nothing while it is in reset. A transfer that arrives in the first cycle after a reset ends is accepted.
 
@@ -441,9 +441,9 @@ Lane ports
      - one decoded bit; pulses are at least four cycles apart
    * - ``bit_end``
      - out
-     - one cycle after the old session's last flushed bit, at a freeze
+     - one cycle after the old session's last flushed bit, at a freeze, and at least two cycles after the flush starts
    * - ``pol_flip``
      - in
-     - one cycle: invert every bit that leaves after the next cycle
+     - one cycle: invert every bit that leaves after the next cycle; during a flush it applies to the remaining flushed bits only and is not kept in the old session's state
 
 A save sends words 8 to 31, each once, and a restore requests words 0 to 31, each once. In each cycle the lane requests at most one word, in the bank that ``ctx_slot`` allows, so a save takes 24 cycles and a restore 32 plus the read latency.
