@@ -414,13 +414,13 @@ Lane ports
      - one sample for a cycle; pulses are at least two cycles apart
    * - ``freeze_req``
      - in
-     - while high, the lane freezes at its next coded-pair boundary and stays frozen; when it falls the lane resumes
+     - while high, the lane freezes at its next coded-pair boundary and stays frozen; when it falls the lane resumes. It stays high from the freeze until the release. A lane not restored since its reset stays frozen even when it is low
    * - ``frozen``
      - out
      - the lane takes no samples, its pipelines are empty and no loop update is in flight
    * - ``ctx_slot[1:0]``
      - in
-     - the bank that a request registered at the end of this cycle may address
+     - the bank that a request registered at the end of this cycle may address; it steps by one bank a cycle
    * - ``ctx_save``, ``ctx_restore``
      - in
      - one-cycle starts of a save or a restore, only while frozen
@@ -435,7 +435,7 @@ Lane ports
      - restore data, six cycles after its request
    * - ``ctx_done``
      - out
-     - one cycle when the last save request has been issued, or the last restore word has been loaded
+     - one cycle: with the last save request, or in the cycle after the last restore word is loaded
    * - ``bit_valid``, ``bit_data``
      - out
      - one decoded bit; pulses are at least four cycles apart
