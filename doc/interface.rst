@@ -215,7 +215,7 @@ The registers are in the core domain. Ring accesses reach them through a request
    * - 0x03
      - ``STATE``
      - RO
-     - 0
+     - 0x0E000000
      - [4:0] lane 0 session, [5] lane 0 session valid, [12:8] and [13] lane 1, [20:16] and [21] lane 2, [24] swap in progress, [27:25] lane frozen flags
    * - 0x04
      - ``SCHEDULE``
@@ -334,7 +334,7 @@ A swap runs as follows.
 4. Once every save is written, each lane's session-valid bit is set from the new schedule, and every enabled lane restores its new session (32 words). A lane scheduled idle, or held in reset, restores nothing and stays frozen without a valid session.
 5. When every restore has been loaded, the lanes with a valid session are released together and the swap ends.
 
-A strobe during a swap is ignored and flagged ``strobe_ignored``. A strobe while every lane is idle and the schedule is all idle still counts as a swap. From the last participating lane's freeze to the end of the swap takes at most 117 cycles.
+A refused schedule raises no swap and leaves ``status[3]`` low. A strobe during a swap is ignored and flagged ``strobe_ignored``. A strobe while every lane is idle and the schedule is all idle still counts as a swap. From the last participating lane's freeze to the end of the swap takes at most 117 cycles.
 
 A lane without a valid session is held frozen, with empty pipelines, from reset until a restore has loaded it. Restores only ever load a frozen lane.
 

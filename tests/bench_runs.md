@@ -1,0 +1,67 @@
+# Chip testbench runs
+
+The chip testbench `brno_rrx_tb` (tb/brno_rrx_tb.sv with its ring master, sample driver and output-port monitor) drives `brno_rrx` only at its ports. Each run reads a script, a set of expected frames and a sample file from tests/cases/, all made by `python3 tests/gen_cases.py` from the lander model (model/transmitter.py) and the receiver models (model/lane_frontend.py, model/viterbi.py, model/frame.py). A run is named by its plusargs, for example `+test=workload`, and passes when its last line is `BENCH PASS`.
+
+## Stimulus
+
+- `smp_clk` runs at 40 MHz. I for a rising edge and Q for the falling edge after it are driven 4 ns after the edge before, the latest the sample bus allows, so each value holds until the edge after its capture edge.
+- `core_clk` runs at `+period_ns` (8.51 ns), `ring_clk` at 100 ns, and the three clocks start at unrelated phases. `scan_mode` and `scan_en` stay low.
+- `ring_din` changes 12 ns after the rising edge of `ring_clk`. The ring master sends one packet every 64 ring cycles (48 bits and 16 idle bits).
+- `slot_strobe` is a 100 ns pulse at a time set by sample index, so it has no relation to any clock.
+- The samples hold three landers at -12, 0 and +12 MHz with Doppler offsets up to 10 kHz, symbol clocks within 100 ppm, Es/N0 of 10 dB each, rounded and clipped to 10 bits. Every lander sends frames back to back or with short idle gaps, and no frame holds a 24-bit window within three bits of the marker or its complement, so no tolerance setting finds a false marker in a frame.
+- Sessions are set up with words 0 to 2 of the lane model (`setup_words`) and word 7 set to a window of 256 pairs and a threshold of 64. Reserved words 3 to 6 are not written.
+
+## Checks made in every run
+
+| what | rule |
+|---|---|
+| ring replies | every packet for part 2 comes back as its reply (op, address, write data, read data under a mask, `refused`); a refused read returns zero; packets for other parts and replies pass unchanged; the first bit of every packet leaves exactly 56 ring cycles after it arrived; `ring_dout` changes only within 12 ns after a rising edge and is low while `rst_n` is low |
+| output port timing | `out_valid` and `out_data` are stable from 3 ns before to 1.5 ns after every rising edge of `out_clk`; `out_valid` is low while `rst_n` is low or the output port is held in soft reset, and `out_clk` keeps running during that soft reset |
+| bursts | a descriptor and 1 to 64 data words, the `words` field matching, reserved bits zero; a lane's bursts of one frame carry the same session and length, all but the last are 64 words, `crc_ok` only in the last, the unused bytes of the last word zero; a lane never starts a frame before its last one ended |
+| round robin | a burst never passes over a lane that has a frame part-sent; the arbiter starts after lane 2 following a reset |
+| frames | each lane's frames arrive in order and match, byte for byte with session and CRC status, the next expected frame of that lane; skipped required frames and required frames never delivered fail |
+| swaps | `status[3]` rises within 10 core cycles of every strobe that starts a swap and never without one; a lane freezes only in a swap, in its soft reset or within 16 cycles of the core domain's release; the swap ends only after every lane that ran at the strobe has frozen; released lanes drop their frozen flags in one cycle, from 2 cycles before to 4 cycles after `status[3]` falls; every swap takes at most 117 cycles from the last rising edge among the frozen flags of the lanes that ran at the strobe to the falling edge of `status[3]` |
+| counters | `FRAMES_OK` and `FRAMES_BAD` of each lane equal the frames that the output port delivered with `crc_ok` set and clear (frames abandoned by an output-port reset may count in addition); `DROP_FULL` is zero; `DROP_SLOT` lies in the range that the models give; `SWAP_COUNT` equals the swaps carried out; `fifo_overflow` stays clear while no reset holds the FIFO read side |
+| `STATE` | after every swap, each lane's valid bit, its session while valid, and the frozen flags equal to the lanes without a session |
+
+A frame is required when the receiver models decode it intact from the slot's samples, its marker starts at least 300 us after the lane's release and its CRC ends at least 10 us before the strobe that ends the slot (60 us before a reset). Other frames of the slot may arrive, intact or with a bad CRC, or not at all. A frame cut by a strobe must not arrive, and is counted in `DROP_SLOT` when the models had found its marker. Where the models decode a damaged frame, or where the lane lost samples, one frame with a bad CRC may appear. The models run each session's slots in order from the release sample to the strobe, carrying the saved loop state from slot to slot as the context store does.
+
+## Runs
+
+Each run starts with a chip reset and sets up its sessions over the ring with `smp_clk` stopped, so the first strobe comes about 0.3 ms in. Wall times are for Verilator 5.046 on the RTL with the kit's SRAM, standard cell and I/O models, four runs at a time on a shared machine.
+
+| run | simulated | wall | what it checks |
+|---|---|---|---|
+| `+test=workload` | 10.4 ms | 77 to 103 s | Three lanes at 2,048 kb/s across four swaps. Sessions 1 to 3 rotate over the lanes at every swap, so each is restored into another lane (R5). In the last slot the three landers finish 2,048-byte frames in the same sample and the next frames follow at once (R2). Prints `FIGURE swap_cycles` and `FIGURE lane_kbps`, and fails above 117 or below 2,048 |
+| `+test=polarity` | 1.9 ms | 16 s | Reset value of every register, and a write to `ID` ignored but not refused. Packets for other parts pass unchanged. The lander on lane 1 arrives at 180 degrees with no Doppler, and those on lanes 1 and 2 start on an odd symbol at the release (R1). Loop-state words of session 0, written by the host and never scheduled, are intact after the first strobe after reset (R7), and session 2, whose loop-state words hold garbage with `NEW_SESSION` set, decodes from start values. A second strobe inside the first swap is ignored and flagged. A schedule naming session 1 twice is refused and flagged with no swap, and every lane runs on (R7). A frame with a bad CRC arrives with `crc_ok` clear and is counted. `NEW_SESSION` clears at the first save |
+| `+test=slots` | 2.4 ms | 17 s | A strobe in mid-frame on every lane: the last frame before it and the first of the next session arrive, the cut one does not, and `DROP_SLOT` counts it (R3). Slot 2 leaves lane 0 idle and moves session 5 to lane 1; lane 0 delivers nothing and shows frozen. After slot 3's swap session 5's loop-state words read back changed from the slot 2 save, so lane 0 saved nothing over lane 1's save. Session 7 is parked for a slot and comes back on another lane (R5) |
+| `+test=host` | 1.5 ms | 12 s | A context write to live session 10's gain (word 0) is refused and flagged, the store keeps the host's word, and the word reads back unchanged after the swap that parks the session (R4). Ring accesses timed to land about 0.5 us after a strobe: a write to a parked session named by the new schedule is refused and flagged, a write to a session in neither schedule is accepted and reads back, a context read of a session being saved is not refused, and `STATE` shows the swap in progress (R8) |
+| `+test=stall` | 1.9 ms | 17 s | A strobe while lane 2 is held in soft reset: the swap waits only for lanes 0 and 1, lane 2 stays frozen without a session, and it is restored by the strobe right after its reset ends. A strobe while `smp_clk` is stopped: every lane freezes from input idleness and the swap completes (R6). A strobe with every lane idle and an idle schedule still counts as a swap |
+| `+test=soft_resets` | 2.6 ms | 23 s | Output-port soft reset while three aligned two-burst frames are on the port: `out_valid` low, `out_clk` running, the frame in flight abandoned, complete frames kept and sent after. Lane 1 soft reset during it: its frame in progress is dropped uncounted, complete frames are kept, and it decodes again after the next restore. Sample-path soft reset for 30 us: the lanes decode again afterwards (R9) |
+| `+test=chip_reset` | 1.7 ms | 14 s | `rst_n` asserted in the middle of a ring packet with every lane decoding: the packet is lost, `ring_dout` and `out_valid` stay low. `rst_n` released with `core_clk` and `smp_clk` stopped: a packet whose start bit arrives in the first ring cycle after the ring domain's release is answered refused, as is every access until `core_clk` runs. Then every register holds its reset value, and the sessions decode again from start values after the first strobe (R9) |
+
+All seven runs take about 170 to 200 s together, against the 40 s that the sign-off bench check allows. The workload alone needs more than 8 ms of signal for its 2,048-byte frames, and the RTL simulates at roughly 8 to 10 s per millisecond with the kit's cell models (about half that with a behavioural clock gate model in place of `sg13g2_slgcp_1`).
+
+## Figures
+
+- `swap_cycles` is the longest swap of the workload in `clk_core` cycles, counted at the ports from the last rising edge among the frozen flags (`status[2:0]`) of the lanes that ran at the strobe to the falling edge of `status[3]`. Swaps in which no lane ran are left out.
+- `lane_kbps` is, for the slowest lane, 2,048 kb/s times the on-air bits (marker, transfer frame and CRC, 8 x length + 56) of the required frames that the output port delivered intact, over the on-air bits of all of that lane's required frames, rounded down. It is 2,048 exactly when a lane delivers every frame it is required to, and every frame lost at full load lowers it by that frame's share.
+
+## Running
+
+The cases are made by `python3 tests/gen_cases.py`, which takes about half a minute, most of it in the receiver models, and gives the same files on every run. Each run has its own sample file (tests/cases/scene_N.hex, 20-bit words with I in the upper ten bits), 5.3 MB in all, because the sample index at which each strobe falls is set by that run's ring traffic. The script (script.hex) and the expected frames (frames.hex) of each run sit in tests/cases/NAME/.
+
+The RTL files must be read as Verilog-2005 (`+1364-2005ext+v`), because the lane uses `context` as a name, and the pad cells' `inout` pins on the chip's input ports need `-Wno-ASSIGNIN`. The kit's standard cell models need `sg13g2_udp.v` ahead of `sg13g2_stdcell.v`.
+
+```
+verilator --binary --timing -j 4 --top-module brno_rrx_tb -DFUNCTIONAL +1364-2005ext+v -Wno-ASSIGNIN \
+  rtl/lib/*.v rtl/lane/*.v rtl/chip/*.v \
+  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+  tb/rrx_tb_ring_master.sv tb/rrx_tb_sample_driver.sv tb/rrx_tb_output_monitor.sv tb/brno_rrx_tb.sv
+obj_dir/Vbrno_rrx_tb +test=workload +period_ns=8.51
+```
