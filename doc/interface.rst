@@ -226,7 +226,7 @@ The registers are in the core domain. Ring accesses reach them through a request
      - ``NEW_SESSION``
      - RW1S
      - 0
-     - bit ``s`` set: session ``s`` has never been saved
+     - bit ``s`` set: session ``s`` starts from start values at its next restore; set by the host, and by the chip when a lane reset cuts short a save of ``s``
    * - 0x06
      - ``FRAME_CONFIG``
      - RW
@@ -315,7 +315,8 @@ Context store access
 
 The host reaches the context store through ``CTX_ADDR``, ``CTX_DATA_LO``, ``CTX_DATA_HI`` and ``CTX_CMD``. A write to ``CTX_CMD`` finishes its store access before its ring reply leaves.
 
-- A context write (``CTX_CMD`` = 1) is refused and flagged ``ctx_refused`` when its session is valid on a lane, or is named by the old or the new schedule of a swap in progress. Otherwise it writes the word.
+- A context write (``CTX_CMD`` = 1) is refused and flagged ``ctx_refused`` when its session is valid on a lane, or is named by the old schedule (the sessions valid on lanes at the strobe) or the new schedule of a swap in progress. The check is made when the write enters the store's pipeline. Otherwise it writes the word.
+- A host write that sets a ``NEW_SESSION`` bit of a live session is lost at that session's next save.
 - A context read (``CTX_CMD`` = 2) is never refused. It returns what the store holds. A session on a lane has its live state in the lane, and the store holds its last save. A read during a save returns the word as it was before or after that save wrote it, never a mixture.
 - ``CTX_CMD`` values other than 1 and 2 are refused.
 
@@ -341,7 +342,7 @@ A lane without a valid session is held frozen, with empty pipelines, from reset 
 Status port
 -----------
 
-``status[2:0]`` are the frozen flags of lanes 0 to 2, ``status[3]`` is high from the strobe that starts a swap until its lanes are released, and ``status[4]`` is high while any ``FLAGS`` bit is set. All five come from registers in ``clk_core``. A swap's length in cycles is measured at the port from the last rising edge among the frozen flags of the lanes that ran at the strobe to the falling edge of ``status[3]``.
+``status[2:0]`` are the frozen flags of lanes 0 to 2, ``status[3]`` is high from the strobe that starts a swap until every released lane has lowered its frozen flag, and ``status[4]`` is high while any ``FLAGS`` bit is set. All five come from registers in ``clk_core``. A swap's length in cycles is measured at the port from the last rising edge among the frozen flags of the lanes that ran at the strobe to the falling edge of ``status[3]``.
 
 Frames
 ------
