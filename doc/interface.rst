@@ -180,9 +180,9 @@ The line idles low. A packet is 48 bits, sent most significant bit first.
      - ``data``
      - write data, or read data in a reply
 
-Every packet is stored and forwarded. Its first bit leaves on ``ring_dout`` exactly 56 ``ring_clk`` cycles after its first bit arrived on ``ring_din``. A packet for another part, and any reply, passes unchanged. A read or write for part 2 is carried out, and the packet leaves as the matching reply with the read data or the write data, and with ``refused`` set if the access was refused. The ring master must leave at least 16 idle bits between packets. A packet that starts sooner is lost, and the part sends nothing for it.
+Every packet is stored and forwarded. Its first bit leaves on ``ring_dout`` exactly 56 ``ring_clk`` cycles after its first bit arrived on ``ring_din``. A packet for another part, and any reply, passes unchanged. A read or write for part 2 is carried out, and the packet leaves as the matching reply with the read data or the write data, and with ``refused`` set if the access was refused. The ring master must leave at least 16 idle bits between packets. A packet that starts sooner is lost, and the part sends nothing for it. The ring master must also keep ``ring_din`` idle across the release of ``rst_n``, because the node takes a start bit from the first cycle after its reset ends.
 
-An access is refused when the address is not in the register map, when the core domain is in reset, or where a register below says so. A refused write changes nothing, and a refused read returns zero.
+An access is refused when the address is not in the register map, when the core domain is in reset or left reset less than three ring cycles before the packet's last bit arrived, or where a register below says so. A refused write changes nothing, and a refused read returns zero. Writes to read-only registers are ignored and not refused, and ``CTX_CMD`` reads as zero.
 
 Registers
 ---------
@@ -278,7 +278,7 @@ The registers are in the core domain. Ring accesses reach them through a request
      - 0
      - [15:0] swaps carried out, wrapping
 
-Reserved bits read zero and are ignored on writes.
+Reserved bits read zero and are ignored on writes. The register map has fields for three lanes, so ``LANES`` of 2 or 3 is supported as it stands.
 
 .. list-table:: ``FLAGS`` bits
    :header-rows: 1
@@ -308,7 +308,7 @@ Reserved bits read zero and are ignored on writes.
      - ``bad_crc``
      - lane ``l`` received a frame with a bad CRC
 
-Writing 1 to a ``FLAGS`` bit clears it. A flag that is set in the same cycle as a clearing write stays set.
+Writing 1 to a ``FLAGS`` bit clears it. A flag that is set in the same cycle as a clearing write stays set. In the same way a ``NEW_SESSION`` bit set by the host or by a cut save wins over a clear by a save in the same cycle.
 
 Context store access
 ~~~~~~~~~~~~~~~~~~~~

@@ -80,7 +80,6 @@ class FrameUnit:
         self.tolerance = tolerance
         self.session_input = session
         self.session_register = 0
-        self.session_loaded = False
         self.drain = drain
         self.invert = 0
         self.window = 0
@@ -127,13 +126,15 @@ class FrameUnit:
             self._count('drop_slot')
         self._search()
         self.session_register = self.session_input
-        self.session_loaded = True
+
+    def load_session(self):
+        """The lane flushes nothing at this swap, so the label is taken at once."""
+        self.session_register = self.session_input
 
     def write_reset(self):
         if self.state == 'frame' and not self.dropping:
             self._free_frame()
         self._search()
-        self.session_loaded = False
 
     def release(self, frames):
         """The output port has read these frames whole."""
@@ -210,7 +211,7 @@ class FrameUnit:
             self._count('drop_full')
             self._search()
             return
-        session = self.session_register if self.session_loaded else self.session_input
+        session = self.session_register
         frame = {'session': session, 'length': self.length, 'crc_ok': self.crc == 0,
                  'data': list(self.data), 'words': frame_words(self.data), 'bit_index': self.bit_index}
         self.frames.append(frame)

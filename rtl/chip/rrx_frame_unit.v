@@ -6,7 +6,8 @@ module rrx_frame_unit (
   input  wire        write_reset,
   input  wire        read_reset,
   input  wire [1:0]  marker_tolerance,
-  input  wire [4:0]  session,
+  input  wire [4:0]  session,      // next slot's session, taken at bit_end
+  input  wire        session_load, // take session now: the lane flushes nothing at this swap
   input  wire        bit_valid,
   input  wire        bit_data,
   input  wire        bit_end,
@@ -43,7 +44,6 @@ module rrx_frame_unit (
   reg  [9:0]  write_pointer;
   reg  [9:0]  frame_start;
   reg  [4:0]  session_register;
-  reg         session_loaded;
 
   // READ SIDE STATE
   reg  [9:0]  read_pointer;
@@ -228,19 +228,11 @@ module rrx_frame_unit (
   end
 
   // SESSION
-  // Until the first bit_end the register follows its input, because a lane's first restore flushes nothing.
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       session_register <= 5'd0;
-      session_loaded <= 1'b0;
-    end else begin
-      if (~session_loaded | bit_end_seen)
-        session_register <= session;
-      if (write_reset)
-        session_loaded <= 1'b0;
-      else if (bit_end_seen)
-        session_loaded <= 1'b1;
-    end
+    else if (bit_end_seen | session_load)
+      session_register <= session;
   end
 
   // PULSES

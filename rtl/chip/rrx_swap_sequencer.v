@@ -22,6 +22,8 @@ module rrx_swap_sequencer #(
   input  wire [4:0]         lock_session,
   output reg                lock_hit,
   output reg  [5*LANES-1:0] lane_session,
+  output wire [5*LANES-1:0] label_session,      // the new schedule's sessions, from the strobe on
+  output reg  [LANES-1:0]   label_load,         // lanes that flush nothing take label_session at the barrier
   output reg  [LANES-1:0]   lane_valid,
   output reg                swap_busy,
   output reg  [LANES-1:0]   frozen_flags,
@@ -44,6 +46,7 @@ module rrx_swap_sequencer #(
   reg  [LANES-1:0]   save_sent;
   reg  [LANES-1:0]   saved;
   reg  [LANES-1:0]   torn;           // save cut short by a lane reset
+  reg  [LANES-1:0]   interrupted;    // reset before the barrier, so no bit_end will come
   reg  [LANES-1:0]   restore_wanted;
   reg  [LANES-1:0]   restore_sent;
   reg  [LANES-1:0]   restored;
@@ -187,6 +190,29 @@ module rrx_swap_sequencer #(
       restore_sent <= restore_sent | restore_go;
       restored <= restored | restore_end;
     end
+  end
+
+  // FRAME LABELS
+  // A lane that ran at the strobe flushes its old bits, and its frame unit takes the new label at bit_end.
+  // A lane that ran nothing, or whose save a reset cut, sends no bit_end, so it takes the label here.
+  assign label_session = new_session_of;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      interrupted <= {LANES{1'b0}};
+    else if (start)
+      interrupted <= {LANES{1'b0}};
+    else if (state == SAVE)
+      interrupted <= interrupted | lane_in_reset;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      label_load <= {LANES{1'b0}};
+    else if (barrier)
+      label_load <= ~part | interrupted | lane_in_reset;
+    else
+      label_load <= {LANES{1'b0}};
   end
 
   // SESSION-VALID BITS

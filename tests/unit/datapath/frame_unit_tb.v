@@ -8,6 +8,7 @@ module frame_unit_tb;
   reg         read_reset;
   reg  [1:0]  tolerance;
   reg  [4:0]  session;
+  reg         session_load;
   reg         bit_valid;
   reg         bit_data;
   reg         bit_end;
@@ -45,6 +46,7 @@ module frame_unit_tb;
     .read_reset(read_reset),
     .marker_tolerance(tolerance),
     .session(session),
+    .session_load(session_load),
     .bit_valid(bit_valid),
     .bit_data(bit_data),
     .bit_end(bit_end),
@@ -146,6 +148,7 @@ module frame_unit_tb;
     read_reset = 1'b0;
     tolerance = 2'd1;
     session = 5'd0;
+    session_load = 1'b0;
     bit_valid = 1'b0;
     bit_data = 1'b0;
     bit_end = 1'b0;
@@ -176,7 +179,12 @@ module frame_unit_tb;
           cycle;
           bit_end = 1'b0;
         end
-        4'h2: session = command[4:0];
+        4'h2: begin
+          session = command[4:0];
+          session_load = 1'b1;
+          cycle;
+          session_load = 1'b0;
+        end
         4'h3: begin
           write_reset = 1'b1;
           for (wait_cycles = 0; wait_cycles < command[15:0]; wait_cycles = wait_cycles + 1)

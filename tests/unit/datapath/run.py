@@ -121,6 +121,7 @@ def frame_expectation(stimulus, tolerance):
             unit.bit_end()
         elif kind == 'session':
             unit.session_input = event[1]
+            unit.load_session()
         elif kind == 'write_reset':
             unit.write_reset()
         elif kind == 'tolerance':

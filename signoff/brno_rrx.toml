@@ -1,0 +1,50 @@
+include = "signoff/brno_rrx.limits.toml"
+design = "designs/brno_rrx.json"
+patience = 8
+
+[files]
+synth = "build/brno_rrx/1_synth.v"
+odb = "build/brno_rrx/7_finish.odb"
+gds = "build/brno_rrx/brno_rrx.gds"
+
+# The pad cells' timing comes from the I/O library of each corner.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "rrx_lane"
+lef = "build/rrx_lane/rrx_lane.lef"
+gds = "build/rrx_lane/rrx_lane.gds"
+lib = { slow = "build/rrx_lane/rrx_lane_slow.lib", typical = "build/rrx_lane/rrx_lane_typical.lib", fast = "build/rrx_lane/rrx_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/brno_rrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brno_rrx_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched into two chains after global placement"
