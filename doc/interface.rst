@@ -111,6 +111,8 @@ Output port
 
 ``out_clk`` is ``clk_half``, a divide-by-two of ``clk_core`` (58.75 MHz, 17.02 ns), forwarded through its pad. ``out_valid`` and ``out_data`` are launched on the falling edge of ``clk_half``, so the host samples them at the rising edge of ``out_clk`` in the middle of the eye. The host needs 3 ns of setup and 1.5 ns of hold there, into 10 pF.
 
+``out_clk`` is low while the core domain is in reset and toggles from the first ``clk_core`` rising edge after the core domain's reset is released. ``out_data`` is zero after a chip reset until the first burst, and between bursts it holds the last nibble sent.
+
 A burst is one descriptor word followed by 1 to 64 data words of one frame. Each 32-bit word goes out as eight nibbles, bits [31:28] first. ``out_valid`` is high on every nibble of a burst, and low for at least one ``out_clk`` cycle between bursts.
 
 .. list-table:: Burst descriptor
