@@ -102,8 +102,7 @@
   "flow": {
     "config": "mk/chip.mk",
     "sdc": [
-      "constraints/brno_rrx_func.sdc",
-      "constraints/brno_rrx_shift.sdc"
+      "constraints/brno_rrx_func.sdc"
     ]
   },
   "goal": {

@@ -97,8 +97,7 @@
   "flow": {
     "config": "mk/lane.mk",
     "sdc": [
-      "constraints/rrx_lane_func.sdc",
-      "constraints/rrx_lane_shift.sdc"
+      "constraints/rrx_lane_func.sdc"
     ]
   },
   "goal": {

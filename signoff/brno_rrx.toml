@@ -48,3 +48,59 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into two chains after global placement"
+
+# PORTS THAT THE LOCKED LIMITS DO NOT NAME
+# Status and scan outputs are registered in clk_core and leave through their pads into a board load.
+[[timing.port]]
+name = ["status*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 1.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.5, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.5, 2.0]
+
+[[timing.port]]
+name = "ring_dout"
+load_ff = 10000
+
+# In shift every register is on clk_core, so the functional inputs and outputs are held to it.
+[[timing.port]]
+name = ["smp_clk", "smp_data*", "ring_clk", "ring_din"]
+modes = ["shift"]
+input_ns = [1.0, 4.0]
+
+[[timing.port]]
+name = ["out_valid", "out_data*"]
+modes = ["shift"]
+output_ns = [-1.5, 3.0]
+load_ff = 10000
+
+[[timing.port]]
+name = ["ring_dout", "status*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "out_clk"
+modes = ["shift"]
+load_ff = 10000
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["slot_strobe"]
+reason = "the schedule-slot strobe is asynchronous and goes through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset, asserted asynchronously and released through one synchronizer per domain"

@@ -1,0 +1,80 @@
+source flow/common/scan.tcl
+
+# Core-side pin of the pad that carries a chip port
+proc pad_core_pin {port core_pin} {
+    set port_net [[[block] findBTerm $port] getNet]
+    foreach iterm [$port_net getITerms] {
+        set pad [$iterm getInst]
+        if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
+            return [$pad findITerm $core_pin]
+        }
+    }
+    error "no pad on port $port"
+}
+
+# Scan flops that a clock reaches on one edge. Case analysis does not count here, so every
+# register also shows up on clk_core through the test clock muxes.
+proc scan_flops_of {clock edge} {
+    set found {}
+    foreach register [all_registers -${edge}_clock $clock -edge_triggered] {
+        set inst [sta::sta_to_db_inst $register]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+# Chain k runs from scan_in[k] through its chip-level flops into lane 0's chain k, and the core
+# joins the lanes' chains in order up to scan_out[k]. The flops go by domain, so that a chain
+# crosses only between clk_core and one outside clock at a time, where the constraints bound
+# the crossing. Falling-edge flops come first, so that none of them takes the bit that a
+# rising-edge flop ahead of it launched in the same test clock cycle.
+#   chain 0: clk_half (falling), the northern clk_core flops
+#   chain 1: clk_sample (falling, then rising), the southern clk_core flops, clk_ring
+proc stitch_chip_chains {lanes} {
+    set strip [dbu 20.0]
+    set enable [[pad_core_pin scan_en p2c] getNet]
+    set first_lane [lindex $lanes 0]
+
+    set half_falling [scan_flops_of clk_half fall]
+    set sample_falling [scan_flops_of clk_sample fall]
+    set sample_rising [scan_flops_of clk_sample rise]
+    set ring [scan_flops_of clk_ring rise]
+    if {[llength [scan_flops_of clk_ring fall]]} { error "falling-edge flops on clk_ring have no place in the chains" }
+    set outside [concat $half_falling $sample_falling $sample_rising $ring]
+    if {[llength [lsort -unique $outside]] != [llength $outside]} { error "a scan flop belongs to two clocks" }
+    set core {}
+    foreach inst [scan_flops] {
+        if {$inst ni $outside} { lappend core [list $inst [lindex [inst_center $inst] 1]] }
+    }
+    set core [lmap item [lsort -integer -index 1 $core] { lindex $item 0 }]
+
+    # Chain 1 takes as many southern clk_core flops as balances the two chains.
+    set south_count [expr {([llength $core] + [llength $half_falling] - [llength $sample_falling] - [llength $sample_rising] - [llength $ring]) / 2}]
+    set south_count [expr {max(0, min([llength $core], $south_count))}]
+    set chains [list \
+        [concat [strip_order $half_falling $strip 0] [strip_order [lrange $core $south_count end] $strip 0]] \
+        [concat [strip_order $sample_falling $strip 0] [strip_order $sample_rising $strip 0] \
+                [strip_order [lrange $core 0 [expr {$south_count - 1}]] $strip 0] [strip_order $ring $strip 0]]]
+
+    set lengths {}
+    foreach order $chains chain {0 1} {
+        set previous [[pad_core_pin "scan_in\[$chain\]" p2c] getNet]
+        set lane_input [$first_lane findITerm "scan_in\[$chain\]"]
+        $lane_input disconnect
+        foreach inst $order {
+            [$inst findITerm SCD] connect $previous
+            [$inst findITerm SCE] connect $enable
+            set previous [pin_net $inst Q]
+        }
+        $lane_input connect $previous
+
+        # The core ties scan_out low: the last lane's scan output drives the pad instead.
+        set pad_input [pad_core_pin "scan_out\[$chain\]" c2p]
+        $pad_input disconnect
+        $pad_input connect [pin_net [lindex $lanes end] "scan_out\[$chain\]"]
+        lappend lengths [llength $order]
+        puts "SCAN chain $chain: [llength $order] chip flops, [[lindex $order 0] getName] to [[lindex $order end] getName], then lanes [join [lmap lane $lanes {$lane getName}] {, }]"
+    }
+    puts "SCAN clk_core [llength $core], clk_half falling [llength $half_falling], clk_sample [llength $sample_falling] falling and [llength $sample_rising] rising, clk_ring [llength $ring]"
+    return $lengths
+}
