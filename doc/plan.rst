@@ -164,6 +164,7 @@ Units
 .. include:: plan/swap.rst
 .. include:: plan/datapath.rst
 .. include:: plan/control.rst
+.. include:: plan/own_checks.rst
 
 Floorplan
 ---------
