@@ -392,7 +392,7 @@ A soft reset is held for as long as its bit is 1. No port accepts a transfer whi
 Lane ports
 ----------
 
-``rrx_lane`` runs wholly on ``clk_core``. Every output comes from a register. The sequencer drives the swap inputs, and the context store returns read data six cycles after a request.
+``rrx_lane`` runs wholly on ``clk_core``. Every output comes from a register. Counted from the lane's mean register clock arrival, each input settles between 0.15 and 3.0 ns after the edge, and each output is valid from 0 to 5.26 ns after it, so the chip's register at the port corner keeps 3.0 ns of the period. The sequencer drives the swap inputs, and the context store returns read data six cycles after a request.
 
 .. list-table::
    :header-rows: 1

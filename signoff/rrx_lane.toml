@@ -23,3 +23,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into two chains after global placement"
+
+# PORT BUDGETS
+# Every port meets a chip register at the lane's port corner, which keeps 3.0 ns of the period.
+[[timing.port]]
+name = "*"
+input_ns = [0.15, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

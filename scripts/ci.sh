@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Landing checks: bench and mutants at both levels, pad connectivity, lane placement, early sign-off, floorplan targets.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 30 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# signoff prints OPEN or PARTIAL with exit 0 and FAIL with exit 1
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@" --out "build/ci/$name"
+}
+
+step lock signoff lock
+signoff_step lane_function signoff/rrx_lane.toml --only lock,design,bench,mutants -j 14
+signoff_step chip_function signoff/brno_rrx.toml --only lock,design,bench,mutants -j 14
+step pad_connectivity make pads-proof
+step lane_place make lane-place
+step lane_floorplan_targets make lane-check
+signoff_step lane_early signoff/rrx_lane.toml --early build/rrx_lane/4_place.odb
+step chip_synth make chip-synth
+signoff_step chip_early signoff/brno_rrx.toml --early build/brno_rrx/1_synth.v
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
