@@ -19,3 +19,13 @@ bench:
 
 clean:
 	rm -rf build/*
+
+# Small floorplan pictures of the placed levels for the documents
+.PHONY: pictures
+pictures: build/rrx_lane/4_place.odb build/brno_rrx/4_place.odb
+	mkdir -p doc/pictures build/pictures
+	ODB=build/rrx_lane/4_place.odb BOXES=build/pictures/rrx_lane.boxes openroad -no_init -no_splash -exit scripts/floorplan_picture.tcl
+	ODB=build/brno_rrx/4_place.odb BOXES=build/pictures/brno_rrx.boxes openroad -no_init -no_splash -exit scripts/floorplan_picture.tcl
+	klayout -zz -r scripts/floorplan_picture.py -rd boxes_file=build/pictures/rrx_lane.boxes -rd output_file=doc/pictures/rrx_lane_placed.png -rd size=500
+	klayout -zz -r scripts/floorplan_picture.py -rd boxes_file=build/pictures/brno_rrx.boxes -rd output_file=doc/pictures/brno_rrx_placed.png -rd size=600
+	rm -f doc/pictures/*.png.gds
