@@ -99,7 +99,7 @@ Main sizes
 Core and die
 ~~~~~~~~~~~~
 
-Utilization is the chip-wide figure: every standard cell of both levels (each lane counted) and every SRAM, over the chip's core area. The ten SRAMs take 7 x 93,181 + 3 x 79,696 = 891,000 um2. At about 26 um2 a cell, 31,000 cells add about 806,000 um2. At 52% the core is (891,000 + 806,000) / 0.52 = 3.26 mm2, about 1.81 mm on a side. Each side of the die adds a 30 um core ring, the 180 um I/O cell and 140 um for the bond pad and the seal-ring offset, so the die is about 1.81 + 2 x 0.35 = 2.51 mm. The corner cells take 180 um of each edge, so 20 pads share about 2.51 - 2 x 0.32 = 1.87 mm at about 93.5 um pitch. These figures are recomputed from the first synthesis in the chip floorplan section.
+Utilization is the chip-wide figure: every standard cell of both levels (each lane counted) and every SRAM, over the chip's core area. The ten SRAMs take 7 x 93,181 + 3 x 79,696 = 891,000 um2. At about 26 um2 a cell, 31,000 cells add about 806,000 um2. At 52% the core is (891,000 + 806,000) / 0.52 = 3.26 mm2, about 1.81 mm on a side. Each side of the die adds a 30 um core ring, the 180 um I/O cell and 140 um for the bond pad and the seal-ring offset, so the die is about 1.81 + 2 x 0.35 = 2.51 mm. The corner cells take 180 um of each edge, so 20 pads share about 2.51 - 2 x 0.32 = 1.87 mm at about 93.5 um pitch. These figures are recomputed from the first synthesis in the chip floorplan section, and the starting utilization is measured by our own check.
 
 Spine
 ~~~~~
@@ -142,7 +142,7 @@ A context read takes six cycles from the lane's request register to the restore 
 Swap
 ~~~~
 
-During a swap, lane ``L`` may use bank (t + L) mod 4 in cycle t, so saves and restores never meet on a bank, and with three lanes the fourth phase serves the host. A save writes 24 loop-state words in 24 cycles, and a restore reads 32 words in 32 cycles. From the last lane's freeze we expect 1 cycle to start, 24 for its saves, 3 for the last write to reach its SRAM, 32 for the restores and 6 for the last read, 66 cycles or 562 ns against the limit of 117 cycles (1 us). The swap section gives the sequencer's exact count.
+During a swap, lane ``L`` may use bank (t + L) mod 4 in cycle t, so saves and restores never meet on a bank, and with three lanes the fourth phase serves the host. A save writes 24 loop-state words in 24 cycles, and a restore reads 32 words in 32 cycles. From the last lane's freeze we expect 1 cycle to start, 24 for its saves, 3 for the last write to reach its SRAM, 32 for the restores and 6 for the last read, about 66 cycles. The swap section counts the sequencer exactly at 72 cycles (613 ns) against the limit of 117 cycles (1 us), and the workload run of the testbench measures 72.
 
 Resets and test
 ---------------
