@@ -104,3 +104,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "chip reset, asserted asynchronously and released through one synchronizer per domain"
+
+# OUTPUT PADS
+# The output pads' Liberty caps their load at 2.1 to 2.6 pF, below every board load, while their tables reach 10 pF and more.
+[[timing.macro_pin]]
+name = ["pad_south_13_out_clk/pad", "pad_south_14_out_valid/pad", "pad_south_15_out_data_3/pad", "pad_south_16_out_data_2/pad", "pad_south_17_out_data_1/pad", "pad_south_18_out_data_0/pad", "pad_west_03_ring_dout/pad", "pad_north_03_status_0/pad", "pad_north_04_status_1/pad", "pad_north_08_status_2/pad", "pad_north_12_status_3/pad", "pad_north_13_status_4/pad", "pad_east_13_scan_out_0/pad", "pad_east_14_scan_out_1/pad"]
+reason = "the board loads of the specification (10 pF) lie above the pads' stated limit but inside their delay tables"
