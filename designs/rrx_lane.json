@@ -2,11 +2,7 @@
   "top": "rrx_lane",
   "files": [
     "rtl/lib/rrx_clock_gate.v",
-    "rtl/lib/rrx_clock_mux.v",
-    "rtl/lib/rrx_reset_sync.v",
     "rtl/lib/rrx_sram_256x64.v",
-    "rtl/lib/rrx_sram_512x32.v",
-    "rtl/lib/rrx_sync.v",
     "rtl/lane/rrx_acs_metrics.v",
     "rtl/lane/rrx_acs_minimum.v",
     "rtl/lane/rrx_acs_pass.v",
@@ -40,10 +36,8 @@
   "bench": {
     "top": "brno_rrx_tb",
     "files": [
-      "rtl/lib/rrx_clock_gate.v",
       "rtl/lib/rrx_clock_mux.v",
       "rtl/lib/rrx_reset_sync.v",
-      "rtl/lib/rrx_sram_256x64.v",
       "rtl/lib/rrx_sram_512x32.v",
       "rtl/lib/rrx_sync.v",
       "rtl/chip/brno_rrx.v",

@@ -7,8 +7,27 @@ synth = "build/rrx_lane/1_synth.v"
 odb = "build/rrx_lane/7_finish.odb"
 gds = "build/rrx_lane/rrx_lane.gds"
 
+# The lane is tested where it stands, so the chip's frame buffers and pads are simulated too.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
@@ -32,3 +51,13 @@ input_ns = [0.15, 3.0]
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["smp_i[0]", "smp_i[1]", "smp_i[2]", "smp_q[0]", "smp_q[1]", "smp_q[2]"]
+reason = "the front end takes the upper seven bits of each sample, as its specification section derives; the chip keeps the full 10-bit bus for the digitizer"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane has no clock mux or reset bypass of its own; the chip's reset synchronizers take scan_mode, and the port keeps the lane's scan ports uniform"
