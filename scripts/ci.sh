@@ -6,6 +6,7 @@ mkdir -p build/ci
 passed=0
 failed=0
 failures=()
+jobs=${CI_JOBS:-14}
 
 step() {
   local name=$1
@@ -32,8 +33,8 @@ signoff_step() {
 }
 
 step lock signoff lock
-signoff_step lane_function signoff/rrx_lane.toml --only lock,design,bench,mutants -j 14
-signoff_step chip_function signoff/brno_rrx.toml --only lock,design,bench,mutants -j 14
+signoff_step lane_function signoff/rrx_lane.toml --only lock,design,bench,mutants -j "$jobs"
+signoff_step chip_function signoff/brno_rrx.toml --only lock,design,bench,coverage,mutants -j "$jobs"
 step pad_connectivity make pads-proof
 step lane_place make lane-place
 step lane_floorplan_targets make lane-check
