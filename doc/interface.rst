@@ -102,7 +102,7 @@ Functional operation needs ``scan_mode`` and ``scan_en`` low. The pad ring adds 
 Sample input
 ------------
 
-``smp_data`` is valid from 4 ns after each ``smp_clk`` edge until 1 ns after the next edge. The chip captures I at a rising edge and Q at the following falling edge, and the pair forms one sample. Samples go through an 8-entry asynchronous FIFO into ``clk_core`` and are broadcast to every lane as a one-cycle ``smp_valid`` with ``smp_i`` and ``smp_q``. The read side takes at most one entry every two cycles and never stalls. Samples that find the FIFO full are dropped, and ``FLAGS.fifo_overflow`` is set. While the read side is held in reset, the write side is held clear and drops samples without setting the flag, so at 40 MS/s the flag never rises in normal operation.
+``smp_data`` is valid from 4 ns after each ``smp_clk`` edge until 1 ns after the next edge. The chip captures I at a rising edge and Q at the following falling edge, and the pair forms one sample. A pair enters the FIFO at the next rising edge of ``smp_clk``, so while ``smp_clk`` is stopped the last pair captured waits and reaches the lanes first when the clock runs again. Samples go through an 8-entry asynchronous FIFO into ``clk_core`` and are broadcast to every lane as a one-cycle ``smp_valid`` with ``smp_i`` and ``smp_q``. The read side takes at most one entry every two cycles and never stalls. Samples that find the FIFO full are dropped, and ``FLAGS.fifo_overflow`` is set. While the read side is held in reset, the write side is held clear and drops samples without setting the flag, so at 40 MS/s the flag never rises in normal operation.
 
 A lane that is frozen ignores ``smp_valid``, so its samples are dropped.
 
@@ -111,7 +111,7 @@ Output port
 
 ``out_clk`` is ``clk_half``, a divide-by-two of ``clk_core`` (58.75 MHz, 17.02 ns), forwarded through its pad. ``out_valid`` and ``out_data`` are launched on the falling edge of ``clk_half``, so the host samples them at the rising edge of ``out_clk`` in the middle of the eye. The host needs 3 ns of setup and 1.5 ns of hold there, into 10 pF.
 
-``out_clk`` is low while the core domain is in reset and toggles from the first ``clk_core`` rising edge after the core domain's reset is released. ``out_data`` is zero after a chip reset until the first burst, and between bursts it holds the last nibble sent.
+``out_clk`` is low while the core domain is in reset and toggles from the first ``clk_core`` rising edge after the core domain's reset is released. ``out_valid`` and ``out_data`` are low while the core domain is in reset. ``out_data`` is zero after a chip reset until the first burst, and between bursts it holds the last nibble sent.
 
 A burst is one descriptor word followed by 1 to 64 data words of one frame. Each 32-bit word goes out as eight nibbles, bits [31:28] first. ``out_valid`` is high on every nibble of a burst, and low for at least one ``out_clk`` cycle between bursts.
 
@@ -327,7 +327,7 @@ Words 0 to 7 of a session are set-up words that belong to the host. A restore lo
 Schedule and swap
 -----------------
 
-``SCHEDULE`` names the session of each lane for the next slot. It is sampled at the rising edge of ``slot_strobe`` (after a two-stage synchronizer), so a write during a swap applies to the next one.
+``SCHEDULE`` names the session of each lane for the next slot. The session field of a lane whose enable bit is clear is ignored. It is sampled at the rising edge of ``slot_strobe`` (after a two-stage synchronizer), so a write during a swap applies to the next one.
 
 A swap runs as follows.
 

@@ -230,6 +230,35 @@ module brno_rrx_tb;
     status_last = now;
   end
 
+  // OUTPUT CLOCK AND RESET VALUES
+  // The core domain leaves reset at the second clk_core edge after rst_n rises (its two-stage
+  // synchronizer). out_clk rises at the next edge and then at every second one.
+  localparam int CORE_RELEASE_EDGES = 2;
+  longint release_core_cycles = 0;
+  longint out_clk_rise_cycles = -1;
+
+  always @(posedge out_clk) begin
+    if (!rst_n)
+      fail("out_clk rose while rst_n is low");
+    else if (out_clk_rise_cycles < 0 && core_cycles - release_core_cycles != CORE_RELEASE_EDGES + 1)
+      fail($sformatf("out_clk first rose %0d clk_core edges after rst_n rose, not %0d",
+                     core_cycles - release_core_cycles, CORE_RELEASE_EDGES + 1));
+    else if (out_clk_rise_cycles >= 0 && core_cycles - out_clk_rise_cycles != 2)
+      fail($sformatf("out_clk rose %0d clk_core edges after its last rise", core_cycles - out_clk_rise_cycles));
+    out_clk_rise_cycles = core_cycles;
+  end
+
+  always @(rst_n) begin
+    if (rst_n) begin
+      release_core_cycles = core_cycles;
+      out_clk_rise_cycles = -1;
+    end else if ($realtime > 0) begin
+      #1;
+      if (out_clk !== 1'b0 || out_valid !== 1'b0 || out_data !== 4'd0)
+        fail($sformatf("out_clk %b, out_valid %b, out_data %h after rst_n fell", out_clk, out_valid, out_data));
+    end
+  end
+
   // STROBE
   task automatic strobe(input int kind, input longint width_ns);
     if (kind == STROBE_IGNORED) begin
@@ -253,11 +282,15 @@ module brno_rrx_tb;
   endtask
 
   // strobe or reset timed by the ring master, so that it lands inside a packet
+  int action_delay_ns = 0;   // the strobe follows its bit by this much
+
   always @(ring.action_toggle) begin
-    if (ring.action == 0)
+    if (ring.action == 0) begin
+      #(action_delay_ns);
       strobe(STROBE_SWAP, 100);
-    else
+    end else begin
       chip_reset_assert();
+    end
   end
 
   task automatic chip_reset_assert();
@@ -275,6 +308,14 @@ module brno_rrx_tb;
     if (in_swap || strobe_pending)
       fail($sformatf("swap did not end within %0d ns", timeout_ns));
   endtask
+
+  // RESET AT THE START
+  // rst_n falls just after time zero, so that every asynchronous reset acts whatever the flops and
+  // rst_n itself start at.
+  initial begin
+    rst_n = 1;
+    #(0.5) rst_n = 0;
+  end
 
   // SCRIPT
   logic [191:0] script [0:8191];
@@ -317,7 +358,6 @@ module brno_rrx_tb;
     longint arg;
     int refused;
 
-    rst_n = 0;
     slot_strobe = 0;
     scan_mode = 0;
     scan_en = 0;
@@ -357,9 +397,11 @@ module brno_rrx_tb;
             end
           join_none
         end
-        OP_RING:
+        OP_RING: begin
+          action_delay_ns = int'(arg[31:16]);
           ring.transfer(packet, kind, expect_data, mask, slot, refused, pc, flags[0], flags[1] ? int'(arg[7:0]) : -1,
                         int'(arg[15:8]));
+        end
         OP_WAIT_NS:
           #(arg);
         OP_WAIT_SAMPLE: begin

@@ -92,6 +92,7 @@ module rrx_tb_output_monitor #(
   int          frames = 0;
   int          last_grant = LANES - 1;
   int          port_reset = 0;   // 1: a reset of the port may begin, 2: the port is held in reset
+  logic [3:0]  last_nibble = 4'd0;  // out_data outside bursts: zero after a chip reset, then the last nibble sent
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -115,6 +116,7 @@ module rrx_tb_output_monitor #(
   // Chip reset clears the frame counters, so the bench's counts restart with them.
   task automatic chip_reset();
     nibbles = 0;
+    last_nibble = 4'd0;
     last_grant = LANES - 1;
     for (int l = 0; l < LANES; l++) begin
       if (in_frame[l])
@@ -301,9 +303,12 @@ module rrx_tb_output_monitor #(
       fail($sformatf("out_valid/out_data changed %.2f ns before out_clk rose", $realtime - last_change));
     if (out_valid && (!chip_rst_n || port_reset == 2))
       fail("out_valid high while the output port is in reset");
+    if (chip_rst_n && !out_valid && out_data !== last_nibble)
+      fail($sformatf("out_data is %h between bursts, not the last nibble sent (%h)", out_data, last_nibble));
     if (!chip_rst_n) begin
       nibbles = 0;
     end else if (out_valid) begin
+      last_nibble = out_data;
       word = {word[27:0], out_data};
       nibbles++;
       if (nibbles % 8 == 0) begin

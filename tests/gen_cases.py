@@ -63,6 +63,9 @@ ACQUIRE_US = 300.0
 END_MARGIN_US = 10.0
 RESET_MARGIN_US = 60.0
 SWAP_US = 2.0
+# A strobe this long after bit 0 of a lane-reset write lands the reset about ten cycles into the
+# save of a lane that freezes on input idleness.
+TORN_SAVE_DELAY_NS = 70
 
 CLASS_REQUIRED, CLASS_OPTIONAL, CLASS_ANY_BAD = 0, 1, 2
 
@@ -104,7 +107,7 @@ class Run:
         self.line_free_ns = 0.0
         self.last_start_ns = -1e9
         self.figures = False
-        # per lane: [session, lander, release sample, end sample, how it ends, new session, gaps...]
+        # per lane: [session, lander, release sample, end sample, how it ends, new session, lead sample, gaps...]
         self.slots = {lane: [] for lane in range(LANES)}
         self.live = {lane: None for lane in range(LANES)}
         self.session_lander = {}
@@ -117,6 +120,12 @@ class Run:
         self.drop_checks = []
         self.expected = None
         self.model = {}
+        self.clock_running = True
+        self.held_sample = None      # sample waiting in the capture flops while smp_clk is stopped
+        self.aligned = {}            # the workload's longest frame of each lander
+        self.exact_ends = set()      # slots that end at a known sample: (lane, index)
+        self.context_checks = []     # (record, slot, word, half) compared with the models' saves
+        self.must_arrive = set()     # frames required even though they end just before a strobe
 
     # SCRIPT RECORDS
     def record(self, op, kind=0, flags=0, slot=0, pkt=0, expect=0, mask=0, arg=0):
@@ -126,12 +135,13 @@ class Run:
 
     def ring(self, pkt, kind=EQUAL, expect=0, mask=0xFFFFFFFF, slot=0, refused=REFUSED_NO, at_release=False,
              action=None):
-        """One packet; action (kind, bit) strobes (0) or resets the chip (1) while that bit is sent."""
+        """One packet; action (kind, bit[, delay]) strobes (0) or resets the chip (1) while that bit is
+        sent, a strobe delay_ns after the bit."""
         flags = (refused << 6) | (1 if at_release else 0)
         arg = 0
         if action is not None:
             flags |= 2
-            arg = (action[0] << 8) | action[1]
+            arg = (action[0] << 8) | action[1] | ((action[2] if len(action) > 2 else 0) << 16)
         self.record(OP_RING, kind, flags, slot, pkt, expect, mask, arg)
         start = max(self.now_ns + RING_NS, self.line_free_ns)
         if action is not None:
@@ -207,12 +217,15 @@ class Run:
             self.write(CTX_ADDR, (session << 8) | word)
             self.write(CTX_CMD, 1)
 
-    def set_schedule(self, lanes):
-        """lanes: session or None for each lane."""
+    def set_schedule(self, lanes, idle_fields=None):
+        """lanes: session or None for each lane; idle_fields: session fields written for idle lanes,
+        which must have no effect."""
         value = 0
         for lane, session in enumerate(lanes):
             if session is not None:
                 value |= (session | 0x20) << (8 * lane)
+            elif idle_fields is not None:
+                value |= idle_fields[lane] << (8 * lane)
         self.write(SCHEDULE, value)
         self.schedule = dict(enumerate(lanes))
 
@@ -242,9 +255,10 @@ class Run:
         if kind == STROBE_SWAP:
             self.swap_effects(sample, lanes_in_reset)
 
-    def swap_effects(self, sample, lanes_in_reset=()):
+    def swap_effects(self, sample, lanes_in_reset=(), release=None, lead=None):
         self.swaps += 1
-        release = sample + sample_of_us(SWAP_US)
+        if release is None:
+            release = sample + sample_of_us(SWAP_US)
         for lane in range(LANES):
             self.end_slot(lane, sample, "strobe")
         for lane in range(LANES):
@@ -254,7 +268,7 @@ class Run:
             if session is not None:
                 self.state_session[lane] = session
                 self.slots[lane].append([session, self.session_lander[session], release, None, None,
-                                         session in self.fresh])
+                                         session in self.fresh, lead])
 
     def end_slot(self, lane, sample, how):
         """A slot ends at a strobe (saved), or at a reset that drops the frame in progress uncounted."""
@@ -267,6 +281,69 @@ class Run:
         self.live[lane] = None
         if how != "strobe":
             self.state_valid[lane] = False
+
+    # EXACT SLOT EDGES
+    # With smp_clk stopped around a swap, the lanes freeze on input idleness after the last sample
+    # and restart with the first one after the clock runs again, so the models see exactly the
+    # lanes' samples and their saved loop state is known bit for bit.
+    def clock_stop(self, sample):
+        """smp_clk stops after the rising edge of this sample: the lanes get every sample before it,
+        and this one waits in the capture flops until the clock runs again."""
+        if not self.clock_running:
+            raise RuntimeError("%s: smp_clk is stopped already" % self.name)
+        self.wait_sample(sample)
+        self.wait_ns(10)
+        sample_clock(self, False)
+        self.held_sample = sample
+
+    def clock_start(self, sample):
+        """smp_clk runs again from the rising edge of the sample after this one."""
+        self.wait_sample(sample)
+        self.wait_ns(10)
+        sample_clock(self, True)
+
+    def strobe_stopped(self, restart, lanes_in_reset=(), ignored_inside=False):
+        """A swap while smp_clk is stopped; the next slot starts with the held sample. With no restart
+        sample the clock stays stopped, which is only for a swap to an all-idle schedule."""
+        held = self.held_sample
+        # the lanes freeze after 32 cycles without a sample
+        self.wait_ns(1000)
+        self.record(OP_STROBE, flags=STROBE_SWAP, arg=100)
+        self.now_ns += 100
+        for lane in range(LANES):
+            if self.live[lane] is not None:
+                self.exact_ends.add((lane, len(self.slots[lane]) - 1))
+        self.swap_effects(held, lanes_in_reset, release=None if restart is None else restart + 1, lead=held)
+        if ignored_inside:
+            self.record(OP_STROBE, flags=STROBE_IGNORED, arg=50)
+        self.wait_swap()
+        if restart is not None:
+            self.clock_start(restart)
+
+    def last_save(self, session):
+        """The slot whose save the store holds for a session; every slot since its start values must
+        have exact edges."""
+        chain = sorted(((slot[2], lane, index) for lane in range(LANES)
+                        for index, slot in enumerate(self.slots[lane])
+                        if slot[0] == session and slot[3] is not None))
+        fresh = [position for position, (_, lane, index) in enumerate(chain) if self.slots[lane][index][5]]
+        if not chain or not fresh:
+            raise RuntimeError("%s: session %d has no save from start values" % (self.name, session))
+        for _, lane, index in chain[fresh[-1]:]:
+            slot = self.slots[lane][index]
+            if slot[6] is None or (lane, index) not in self.exact_ends or len(slot) > 7:
+                raise RuntimeError("%s: session %d has a slot without exact edges" % (self.name, session))
+        return chain[-1][1:]
+
+    def read_saved(self, session, words=None):
+        """Loop-state words of a session's last save, read back and compared with the models."""
+        key = self.last_save(session)
+        for word, halves in words or READBACK_WORDS:
+            self.write(CTX_ADDR, (session << 8) | word)
+            self.write(CTX_CMD, 2)
+            for half in halves:
+                self.context_checks.append((len(self.records), key, word, half))
+                self.read(CTX_DATA_LO + half, 0)
 
     def wait_swap(self):
         self.record(OP_WAIT_SWAP, arg=20000)
@@ -294,7 +371,7 @@ class Run:
         for lane in range(LANES):
             for index, slot in enumerate(self.slots[lane]):
                 session, lander_index, release, end, how = slot[:5]
-                gaps = slot[6:]
+                gaps = slot[7:]
                 result = self.model[(lane, index)]
                 decoded = result["frames"]
                 # a reset loses what is still in the decoder, a strobe flushes it
@@ -309,7 +386,13 @@ class Run:
                     for first, last in gaps:
                         if stop > first - margin and start < last + acquire:
                             settled = False
-                    if stop <= end - margin:
+                    if frame in self.must_arrive:
+                        # its last bits are still in the decoder at the strobe and leave with the flush
+                        if not (intact and settled and stop <= end):
+                            raise RuntimeError("%s: lane %d: frame ending at sample %d before the strobe at %d "
+                                               "cannot be required" % (self.name, lane, stop, end))
+                        klass = CLASS_REQUIRED
+                    elif stop <= end - margin:
                         if intact and settled:
                             klass = CLASS_REQUIRED
                         else:
@@ -387,6 +470,9 @@ class Run:
             word = self.records[index]
             word &= ~(((1 << 64) - 1) << 48)
             self.records[index] = word | (low << 80) | (high << 48)
+        for index, key, word, half in self.context_checks:
+            value = (self.model[key]["saved"][word - 8] >> (32 * half)) & 0xFFFFFFFF
+            self.records[index] = (self.records[index] & ~(0xFFFFFFFF << 80)) | (value << 80)
         directory = CASES / self.name
         directory.mkdir(parents=True, exist_ok=True)
         watchdog_us = int(self.duration_us * 1.2 + 200)
@@ -410,7 +496,7 @@ def receive_session(job):
     i, q, setup, slots, tolerance, sent_bad = job
     state = None
     results = {}
-    for key, release, end, how, gaps, fresh in slots:
+    for key, release, end, how, gaps, fresh, lead in slots:
         if fresh:
             state = None
         words = list(setup) + [0] * 24
@@ -428,22 +514,34 @@ def receive_session(job):
         keep = np.ones(end - release, dtype=bool)
         for first, last in gaps:
             keep[max(0, first - release):max(0, last - release)] = False
-        for symbol in front.run(i[release:end][keep], q[release:end][keep]):
+        # a sample held in the capture flops across a stopped smp_clk reaches the lane first
+        head = [] if lead is None else [lead]
+        for symbol in front.run(np.concatenate([i[head], i[release:end][keep]]),
+                                np.concatenate([q[head], q[release:end][keep]])):
             decoder.symbol(symbol)
         front.freeze()
+        before_flush = len(decoder.delivered_bits())
         if how == "strobe":
             decoder.flush()
-        unit.bits(decoder.delivered_bits())
+        delivered = decoder.delivered_bits()
+        unit.bits(delivered[:before_flush])
+        # the polarity saved in word 23 is the one at the flush, before any flip among the flushed bits
+        polarity = unit.invert
+        unit.bits(delivered[before_flush:])
+        saved = None
         if how == "strobe":
             unit.bit_end()
             saved = front.save()
             decoder_words = {word: decoder.read_word(word) for word in range(23, 32)}
-            decoder_words[23] = (decoder_words[23] & ~(1 << 5)) | (unit.invert << 5)
+            decoder_words[23] = (decoder_words[23] & ~(1 << 5)) | (polarity << 5)
             state = {"front": saved[0:3], "decoder": decoder_words}
+            saved = list(saved[0:15]) + [decoder_words[word] for word in range(23, 32)]
         intact = {bytes(f["data"]): f["crc_ok"] for f in unit.frames}
         damaged = [release + (f["bit_index"] + DECODER_DELAY_BITS) * SAMPLES_PER_BIT
                    for f in unit.frames if not f["crc_ok"] and bytes(f["data"]) not in sent_bad]
-        results[key] = {"frames": intact, "damaged": damaged, "drop_slot": unit.counts["drop_slot"] > 0}
+        ends = {bytes(f["data"]): f["bit_index"] for f in unit.frames}
+        results[key] = {"frames": intact, "damaged": damaged, "drop_slot": unit.counts["drop_slot"] > 0,
+                        "saved": saved, "ends": ends}
     return results
 
 
@@ -451,10 +549,10 @@ def model_jobs(run, i, q):
     by_session = {}
     for lane in range(LANES):
         for index, slot in enumerate(run.slots[lane]):
-            session, lander, release, end, how, fresh = slot[:6]
+            session, lander, release, end, how, fresh, lead = slot[:7]
             if end is None:
                 raise RuntimeError("%s: lane %d slot never ends" % (run.name, lane))
-            by_session.setdefault(session, []).append(((lane, index), release, end, how, slot[6:], fresh))
+            by_session.setdefault(session, []).append(((lane, index), release, end, how, slot[7:], fresh, lead))
     jobs = []
     for session, slots in by_session.items():
         slots.sort(key=lambda entry: entry[1])
@@ -491,6 +589,8 @@ def start(run, registers=False):
     run.record(OP_RESET, arg=1)
     # the first cycle after the ring domain's release is tested in chip_reset alone
     run.wait_ns(6000)
+    # no lane takes samples before the first swap, so the samples stop until then
+    run.clock_stop(run.now_sample() + 8)
     run.status(0b00111, 0b01111)
     if registers:
         for address in REGISTERS:
@@ -535,6 +635,9 @@ def final_idle(run, sample):
 
 def sample_clock(run, running):
     run.record(OP_CLOCK, slot=1, arg=1 if running else 0)
+    run.clock_running = running
+    if running:
+        run.held_sample = None
 
 
 def set_up_slot(run, sessions, schedule):
@@ -555,9 +658,13 @@ def first_strobe(run, strobe_us):
     run.write(FLAGS, 0xFFFFFFFF)
 
 
-def closing(run, final_us):
+def closing(run, final_us, drain_us=40.0):
+    """Last swap to an all-idle schedule, then the counters once the output port has sent every frame
+    (three 2,048-byte frames take about 210 us)."""
     final_idle(run, sample_of_us(final_us))
-    run.wait_ns(120000)
+    # every lane is idle, so the samples stop to shorten the simulation
+    sample_clock(run, False)
+    run.wait_ns(drain_us * 1000)
     run.check_counters()
     run.end()
 
@@ -573,9 +680,15 @@ def read_words(run, session, words, kind, group=0):
 # Loop-state words that the lane saves and reads back: the front end's and the decoder's
 LOOP_WORDS = (8, 9, 10, 23, 24, 31)
 
+# Saved words compared bit for bit with the models, with the halves read (0 low, 1 high): NCO phase
+# and offset, Gardner integrator, timing, pair phase and node synchronization, and a metric word.
+READBACK_WORDS = ((8, (0, 1)), (9, (1,)), (10, (0,)), (23, (0, 1)), (31, (0,)))
+
 
 # RUNS
-def run_workload():
+def run_workload(earlier_bits=(0, 0, 0)):
+    """earlier_bits: how many bits each lander's longest frame ends before the common sample, so that
+    its last CRC bit is the first bit of a 16-bit decoder block (found from the models)."""
     landers = lander_set(1, phases=(10.0, 120.0, 300.0), dopplers=(-6e3, 9e3, 3e3), ppms=(35.0, 80.0, 20.0))
     run = Run("workload", 1, landers)
     run.figures = True
@@ -585,9 +698,15 @@ def run_workload():
     strobes = [t0, t0 + 650.0, t0 + 1300.0]
     aligned_end = sample_of_us(strobes[2] + ACQUIRE_US + 8050.0 + 40.0)
     final = us_of_sample(aligned_end) + 150.0
-    for lander in landers:
-        lander.frames_until_sample(sample_of_us(strobes[2] + ACQUIRE_US) - 5000, [40, 6, 23, 64, 12])
-        lander.frame(2048, end_sample=aligned_end)
+    run.aligned = {}
+    for index, lander in enumerate(landers):
+        # every lane has just received the last CRC bit of a frame when the second strobe comes
+        lander.frames_until_sample(sample_of_us(strobes[1] - 180.0), [40, 6, 23, 64, 12])
+        run.must_arrive.add(lander.frame(32, end_sample=sample_of_us(strobes[1] - 2.0)))
+        lander.idle_until_sample(sample_of_us(strobes[1] + 30.0))
+        lander.frames_until_sample(sample_of_us(strobes[2] + ACQUIRE_US) - 5000, [64, 12, 40, 6, 23])
+        bit = 2 * tx.SAMPLE_RATE / lander.symbol_rate
+        run.aligned[index] = lander.frame(2048, end_sample=aligned_end - earlier_bits[index] * bit)
         lander.frames_until_sample(sample_of_us(final + 300.0), [20, 64])
 
     first_strobe(run, strobes[0])
@@ -597,7 +716,7 @@ def run_workload():
         run.strobe(sample_of_us(strobes[index + 1]))
         run.wait_swap()
         run.check_state()
-    closing(run, final)
+    closing(run, final, drain_us=120.0)
     return run
 
 
@@ -611,7 +730,6 @@ def run_polarity():
     run.write(FRAME_CONFIG, 2)
     run.read(FRAME_CONFIG, 2)
     run.write(FRAME_CONFIG, 1)
-    sample_clock(run, False)
     # session 0 written by the host and never scheduled: the first strobe must not save over it
     run.fill_words(0, LOOP_WORDS, 0x0123456789ABCDEF)
     # start values replace whatever loop state a new session holds in the store
@@ -622,7 +740,8 @@ def run_polarity():
     run.read(SCHEDULE, 0x232221)
     run.sync()
     t0 = math.ceil(run.now_ns / 1000.0) + 25.0
-    release = sample_of_us(t0 + SWAP_US)
+    restart = sample_of_us(t0 + 6.0)
+    release = restart + 1
     odd_symbol_at(landers[1], release, odd=True)
     odd_symbol_at(landers[2], release, odd=True)
     odd_symbol_at(landers[0], release, odd=False)
@@ -631,11 +750,9 @@ def run_polarity():
         lander.frame(40, good_crc=(index != 2))
         lander.frames_until_sample(sample_of_us(t0 + 1400.0), [64, 17, 10])
 
-    run.wait_sample(sample_of_us(t0 - 20.0))
-    sample_clock(run, True)
-    run.strobe(sample_of_us(t0))
-    run.record(OP_STROBE, flags=STROBE_IGNORED, arg=50)
-    run.wait_swap()
+    # smp_clk runs again only after the first swap, so each lane's first sample is known
+    run.wait_sample(sample_of_us(t0))
+    run.strobe_stopped(restart, ignored_inside=True)
     run.check_state()
     run.read(FLAGS, FLAG_STROBE_IGNORED, ~FLAG_FIFO_OVERFLOW)
     run.status(0b10000, 0b11111)
@@ -658,9 +775,22 @@ def run_polarity():
     run.check_state()
     run.write(FLAGS, FLAG_DUPLICATE)
     run.read(NEW_SESSION, 0b1110)
-    final_idle(run, sample_of_us(t0 + 950.0))
+
+    # every session saved at a known sample and restored on another lane for a short slot, then saved
+    # again with smp_clk stopped and read back
+    run.set_schedule([3, 1, 2])
+    run.sync()
+    run.clock_stop(sample_of_us(t0 + 950.0))
+    run.strobe_stopped(sample_of_us(t0 + 956.0))
+    run.check_state()
     run.read(NEW_SESSION, 0)
-    run.wait_ns(120000)
+    run.set_schedule([None, None, None])
+    run.sync()
+    run.clock_stop(run.now_sample() + sample_of_us(10.0))
+    run.strobe_stopped(None)
+    run.check_state()
+    for session in (3, 1, 2):
+        run.read_saved(session)
     run.check_counters()
     run.read(FLAGS, 0x4 << 16, (0x4 << 16) | 0xF)
     run.end()
@@ -678,6 +808,10 @@ def run_slots():
         # a frame in flight at the second strobe on every lane
         lander.frames_until_sample(sample_of_us(strobes[1] - 120.0), [12, 30, 6, 44])
         lander.frame(60)
+        # every lane has just received the last CRC bit of a frame when the last strobe comes
+        lander.frames_until_sample(sample_of_us(strobes[3] - 90.0), [30, 12, 50, 6])
+        run.must_arrive.add(lander.frame(12, end_sample=sample_of_us(strobes[3] - 2.0)))
+        lander.idle_until_sample(sample_of_us(strobes[3] + 20.0))
         lander.frames_until_sample(sample_of_us(strobes[3] + 300.0), [30, 12, 50, 6])
     first_strobe(run, strobes[0])
 
@@ -833,7 +967,46 @@ def run_stall():
     final_idle(run, sample_of_us(t0 + 1400.0))
     run.strobe(sample_of_us(t0 + 1410.0))
     run.wait_swap()
-    run.wait_ns(120000)
+
+    # A reset of lane 0 cuts its save of session 14, the only save of the swap, and lane 2 restores
+    # session 14 in the same swap from start values, with its NEW_SESSION bit set by the chip.
+    # Lane 1 restores session 15 in that swap from its saved state.
+    run.write(NEW_SESSION, 1 << 15)
+    run.fresh.add(15)
+    run.set_schedule([14, 15, None])
+    run.sync()
+    run.clock_stop(run.now_sample() + sample_of_us(2.0))
+    run.strobe_stopped(run.held_sample + sample_of_us(6.0))
+    # lane 1 idle, with the field of session 14 written but not enabled
+    run.set_schedule([14, None, None], idle_fields=[0, 14, 0])
+    run.sync()
+    run.clock_stop(run.now_sample() + sample_of_us(10.0))
+    run.strobe_stopped(run.held_sample + sample_of_us(6.0))
+    run.set_schedule([None, 15, 14])
+    run.sync()
+    run.clock_stop(run.now_sample() + sample_of_us(10.0))
+    held = run.held_sample
+    restart = held + sample_of_us(30.0)
+    run.wait_ns(1000)
+    run.record(OP_FREEZE_ALLOW, arg=0b001)
+    run.ring(packet(1, CONTROL, 0b001), action=(0, 0, TORN_SAVE_DELAY_NS))
+    run.end_slot(0, held, "reset")
+    run.fresh.add(14)
+    run.swap_effects(held, lanes_in_reset=(0,), release=restart + 1, lead=held)
+    run.wait_swap()
+    run.read(NEW_SESSION, 1 << 14, (1 << 14) | (1 << 15))
+    run.clock_start(restart)
+    run.write(CONTROL, 0)
+    run.check_state()
+    run.record(OP_FREEZE_ALLOW, arg=0)
+    run.set_schedule([None, None, None])
+    run.sync()
+    run.clock_stop(run.now_sample() + sample_of_us(10.0))
+    run.strobe_stopped(None)
+    run.check_state()
+    run.read(NEW_SESSION, 0, (1 << 14) | (1 << 15))
+    run.read_saved(15)
+    run.read_saved(14)
     run.check_counters()
     run.end()
     return run
@@ -869,6 +1042,8 @@ def run_soft_resets():
     run.record(OP_PORT_RESET, arg=0)
     run.write(CONTROL, 0)
     run.sync()
+    # neither reset raises a flag (a damaged frame may raise bad_crc)
+    run.read(FLAGS, 0, 0x770F)
 
     # the first restore after the lane reset
     run.set_schedule([17, 18, 19])
@@ -879,7 +1054,7 @@ def run_soft_resets():
     run.check_state()
 
     # sample path reset: no samples reach the lanes
-    first = run.now_sample() + sample_of_us(20.0)
+    first = run.now_sample() + sample_of_us(13.6)
     run.wait_sample(first)
     run.write(CONTROL, 0b010000)
     run.wait_ns(30000)
@@ -887,10 +1062,35 @@ def run_soft_resets():
     last = run.now_sample()
     for lane in range(LANES):
         run.gap(lane, first, last)
-    # a sample may find the FIFO full while the reset holds its read side, so clear the flag
-    run.write(FLAGS, FLAG_FIFO_OVERFLOW)
-    closing(run, us_of_sample(last) + 480.0)
+    # the write side is held clear while the read side is in reset, so no sample sets the flag
+    run.read(FLAGS, 0, FLAG_FIFO_OVERFLOW)
+    final_idle(run, sample_of_us(us_of_sample(last) + 480.0))
+    overflow_scan(run)
+    sample_clock(run, False)
+    run.check_counters()
+    run.end()
     return run
+
+
+def overflow_scan(run, count=18):
+    """Sample-path soft resets, each finding the FIFO write pointer one sample further back.
+
+    Every reset comes at the same phase of the ring and of smp_clk, and before each one smp_clk
+    stops for one sample more than before the last, so the pointer covers all 16 values at the
+    moment the clear reaches the write side.
+    """
+    period = 576                     # samples between resets, a whole number of ring cycles
+    base = run.now_sample() + 400
+    base += (-base) % 4
+    for index in range(count):
+        stop = base + index * period
+        run.clock_stop(stop)
+        run.clock_start(stop + 1 + index % 16)
+        run.wait_sample(stop + 40)
+        run.write(CONTROL, 0b010000)
+        run.write(CONTROL, 0)
+    run.sync()
+    run.read(FLAGS, 0, FLAG_FIFO_OVERFLOW)
 
 
 def run_chip_reset():
@@ -943,18 +1143,44 @@ def run_chip_reset():
     return run
 
 
-def build():
+def block_positions(run):
+    """Position in its 16-bit decoder block of each longest frame's last CRC bit, by lander."""
+    positions = {}
+    for lane in range(LANES):
+        for index, slot in enumerate(run.slots[lane]):
+            frame = run.aligned.get(slot[1])
+            ends = run.model[(lane, index)]["ends"]
+            if frame is not None and frame.data in ends:
+                positions[slot[1]] = (ends[frame.data] - 1) % 16
+    if len(positions) != len(run.aligned):
+        raise RuntimeError("%s: the models lose a longest frame" % run.name)
+    return positions
+
+
+def model_run(run, pool):
+    # the samples last until the script ends; idle covers what the frames leave
+    run.duration_us = math.ceil(run.now_ns / 1000.0 + 20.0)
+    run.samples = sample_of_us(run.duration_us) + 64
+    i, q = write_scene(run, 1000 + run.scene)
+    for result in pool.map(receive_session, model_jobs(run, i, q)):
+        run.model.update(result)
+
+
+def build(names=()):
     CASES.mkdir(parents=True, exist_ok=True)
-    runs = [run_workload(), run_polarity(), run_slots(), run_host(), run_stall(), run_soft_resets(),
-            run_chip_reset()]
+    makers = [run_workload, run_polarity, run_slots, run_host, run_stall, run_soft_resets, run_chip_reset]
+    runs = [make() for make in makers if not names or make.__name__[4:] in names]
     with multiprocessing.Pool(4) as pool:
         for run in runs:
-            # the samples last until the script ends; idle covers what the frames leave
-            run.duration_us = math.ceil(run.now_ns / 1000.0 + 20.0)
-            run.samples = sample_of_us(run.duration_us) + 64
-            i, q = write_scene(run, 1000 + run.scene)
-            for result in pool.map(receive_session, model_jobs(run, i, q)):
-                run.model.update(result)
+            model_run(run, pool)
+            if run.name == "workload":
+                # move each longest frame so that its last CRC bit starts a decoder block
+                positions = block_positions(run)
+                run = run_workload(tuple(positions[lander] for lander in range(len(positions))))
+                model_run(run, pool)
+                positions = block_positions(run)
+                if any(positions.values()):
+                    raise RuntimeError("workload: last CRC bits at block positions %s" % positions)
             run.write_files()
             entries, drops = run.expected_frames()
             print("%-12s scene %d: %5.0f us, %3d records, frames per lane %s, DROP_SLOT %s" % (
@@ -964,4 +1190,5 @@ def build():
 
 
 if __name__ == "__main__":
-    build()
+    # names of runs to make again, or none for every run
+    build(sys.argv[1:])

@@ -100,7 +100,7 @@ While the read side is held clear its pointer is zero, it ignores the synchroniz
 
 ``RERUN`` covers a second soft reset that comes before the acknowledge of the first has fallen: the new request is raised only once the write side has seen the old one fall, so it cannot be missed. The core-domain reset leaves the handshake in ``REQUEST``, so the pointers are also rejoined after a chip reset, whichever domain is released first. While ``smp_clk`` is stopped the handshake cannot finish and the read side stays clear, which delivers nothing, as no samples arrive.
 
-Samples reach the FIFO again about three sample periods after the read side leaves ``REQUEST``. Samples written between the rise of ``soft_reset`` and the write side's clear are discarded, and such a sample may also find the FIFO full and set ``fifo_overflow``, as any sample can while the read side is held.
+Samples reach the FIFO again about three sample periods after the read side leaves ``REQUEST``. Samples written between the rise of ``soft_reset`` and the write side's clear are discarded without setting ``fifo_overflow``.
 
 Frame unit
 ----------
