@@ -36,4 +36,4 @@ Lane: first whole sign-off run
    * - DRC, LVS, router violations
      - 0, clean, 0
 
-The gate simulation failed from two of the three random starts, on the check that the output port is low 1 ns after ``rst_n`` falls, and on the check of ``out_data`` between bursts that follows from it. The failing output registers are on the chip level, which the lane's gate simulation keeps as RTL. The bench drops ``rst_n`` 0.5 ns after time zero, but a register behind a reset synchronizer whose stages start at 0 sees no falling reset edge, so it keeps its random start until its own clock runs, and ``clk_half`` does not run in reset. The all-ones start and the third seed passed. The bench's first reset needs to be preceded by a short time with ``rst_n`` high and the outputs unjudged, and the check repeated. That is open, as is ``record``, because runs/signoff.csv has no row yet.
+The gate simulation failed from two of the three random starts, on the check that the output port is low 1 ns after ``rst_n`` falls, and on the check of ``out_data`` between bursts that follows from it. The failing output registers are on the chip level, which the lane's gate simulation keeps as RTL. The bench drops ``rst_n`` 0.5 ns after time zero. Our reading, not yet confirmed by a trace, is that a register behind a reset synchronizer whose stages start at 0 sees no falling reset edge, so it keeps its random start until its own clock runs, and ``clk_half`` does not run in reset. The all-ones start and the third seed passed. If that holds, the bench's first reset needs a short time with ``rst_n`` high and the outputs unjudged ahead of it. That is open, as is ``record``, because runs/signoff.csv has no row yet.
