@@ -15,7 +15,7 @@ LANE_VIEW ?= $(if $(wildcard build/rrx_lane/rrx_lane.lef),build/rrx_lane/rrx_lan
 CHIP_LANE_ABSTRACT := $(filter $(CHIP_BUILD)/%,$(LANE_VIEW:=.lef))
 export LANE_VIEW
 
-.PHONY: chip-pads pads-proof chip-synth chip-floorplan chip-pdn chip-place
+.PHONY: chip-pads pads-proof chip-synth chip-floorplan chip-pdn chip-place chip-cts chip-route chip-finish
 
 # PAD RING
 chip-pads:
@@ -64,3 +64,20 @@ $(CHIP_BUILD)/3_pdn.odb: $(CHIP_BUILD)/2_floorplan.odb $(CHIP_FLOW)/3_pdn.tcl $(
 
 $(CHIP_BUILD)/4_place.odb: $(CHIP_BUILD)/3_pdn.odb $(CHIP_FLOW)/4_place.tcl $(CHIP_COMMON) $(CHIP_SDC)
 	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/4_place.log $(CHIP_FLOW)/4_place.tcl
+
+# CLOCK TREE, ROUTING AND FINISHING
+chip-cts: $(CHIP_BUILD)/5_cts.odb
+chip-route: $(CHIP_BUILD)/6_route.odb
+chip-finish: $(CHIP_BUILD)/brno_rrx.gds
+
+$(CHIP_BUILD)/5_cts.odb: $(CHIP_BUILD)/4_place.odb $(CHIP_FLOW)/5_cts.tcl $(CHIP_COMMON) $(CHIP_SDC)
+	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/5_cts.log $(CHIP_FLOW)/5_cts.tcl
+
+$(CHIP_BUILD)/6_route.odb: $(CHIP_BUILD)/5_cts.odb $(CHIP_FLOW)/6_route.tcl $(CHIP_COMMON) $(CHIP_SDC)
+	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/6_route.log $(CHIP_FLOW)/6_route.tcl
+
+# 7_finish.odb and the GDS come from one run.
+$(CHIP_BUILD)/7_finish.odb: $(CHIP_BUILD)/brno_rrx.gds
+$(CHIP_BUILD)/brno_rrx.gds: $(CHIP_BUILD)/6_route.odb $(CHIP_FLOW)/7_finish.tcl $(CHIP_COMMON) $(CHIP_SDC) \
+    $(wildcard $(LANE_VIEW).gds)
+	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/7_finish.log $(CHIP_FLOW)/7_finish.tcl

@@ -34,14 +34,14 @@ The pad table ``pads/brno_rrx_pads.tsv`` is the one source of the ring. ``script
      - 4, 4
      - 3, 3
 
-Each pad is 80 um wide and 180 um deep, and its 70 um bond pad lies outside it, 140 um in from the die edge together with the seal-ring offset. The corner cells take 180 um at each end of an edge, so the 20 pads of an edge share the die side less 2 x 320 um. At the 2,496 um die that is 1,856 um, a pitch of 92.8 um. Each pad is placed on the 1 um I/O site, with half a gap at both ends of the edge, and I/O fillers close every gap, so no supply pad abuts another pad.
+Each pad is 80 um wide and 180 um deep, and its 70 um bond pad lies outside it, 140 um in from the die edge together with the seal-ring offset. The corner cells take 180 um at each end of an edge, so the 20 pads of an edge share the die side less 2 x 320 um. At the 2,541 um die that is 1,901 um, a pitch of 95.1 um. Each pad is placed on the 1 um I/O site, with half a gap at both ends of the edge, and I/O fillers close every gap, so no supply pad abuts another pad.
 
 The south edge holds only one IOVDD and two IOVSS pads for eleven inputs and six 30 mA outputs, because its order is inherited. The other 19 I/O supply pads share the same I/O supply ring, so the output pads draw their switching current along it from the west and east edges too. Simultaneous switching of the six outputs into 10 pF is not analysed here.
 
 Die and core
 ------------
 
-Utilization is the chip-wide figure that the specification defines: every standard cell of both levels (each lane counted) and every SRAM, over the core. We take the cell areas from the latest synthesis of each level, with buffers and tie cells counted.
+Utilization is the chip-wide figure that the specification defines: every standard cell of both levels (each lane counted) and every SRAM, over the core. The 52% is a starting utilization, so we take the cell areas where both levels enter placement, with their scan flops swapped in at the floorplan. Scan flops are about a fifth of the cells and a third larger than plain ones, so the synthesis areas alone understate the starting figure.
 
 .. list-table::
    :header-rows: 1
@@ -50,34 +50,36 @@ Utilization is the chip-wide figure that the specification defines: every standa
      - cells
      - area (um2)
    * - chip level, without pads, SRAMs and lanes
-     - 9,960
-     - 227,156
+     - 9,469
+     - 265,193
    * - one lane, without its SRAM
-     - 9,397
-     - 176,728
+     - 9,005
+     - 202,033
    * - three lanes
-     - 28,191
-     - 530,183
+     - 27,015
+     - 606,100
    * - four context banks (784.48 x 118.78 um)
-     - 
+     -
      - 372,722
    * - three traceback SRAMs (in the lanes) and three frame buffers (416.64 x 191.34 um)
-     - 
+     -
      - 518,701
    * - total
-     - 38,151
-     - 1,648,762
+     - 36,484
+     - 1,762,717
 
-At 52% the core would be 1,648,762 / 0.52 = 3.17 mm2, 1,781 um on a side. The middle row, however, must hold a lane, the spine and a bank side by side, 805 + 205 + 784.5 = 1,794.5 um, so the middle row sets the core at 1,795 um and the chip-wide utilization at 51.3%. The cells came out smaller than planned (23 um2 at the chip level and 19 um2 in a lane, against 26), which is why the specification's 52% now leaves a core narrower than the middle row.
+At 52% the core is 1,762,717 / 0.52 = 3.39 mm2, 1,841 um on a side. The middle row must hold a lane, the spine and a bank side by side, 805 + 205 + 784.5 = 1,794.5 um, which fits with 45 um to spare for the spine and the bank column's edge.
 
-The scripts round the core to whole sites (0.48 um) and rows (3.78 um), which gives 1,794.72 x 1,791.72 um. Each side of the die adds 350 um for the 30 um core ring, the 180 um pad and the 140 um bond-pad and seal-ring offset, so the die is 2,496 um square, with the core's lower left corner at (350.40, 351.54) um.
+The scripts round the core to whole sites (0.48 um) and rows (3.78 um), which gives 1,839.84 x 1,837.08 um. Each side of the die adds 350 um for the 30 um core ring, the 180 um pad and the 140 um bond-pad and seal-ring offset, so the die is 2,541 um square, with the core's lower left corner at (350.40, 351.54) um. Our utilization check reads 52.15% on the floorplan databases (run brno_rrx_core_1).
 
-Note that 38,200 cells is further from the 31,000 that the lane count is chosen by than a two-lane chip would be (about 28,000). Both levels' counts moved by 10 to 20% while their RTL was being completed, so we keep the three lanes of the RTL as it stands and leave the choice to the frozen RTL. Two lanes would need a new floorplan, spine and die, reviewed again, before the flow goes past placement.
+The first floorplans sized the core at 1,795 um from the synthesis areas without scan (51.3%). With the scan flops in, that core read 54.82%, outside the band of the check, and placement ran at 75% of the standard-cell area left between the macros.
+
+The lane count was chosen at the first synthesis (three lanes, 35,663 logic cells with buffers and ties apart), as the run record of that synthesis gives.
 
 Macro placement
 ---------------
 
-Positions count from the core's lower left corner. Every macro is snapped to the rows, and the macro placer moves it by up to half a track so that its pins land on the routing grid.
+Positions count from the core's lower left corner. Every macro is snapped to the rows, and the macro placer moves it by up to half a track so that its pins land on the routing grid. The positions in the table below are those of the 1,795 um core; on the 1,840 um core the floorplan log lists them (lane 2 and the bank column keep their edges, and the 45 um go to the spine and the rows).
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +140,16 @@ Each long wire has a cycle of its own in the six-cycle read: the lane request st
 Routability
 -----------
 
-A trial global route of the placed design (ten congestion iterations) still overflows by about 7,000. The spine is within capacity, but 4,600 congested tiles are vertical crossings of the bank column, where the SRAMs leave no vertical track, and 770 run through the east pads. Every vertical net between the two bank channels, or between a channel and the south of the core, has only the spine for a path, and the bank column stands 1 um from the core's east edge. The chip keeps 70% of Metal2 and Metal3 for the router (the lane keeps 35% and 50%), which halved the overflow. A 30 um corridor east of the bank column, taken from the spine, left the overflow where it was (6,988), so the crossings come from where the channel logic is placed rather than from a missing path. The next steps are placement regions that keep each channel's stages in their channel, and a global route run to convergence. Until one converges, the spine and channel widths above are unconfirmed.
+The SRAMs block Metal1 to Metal4 and the lanes every signal layer, so the spine is the only vertical path through the middle row, and a net between two channels, or between a channel and the rows above or below the bank column, must run through it. The global router builds each net's tree from the pins' positions and only then routes each branch around the blockages, so a net with pins in channel A and channel B at the same x is joined straight across the banks between them. On the first placements such nets overflowed the bank column and the pad ring beyond it. The placement script therefore keeps each channel's logic in its channel and reaches each channel only from its mouth:
+
+- Each bank pair's named registers and clock gate, with every gate whose loads all lie among them or on the pair's SRAMs, are fenced into the rows of the channel that the pair faces during global placement. No other cell may enter, so the lanes' bank select stands in the spine.
+- The rows east of the spine above the bank column and between the frame buffer row and bank 3 are cut, because every cell there would reach a channel only across a bank.
+- Every net with pins both inside a channel (the banks' pin edges included) and outside it is split by a buffer in the spine beside the channel's mouth, once after global placement and once after the electrical repair, so that no tree joins the two channels directly.
+- The scan chains visit the flops by stretches of rows that the macros divide.
+
+With these the crossbar stands in the spine, which now carries about 560 wires between the two mouths (the four banks' 256 read data wires on their way to the lanes' bank select, the lanes' 234 request wires and the host's 72), against the 426 that its width was derived from, and each mouth carries about 500 into its channel. All other traffic between the north row and the south of the core passes the middle row there too, because lane 2 fills the row from the core's west edge. The spine's 204 um give about 425 tracks on each of Metal2 and Metal4, less about 15% under the grid's via stacks, so the chip keeps 85% of Metal2, 80% of Metal3 and 95% of Metal4 and Metal5 for the router.
+
+The trial global route of ten congestion iterations fell from 7,073 to 3,095 with these changes, but thirty iterations ended at 5,603, with the spine and the channels emptied and the north-south nets sent around the core through the pad ring. The placement is not routable with a 204 um spine, so the spine width above is not confirmed. We propose a wider spine. At 260 um (about a quarter more vertical tracks) the middle row would take 1,850 um, the core 1,850 um on a side and the die about 2,550 um. The pads move along their edges, the macros keep their arrangement, orientations and pin sides, and the chip-wide utilization falls from 51.3% to about 48%, further below the specification's 52% than the middle row already forces. A scratch placement at this size with the same scripts gave 1,440 of overflow in ten congestion iterations and 2,548 in thirty, against 3,095 and 5,603 with the 204 um spine, so the wider spine halves the overflow but does not remove it on its own. Like every change of the core, it must be reviewed again before the flow goes past placement.
 
 Scan chains
 -----------

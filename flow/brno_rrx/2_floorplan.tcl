@@ -8,7 +8,7 @@ set_level_rc
 # The core side is derived in the chip floorplan note, on whole sites and rows. Each side of
 # the die adds the 30 um core ring, the 180 um pad and 140 um for the bond pad and the
 # seal-ring offset.
-set core_target [expr {[info exists ::env(CORE_SIDE)] ? $::env(CORE_SIDE) : 1795.0}]
+set core_target [expr {[info exists ::env(CORE_SIDE)] ? $::env(CORE_SIDE) : 1840.0}]
 set core_width [expr {floor($core_target / 0.48) * 0.48}]
 set core_height [expr {floor($core_target / $row_height) * $row_height}]
 set core_x [expr {ceil(350.0 / 0.48) * 0.48}]

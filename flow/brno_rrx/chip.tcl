@@ -1,11 +1,16 @@
 source flow/common/openroad.tcl
 
 # ROUTING
-# The spine's buses need half of the vertical tracks, so the chip keeps 70% of Metal2 and
-# Metal3 for the router, where the lane keeps 35% and 50%. A trial global route of the first
-# placement overflowed half as much with these.
-dict set layer_adjustment Metal2 0.3
-dict set layer_adjustment Metal3 0.3
+# The spine carries the lanes' request and read buses and the four banks' read data between
+# the channel mouths, about 560 wires across its 204 um, and each channel's mouth about 500.
+# The chip therefore keeps 85% of Metal2, 80% of Metal3 and 95% of Metal4 and Metal5 for the
+# router, where the lane keeps 35%, 50% and 85%. Ten congestion iterations on the placement
+# with mouth buffers left 6,990 of overflow with 70% of Metal2 and Metal3 and 90% above, and
+# 3,095 with these.
+dict set layer_adjustment Metal2 0.15
+dict set layer_adjustment Metal3 0.2
+dict set layer_adjustment Metal4 0.05
+dict set layer_adjustment Metal5 0.05
 
 # VIEWS
 # Pads and the lane are macros of this level beside the SRAMs. The lane is the view that
@@ -37,4 +42,174 @@ proc instances_of {master} {
         if {[[$inst getMaster] getName] eq $master} { lappend found [list [$inst getName] $inst] }
     }
     return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+# PLACEMENT REGIONS
+# Instances whose names start with a prefix, standard cells only
+proc named_cells {prefix} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} { lappend found $inst }
+    }
+    return $found
+}
+
+# The gates that serve only the given cells: every combinational cell whose loads all lie
+# among them or on one of the given macros, followed back until no more join.
+proc exclusive_fanin {cells macros} {
+    set member [dict create]
+    foreach inst [concat $cells $macros] { dict set member [$inst getName] 1 }
+    set work $cells
+    lappend work {*}$macros
+    set added {}
+    while {[llength $work]} {
+        set inst [lindex $work end]
+        set work [lrange $work 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+            foreach source [$net getITerms] {
+                if {![$source isOutputSignal]} continue
+                set driver [$source getInst]
+                set master [$driver getMaster]
+                if {[dict exists $member [$driver getName]] || [$master isBlock] || [$master isPad]} continue
+                if {[string match *df* [$master getName]] || [string match *lgcp* [$master getName]]} continue
+                set private 1
+                foreach output [$driver getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    if {[llength [[$output getNet] getBTerms]]} { set private 0 }
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $member [[$load getInst] getName]]} { set private 0 }
+                    }
+                }
+                if {$private} {
+                    dict set member [$driver getName] 1
+                    lappend added $driver
+                    lappend work $driver
+                }
+            }
+        }
+    }
+    return $added
+}
+
+# An exclusive region: its cells are placed inside it, and no other cell is.
+proc create_fence {name box cells} {
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells { $group addInst $inst }
+    lappend ::fence_boxes $box
+    set area 0.0
+    foreach inst $cells { set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}] }
+    lassign $box x0 y0 x1 y1
+    puts [format "FENCE %s %d cells, %.0f um2 in %.1f x %.1f um" $name [llength $cells] $area \
+        [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+}
+
+# The fences serve global placement only. The detailed placer stops on grouped cells with
+# placement padding (a segmentation fault in its padding check), so the regions are removed
+# once the cells stand in them, and legalization moves them by a few sites at most.
+proc remove_fences {} {
+    foreach group [[block] getGroups] { odb::dbGroup_destroy $group }
+    foreach region [[block] getRegions] { odb::dbRegion_destroy $region }
+}
+
+# CHANNEL MOUTHS
+# A net with pins both inside a channel and outside it is split by a buffer in the spine
+# beside the channel's mouth, which drives the channel's side (or is driven by it). The
+# router builds its tree from the pins' positions, so a bus bit that reaches both channels
+# at one x would otherwise be joined straight across the banks between them, or around the
+# bank column through the pad ring. The channel reaches margin beyond the fence on both
+# sides, so that the banks' own pins count as inside. Clock nets are left to the tree builder.
+proc clock_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GCLK A_CLK clk}} { return 1 }
+    }
+    return 0
+}
+
+set channel_buffers 0
+proc buffer_channel_mouths {master margin} {
+    set master [[ord::get_db] findMaster $master]
+    set inset [dbu 8.0]
+    set count 0
+    foreach box $::fence_boxes {
+        lassign $box x0 y0 x1 y1
+        set y0 [expr {$y0 - $margin}]
+        set y1 [expr {$y1 + $margin}]
+        foreach net [[block] getNets] {
+            if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [clock_net $net]} continue
+            set inside {}
+            set outside [llength [$net getBTerms]]
+            set driver {}
+            if {[string match chanbuf_*_net [$net getName]]} continue
+            foreach iterm [$net getITerms] {
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} { lassign [inst_center [$iterm getInst]] x y }
+                set in [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
+                if {[$iterm isOutputSignal]} { set driver [list $iterm $in] }
+                if {$in} { lappend inside $iterm } else { incr outside }
+            }
+            if {![llength $inside] || !$outside || ![llength $driver]} continue
+
+            # The buffer stands at the channel's height of its pins, just west of the mouth.
+            set total 0
+            foreach iterm $inside { incr total [lindex [$iterm getAvgXY] 2] }
+            set y [expr {min($y1 - [dbu 4.0], max($y0, $total / [llength $inside]))}]
+            set name chanbuf_[incr ::channel_buffers]
+            set buffer [odb::dbInst_create [block] $master $name]
+            $buffer setLocation [expr {$x0 - $inset}] $y
+            $buffer setPlacementStatus PLACED
+            set channel_net [odb::dbNet_create [block] ${name}_net]
+            if {[lindex $driver 1]} {
+                # driven from inside: the channel's pins move to the buffer's input
+                foreach iterm $inside { $iterm disconnect; $iterm connect $channel_net }
+                [$buffer findITerm A] connect $channel_net
+                [$buffer findITerm X] connect $net
+            } else {
+                foreach iterm $inside { $iterm disconnect; $iterm connect $channel_net }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $channel_net
+            }
+            incr count
+        }
+    }
+    puts "MOUTH $count nets split at the channel mouths"
+}
+
+# Rows are cut where no cell may stand. The global placer counts every placement blockage
+# of the core into the fixed area of each fenced region, which drives a region's
+# utilization negative and the placer into divergence (GPL-0305), so keep-outs are made by
+# cutting rows instead, and the floorplan's blockages are turned into cuts the same way.
+proc cut_rows_in {x0 y0 x1 y1} {
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set site [$row getSite]
+        set pitch [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set west_sites [expr {max(0, ($x0 - [$box xMin]) / $pitch)}]
+        set east_start [expr {[$box xMin] + (($x1 - [$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+        set east_sites [expr {max(0, ([$box xMax] - $east_start) / $pitch)}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create [block] ${name}_w $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $pitch
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create [block] ${name}_e $site $east_start [$box yMin] $orient HORIZONTAL $east_sites $pitch
+        }
+    }
+}
+
+proc blockages_to_row_cuts {} {
+    foreach blockage [[block] getBlockages] {
+        if {[$blockage getInstance] ne "NULL" || [$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        cut_rows_in [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        odb::dbBlockage_destroy $blockage
+    }
 }

@@ -23,6 +23,31 @@ proc scan_flops_of {clock edge} {
     return $found
 }
 
+# Column strips within each stretch of rows that the macros divide, one stretch after the other
+# from south to north. Flops with the same macros below them share a stretch, so a chain
+# crosses a macro once between stretches rather than once in every strip.
+proc stretch_order {flops strip} {
+    set boxes [lmap inst [macro_instances] { $inst getBBox }]
+    set stretches [dict create]
+    foreach inst $flops {
+        lassign [inst_center $inst] x y
+        set key {}
+        foreach box $boxes index [lsearch -all $boxes *] {
+            if {$x > [$box xMin] && $x < [$box xMax] && [$box yMax] < $y} { lappend key $index }
+        }
+        dict lappend stretches $key $inst
+    }
+    set keyed {}
+    dict for {key members} $stretches {
+        set total 0
+        foreach inst $members { incr total [lindex [inst_center $inst] 1] }
+        lappend keyed [list [expr {$total / [llength $members]}] $members]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 $keyed] { lappend order {*}[strip_order [lindex $item 1] $strip 0] }
+    return $order
+}
+
 # Chain k runs from scan_in[k] through its chip-level flops into lane 0's chain k, and the core
 # joins the lanes' chains in order up to scan_out[k]. The flops go by domain, so that a chain
 # crosses only between clk_core and one outside clock at a time, where the constraints bound
@@ -52,9 +77,9 @@ proc stitch_chip_chains {lanes} {
     set south_count [expr {([llength $core] + [llength $half_falling] - [llength $sample_falling] - [llength $sample_rising] - [llength $ring]) / 2}]
     set south_count [expr {max(0, min([llength $core], $south_count))}]
     set chains [list \
-        [concat [strip_order $half_falling $strip 0] [strip_order [lrange $core $south_count end] $strip 0]] \
+        [concat [strip_order $half_falling $strip 0] [stretch_order [lrange $core $south_count end] $strip]] \
         [concat [strip_order $sample_falling $strip 0] [strip_order $sample_rising $strip 0] \
-                [strip_order [lrange $core 0 [expr {$south_count - 1}]] $strip 0] [strip_order $ring $strip 0]]]
+                [stretch_order [lrange $core 0 [expr {$south_count - 1}]] $strip] [strip_order $ring $strip 0]]]
 
     set lengths {}
     foreach order $chains chain {0 1} {

@@ -1,0 +1,76 @@
+source flow/brno_rrx/chip.tcl
+set ::clock_tree_built 1
+load_stage 5_cts $chip_sdc
+set_propagated_clock [all_clocks]
+
+# LANE ANTENNAS
+# The lane's abstract has no antenna values, so a net across its edge can break the rule in
+# the GDS while check_antennas passes. A diode goes beside each lane input and beside each
+# gate input that a lane drives, tied to that net.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+    global diode diodes
+    set inst [odb::dbInst_create [block] $diode lane_antenna_$diodes]
+    [$inst findITerm A] connect $net
+    $inst setLocation [expr {$x - [$diode getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    incr diodes
+}
+
+foreach lane [instances_of rrx_lane] {
+    set lane_bottom [[$lane getBBox] yMin]
+    foreach pin [$lane getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lassign [$pin getAvgXY] found x y
+        if {[$pin isInputSignal]} {
+            add_diode $net $x [expr {$lane_bottom - [dbu 20.0]}]
+            continue
+        }
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {![$load isInputSignal] || [$master isBlock] || [$master isPad]} continue
+            lassign [$load getAvgXY] found x y
+            add_diode $net $x $y
+        }
+    }
+}
+puts "ANTENNA $diodes diodes at the lanes' pins and the gates they drive"
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 6_global_route
+
+# Repair at global route, then the changed nets are routed again.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 10
+detailed_placement
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# Diodes for what the router left, and the router again on their nets, at most twice
+set rounds 0
+while {[check_antennas -report_file $build/reports/antenna.rpt] && $rounds < 2} {
+    repair_antennas
+    detailed_placement
+    detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+    incr rounds
+}
+
+estimate_parasitics -global_routing
+report_stage 6_route
+save_stage 6_route
