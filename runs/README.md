@@ -1,0 +1,42 @@
+# Runs
+
+One row for each run that decided something, with its record of the same name beside this file. Figures are at the slow corner, with ideal clocks before the clock tree, unless a row says otherwise. The lane-count study is first_synthesis.rst and the bench's mutant runs are chip_mutants_1.rst.
+
+## Lane (rrx_lane)
+
+| run | stage reached | WNS (ns) | TNS (ns) | hold (ns) | overflow | DRC | area |
+|---|---|---|---|---|---|---|---|
+| rrx_lane_flow_dev | placement, development top (no figures kept) | - | - | - | - | - | - |
+| rrx_lane_place_1, first run | placement, first lane RTL, slow corner, ideal clocks | -1.122 | -39.339 | -0.662 | not routed | not run | 346,204 um2 with SRAM, 73% |
+| rrx_lane_place_1, second run | placement, later lane RTL, chains removed, no padding | -0.416 | -16.815 | -0.659 | not routed | not run | 321,049 um2 with SRAM, 68% |
+| rrx_lane_place_2, ABC at 8.51 ns | placement, frozen RTL | -0.123 | -1.031 | -0.675 | not routed | not run | 306,913 um2 with SRAM, 65% |
+| rrx_lane_place_2, ABC at 6 ns | placement, frozen RTL | -0.196 | -5.142 | -0.691 | not routed | not run | 307,018 um2 with SRAM, 65% |
+| rrx_lane_place_3 | placement, frozen RTL, resizing after legalization | -0.115 | -0.538 | -0.691 | not routed | not run | 307,106 um2 with SRAM, 64.7% |
+| rrx_lane_place_4 | placement, rewritten front end | -0.004 | -0.032 | -0.652 | not routed | not run | 307,728 um2 with SRAM, 64.8% |
+| rrx_lane_cts_1, first run | clock tree, delay cells barred | -1.015 | -12.251 | 0.031 | not routed | not run | 327,786 um2 with SRAM, 69% |
+| rrx_lane_cts_1, second run | clock tree, delay cells free | -0.092 | -0.391 | 0.031 | not routed | not run | 323,065 um2 with SRAM, 68% |
+| rrx_lane_route_1 | routed and extracted, frozen RTL of place_3 | -0.075 | not measured | 0.017 | 0 | 0 (1 antenna net) | 324,671 um2 with SRAM, 68% |
+| rrx_lane_route_2 | routed, extracted, views; rewritten front end; sign-off timing and layout: slack, clocks, electrical, routing pass; grid and antenna fail | 0.279 (sign-off 0.153) | 0.000 | 0.010 (sign-off 0.023) | 0 | 0 (1 antenna net) | 324,108 um2 with SRAM, 68% |
+| rrx_lane_route_3 | routed, extracted, views; supply joins and antenna repair; sign-off timing and layout pass except power and IR (no bench) | 0.280 (sign-off 0.153) | 0.000 | 0.010 (sign-off 0.023) | 0 | 0 | 324,114 um2 with SRAM, 68% |
+| rrx_lane_signoff_1 | whole sign-off run of the routed lane: 27 checks pass, gatesim and record fail | +0.153 (sign-off) | 0 | +0.023 (sign-off) | 0 | 0 | 230,933 um2 of cells, 68.3% |
+
+## Chip (brno_rrx)
+
+| run | stage reached | WNS (ns) | TNS (ns) | hold (ns) | overflow | DRC | area |
+|---|---|---|---|---|---|---|---|
+| brno_rrx_flow_dev | placement on a development core, figures not kept | - | - | - | - | - | - |
+| brno_rrx_pads_proof | pad connectivity proof: pass; mis-wired and short copies: fail | - | - | - | - | - | 80 pads |
+| brno_rrx_synth_1 | synthesis with stand-ins for store and sequencer | - | - | - | - | - | 9,497 chip cells, 204,674 um2 |
+| brno_rrx_place_1 | placement, lane abstract, no scan, slow corner, ideal clocks | -2.673 | -15.861 | -0.795 | not routed | not run | core 1,814.9 x 1,814.4 um |
+| brno_rrx_synth_2 | synthesis of the complete chip RTL | - | - | - | - | - | 9,960 chip cells, 227,156 um2 |
+| brno_rrx_place_2 | placement with scan, lane abstract, slow corner, ideal clocks | -3.557 | -18.569 | -0.702 | global route unfinished after 25 min | not run | core 1,794.7 x 1,791.7 um, 51.2% chip-wide |
+| brno_rrx_place_3 | placement on the lane's views, north strip, port registers; trial global route | -0.044 | -0.044 | -0.711 | 7,073 (10 iterations) | not run | core 1,794.7 x 1,791.7 um, 51.3% chip-wide |
+| brno_rrx_place_4 | placement with channel fences, keep-outs and scan stretches; trial global route | -0.049 | -0.049 | -0.690 | 7,176 (30 iterations; 8,959 before) | not run | core 1,794.7 x 1,791.7 um |
+| brno_rrx_place_5 | placement with mouth buffers, SRAM pins counted outside; stopped in trial global route | -0.270 | -2.991 | -0.602 | 60,796 (3 iterations) | not run | core 1,794.7 x 1,791.7 um |
+| brno_rrx_place_6 | placement with channel mouths; trial global routes over layer adjustments | 0.027 | 0.000 | -0.698 | GRT-0229 stop; 6,990; 3,095 (10 iterations) | not run | core 1,794.7 x 1,791.7 um |
+| brno_rrx_place_7 | placement with the mouths split again after repair; trial global route | 0.027 | 0.000 | -0.698 | 5,603 (30 iterations), not converging | not run | core 1,794.7 x 1,791.7 um |
+| brno_rrx_cts_1 | clock tree, gates, divider, lanes and SRAMs joined by arrival; both corners in one session | -0.432 | -2.053 | 0.028 | not routed | not run | core 1,794.7 x 1,791.7 um |
+| brno_rrx_cts_1 | the same database, one corner per session (slow, fast) | -3.354, -2.613 | -48.359, -12.630 | 0.077, 0.028 | not routed | not run | core 1,794.7 x 1,791.7 um |
+| brno_rrx_route_1 | lane antenna diodes (567); global route stopped, not converging | - | - | - | not finished | not run | core 1,794.7 x 1,791.7 um |
+| brno_rrx_place_wide_1 | scratch placement with a 260 um spine (core 1,850 um); trial global route | 0.016 | 0.000 | -0.700 | 1,440 (10 iterations), 2,548 (30) | not run | core 1,849.9 x 1,848.4 um, about 48% chip-wide |
+| brno_rrx_core_1 | floorplan and placement on the 1,840 um core, lane's own views | +0.025 | 0.000 | -0.696 | not run | not run | core 1,839.8 x 1,837.1 um, 52.15% chip-wide at the floorplan |
