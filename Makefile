@@ -3,7 +3,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 export THREADS
 
-.PHONY: all ci bench early signoff clean
+.PHONY: all ci bench early signoff signoff-lane signoff-chip clean
 
 all: lane-place chip-place
 
@@ -16,6 +16,25 @@ ci:
 bench:
 	signoff run signoff/rrx_lane.toml --only lock,design,bench
 	signoff run signoff/brno_rrx.toml --only lock,design,bench
+
+# SIGN-OFF
+# Both levels from their RTL to GDS, then the signoff command on each level and the own checks,
+# which read the sign-off runs' netlists and parasitics. A failing level does not stop the rest,
+# and the target fails at the end if any step failed.
+signoff:
+	status=0; \
+	$(MAKE) lane-finish lane-views || status=1; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) chip-finish || status=1; \
+	$(MAKE) signoff-chip || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-lane:
+	signoff run signoff/rrx_lane.toml --record -j $(THREADS) --out build/signoff/rrx_lane
+
+signoff-chip:
+	signoff run signoff/brno_rrx.toml --record -j $(THREADS) --out build/signoff/brno_rrx
 
 clean:
 	rm -rf build/*

@@ -39,10 +39,30 @@ $(CHIP_BUILD)/formal/brno_rrx_core_ports.v: $(CHIP_CORE_RTL)
 	yosys -q -p 'read_verilog -lib $<; write_verilog -blackboxes $@.box'
 	sed '/blackbox/d' $@.box > $@
 
+# INPUT DIGESTS
+# As at the lane, each stage depends on a digest of what it reads, rewritten only when a
+# content changes.
+CHIP_LANE_VIEW_FILES = $(wildcard $(LANE_VIEW).lef $(LANE_VIEW)_slow.lib $(LANE_VIEW)_typical.lib $(LANE_VIEW)_fast.lib)
+
+$(CHIP_BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHIP_BUILD)/1_synth.inputs: $(CHIP_RTL) $(LANE_RTL) $(CHIP_FLOW)/1_synth.tcl flow/common/settings.tcl
+$(CHIP_BUILD)/2_floorplan.inputs: $(CHIP_BUILD)/1_synth.v $(CHIP_LANE_ABSTRACT) $(CHIP_LANE_VIEW_FILES) \
+    $(CHIP_FLOW)/2_floorplan.tcl $(CHIP_FLOW)/pads.tcl $(CHIP_COMMON) $(CHIP_SDC)
+$(CHIP_BUILD)/3_pdn.inputs: $(CHIP_BUILD)/2_floorplan.odb $(CHIP_FLOW)/3_pdn.tcl $(CHIP_COMMON)
+$(CHIP_BUILD)/4_place.inputs: $(CHIP_BUILD)/3_pdn.odb $(CHIP_FLOW)/4_place.tcl $(CHIP_COMMON) $(CHIP_SDC)
+$(CHIP_BUILD)/5_cts.inputs: $(CHIP_BUILD)/4_place.odb $(CHIP_FLOW)/5_cts.tcl $(CHIP_COMMON) $(CHIP_SDC)
+$(CHIP_BUILD)/6_route.inputs: $(CHIP_BUILD)/5_cts.odb $(CHIP_FLOW)/6_route.tcl $(CHIP_COMMON) $(CHIP_SDC)
+$(CHIP_BUILD)/7_finish.inputs: $(CHIP_BUILD)/6_route.odb $(CHIP_FLOW)/7_finish.tcl $(CHIP_COMMON) $(CHIP_SDC) \
+    $(wildcard $(LANE_VIEW).gds)
+
 # SYNTHESIS
 chip-synth: $(CHIP_BUILD)/1_synth.v
 
-$(CHIP_BUILD)/1_synth.v: $(CHIP_RTL) $(LANE_RTL) $(CHIP_FLOW)/1_synth.tcl flow/common/settings.tcl
+$(CHIP_BUILD)/1_synth.v: $(CHIP_BUILD)/1_synth.inputs
 	mkdir -p $(CHIP_BUILD)
 	yosys -c $(CHIP_FLOW)/1_synth.tcl -l $(CHIP_BUILD)/1_synth.log > /dev/null
 	grep -A3 "Chip area\|Number of cells" $(CHIP_BUILD)/reports/synth_stat.txt | tail -8
@@ -50,34 +70,16 @@ $(CHIP_BUILD)/1_synth.v: $(CHIP_RTL) $(LANE_RTL) $(CHIP_FLOW)/1_synth.tcl flow/c
 $(CHIP_BUILD)/rrx_lane_abstract.lef: $(CHIP_BUILD)/1_synth.v $(CHIP_FLOW)/lane_abstract.tcl
 	tclsh $(CHIP_FLOW)/lane_abstract.tcl $(CHIP_BUILD)/rrx_lane_ports.v $(CHIP_BUILD)/rrx_lane_abstract
 
-# FLOORPLAN, GRID AND PLACEMENT
+# FLOORPLAN, GRID, PLACEMENT, CLOCK TREE AND ROUTING
 chip-floorplan: $(CHIP_BUILD)/2_floorplan.odb
 chip-pdn: $(CHIP_BUILD)/3_pdn.odb
 chip-place: $(CHIP_BUILD)/4_place.odb
-
-$(CHIP_BUILD)/2_floorplan.odb: $(CHIP_BUILD)/1_synth.v $(CHIP_LANE_ABSTRACT) $(CHIP_FLOW)/2_floorplan.tcl \
-    $(CHIP_FLOW)/pads.tcl $(CHIP_COMMON) $(CHIP_SDC)
-	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/2_floorplan.log $(CHIP_FLOW)/2_floorplan.tcl
-
-$(CHIP_BUILD)/3_pdn.odb: $(CHIP_BUILD)/2_floorplan.odb $(CHIP_FLOW)/3_pdn.tcl $(CHIP_COMMON)
-	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/3_pdn.log $(CHIP_FLOW)/3_pdn.tcl
-
-$(CHIP_BUILD)/4_place.odb: $(CHIP_BUILD)/3_pdn.odb $(CHIP_FLOW)/4_place.tcl $(CHIP_COMMON) $(CHIP_SDC)
-	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/4_place.log $(CHIP_FLOW)/4_place.tcl
-
-# CLOCK TREE, ROUTING AND FINISHING
 chip-cts: $(CHIP_BUILD)/5_cts.odb
 chip-route: $(CHIP_BUILD)/6_route.odb
 chip-finish: $(CHIP_BUILD)/brno_rrx.gds
 
-$(CHIP_BUILD)/5_cts.odb: $(CHIP_BUILD)/4_place.odb $(CHIP_FLOW)/5_cts.tcl $(CHIP_COMMON) $(CHIP_SDC)
-	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/5_cts.log $(CHIP_FLOW)/5_cts.tcl
-
-$(CHIP_BUILD)/6_route.odb: $(CHIP_BUILD)/5_cts.odb $(CHIP_FLOW)/6_route.tcl $(CHIP_COMMON) $(CHIP_SDC)
-	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/6_route.log $(CHIP_FLOW)/6_route.tcl
+$(CHIP_BUILD)/%.odb: $(CHIP_BUILD)/%.inputs
+	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/$*.log $(CHIP_FLOW)/$*.tcl
 
 # 7_finish.odb and the GDS come from one run.
-$(CHIP_BUILD)/7_finish.odb: $(CHIP_BUILD)/brno_rrx.gds
-$(CHIP_BUILD)/brno_rrx.gds: $(CHIP_BUILD)/6_route.odb $(CHIP_FLOW)/7_finish.tcl $(CHIP_COMMON) $(CHIP_SDC) \
-    $(wildcard $(LANE_VIEW).gds)
-	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/7_finish.log $(CHIP_FLOW)/7_finish.tcl
+$(CHIP_BUILD)/brno_rrx.gds: $(CHIP_BUILD)/7_finish.odb

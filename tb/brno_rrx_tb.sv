@@ -97,6 +97,7 @@ module brno_rrx_tb;
   );
 
   int errors = 0;
+  bit checking = 0;   // set at the first fall of rst_n
 
   task automatic fail(input string message);
     errors++;
@@ -149,7 +150,7 @@ module brno_rrx_tb;
   always @(posedge core_clk) begin
     logic [4:0] now;
     now = status;
-    if (rst_n && status_last !== now) begin
+    if (checking && rst_n && status_last !== now) begin
 
       // swap start
       if (now[3] && !status_last[3]) begin
@@ -238,7 +239,9 @@ module brno_rrx_tb;
   longint out_clk_rise_cycles = -1;
 
   always @(posedge out_clk) begin
-    if (!rst_n)
+    if (!checking)
+      ;
+    else if (!rst_n)
       fail("out_clk rose while rst_n is low");
     else if (out_clk_rise_cycles < 0 && core_cycles - release_core_cycles != CORE_RELEASE_EDGES + 1)
       fail($sformatf("out_clk first rose %0d clk_core edges after rst_n rose, not %0d",
@@ -253,6 +256,7 @@ module brno_rrx_tb;
       release_core_cycles = core_cycles;
       out_clk_rise_cycles = -1;
     end else if ($realtime > 0) begin
+      checking = 1;
       #1;
       if (out_clk !== 1'b0 || out_valid !== 1'b0 || out_data !== 4'd0)
         fail($sformatf("out_clk %b, out_valid %b, out_data %h after rst_n fell", out_clk, out_valid, out_data));
@@ -310,11 +314,22 @@ module brno_rrx_tb;
   endtask
 
   // RESET AT THE START
-  // rst_n falls just after time zero, so that every asynchronous reset acts whatever the flops and
-  // rst_n itself start at.
+  // rst_n is held high until every reset synchronizer has clocked in a one, and only then falls.
+  // From a random start a synchronizer's second stage can already be low, so an earlier fall gives
+  // the flops behind it no reset edge, and those on a clock that stops in reset (the output port's
+  // boundary registers on clk_half) keep their start values. clk_ring is the slowest and rises at
+  // 37 ns and 137 ns, and the scripts assert their own chip reset at 200 ns. No output is judged
+  // before this fall.
+  localparam real START_RESET_NS = 150.0;
+  localparam int  SYNC_STAGES = 2;
+
   initial begin
     rst_n = 1;
-    #(0.5) rst_n = 0;
+    #(START_RESET_NS);
+    if (core_cycles < SYNC_STAGES || samples.delivered < SYNC_STAGES || ring.edge_count < SYNC_STAGES)
+      fail($sformatf("rst_n fell after %0d clk_core, %0d smp_clk and %0d ring_clk edges, fewer than %0d",
+                     core_cycles, samples.delivered, ring.edge_count, SYNC_STAGES));
+    rst_n = 0;
   end
 
   // SCRIPT

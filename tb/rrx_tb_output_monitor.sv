@@ -287,14 +287,25 @@ module rrx_tb_output_monitor #(
   endfunction
 
   // BURST CAPTURE
+  // The port is judged from the first fall of chip_rst_n on, since before it the chip runs from
+  // its start values.
+  bit checking = 0;
+
+  always @(negedge chip_rst_n)
+    checking = 1;
 
   always @(out_valid or out_data) begin
     last_change = $realtime;
-    if (chip_rst_n && $realtime - last_rise < HOLD_NS && last_rise > 0)
+    if (checking && chip_rst_n && $realtime - last_rise < HOLD_NS && last_rise > 0)
       fail($sformatf("out_valid/out_data changed %.2f ns after out_clk rose", $realtime - last_rise));
   end
 
   always @(posedge out_clk) begin
+    if (checking)
+      capture();
+  end
+
+  task automatic capture();
     previous_rise = last_rise;
     last_rise = $realtime;
     if (port_reset == 2)
@@ -321,7 +332,7 @@ module rrx_tb_output_monitor #(
       burst_done(nibbles);
       nibbles = 0;
     end
-  end
+  endtask
 
   task automatic burst_done(input int count);
     logic [31:0] descriptor;

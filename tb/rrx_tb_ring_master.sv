@@ -134,11 +134,22 @@ module rrx_tb_ring_master #(
   endtask
 
   // RECEIVE
+  // Replies are taken from the first fall of chip_rst_n on, since before it the part shifts out
+  // whatever its start values hold.
   logic [47:0] shift;
   int          bits_in = 0;
   longint      start_edge;
+  bit          checking = 0;
+
+  always @(negedge chip_rst_n)
+    checking = 1;
 
   always @(posedge ring_clk) begin
+    if (checking)
+      receive();
+  end
+
+  task automatic receive();
     logic sampled;
     sampled = ring_dout;
     if (!chip_rst_n && sampled)
@@ -158,7 +169,7 @@ module rrx_tb_ring_master #(
       end
     end
     expire_lost();
-  end
+  endtask
 
   // Entries whose reply is overdue: a lost packet is done, any other is an error.
   task automatic expire_lost();
@@ -253,7 +264,7 @@ module rrx_tb_ring_master #(
 
   // ring_dout may only change within the clock-to-out window after a rising edge
   always @(ring_dout) begin
-    if (chip_rst_n && edge_count > 0 && $realtime - last_rise > 12.0)
+    if (checking && chip_rst_n && edge_count > 0 && $realtime - last_rise > 12.0)
       fail($sformatf("ring_dout changed %.2f ns after the rising edge", $realtime - last_rise));
   end
 

@@ -79,7 +79,7 @@ The lane count was chosen at the first synthesis (three lanes, 35,663 logic cell
 Macro placement
 ---------------
 
-Positions count from the core's lower left corner. Every macro is snapped to the rows, and the macro placer moves it by up to half a track so that its pins land on the routing grid. The positions in the table below are those of the 1,795 um core; on the 1,840 um core the floorplan log lists them (lane 2 and the bank column keep their edges, and the 45 um go to the spine and the rows).
+Positions count from the core's lower left corner of the 1,840 um core. Every macro is snapped to the rows, and the macro placer moves it by up to half a track so that its pins land on the routing grid. The floorplan log lists the same positions (``MACRO`` lines).
 
 .. list-table::
    :header-rows: 1
@@ -90,38 +90,38 @@ Positions count from the core's lower left corner. Every macro is snapped to the
      - why there
    * - lane 0
      - R0
-     - 100.3, 1,130.2
+     - 122.9, 1,175.6
      - north row, port corner (south-east) at the middle of the spine
    * - lane 1
      - MY
-     - 909.6, 1,130.2
+     - 932.2, 1,175.6
      - north row, mirrored so that its port corner (south-west) meets lane 0's
    * - lane 2
      - R0
-     - 0.0, 438.5
+     - 0.0, 483.8
      - middle row west, port corner at the foot of the spine
    * - bank 0
      - R0
-     - 1,009.0, 952.6
+     - 1,054.1, 997.9
      - top of the bank column, pins down into channel A
    * - bank 1
      - MX
-     - 1,009.0, 733.3
+     - 1,054.1, 725.8
      - pins up into channel A
    * - bank 2
      - R0
-     - 1,009.0, 604.8
+     - 1,054.1, 597.2
      - pins down into channel B, 10 um below bank 1
    * - bank 3
      - MX
-     - 1,009.0, 385.6
+     - 1,054.1, 328.9
      - pins up into channel B
    * - frame buffers of lanes 0, 1 and 2
      - R0
-     - 503.5, 940.3 and 1,376.6, all at y 98.3
+     - 548.6, 985.4 and 1,421.8, all at y 98.3
      - a row against the east edge, toward the output pads, pins facing the south strip
 
-A strip of 30 um stays free above the north row. The five status pads sit above the north lanes, and the placement script moves each register that drives an output pad to the core edge in front of its pad, so the status registers need that strip. Without it the status paths ran around lane 0 and missed their budget by 0.53 ns. The north row leaves 60 um below it for the escape of the north lanes' pins. Each lane has 182 pins at a 1.44 um pitch, a row of 262 um that is wider than half the spine, so about 110 of each lane's wires run along this channel before they turn into the spine. The channels A and B are 100 um high and hold the bank request stages, the bank read registers and the crossbar. Rows are cut 10 um beside and 5 um above and below every macro, and three more rows are kept free under every pin edge for the pin escapes.
+A strip of 30 um stays free above the north row. The five status pads sit above the north lanes, and the placement script moves each register that drives an output pad to the core edge in front of its pad, so the status registers need that strip. Without it the status paths ran around lane 0 and missed their budget by 0.53 ns. The north row leaves 60 um below it for the escape of the north lanes' pins. Each lane has 182 pins at a 1.44 um pitch, a row of 262 um that is wider than half the spine, so about 110 of each lane's wires run along this channel before they turn into the spine. The channels A and B are 150 um high and hold the bank request stages and the bank read registers. They take the height that the bank column leaves between the north lanes' escape and a 40 um gap above the frame buffers. Rows are cut 10 um beside and 5 um above and below every macro, and three more rows are kept free under every pin edge for the pin escapes.
 
 The bank column is placed against the east edge of the core, level with lane 2, so that the spine between them is the only route from any lane to any bank and no bus crosses a macro. The north lanes reach the spine from above and lane 2 from its foot, so the three lanes' request stages sit at the two ends of the spine, and the bank stages sit in the channels that open onto it. The frame buffers are pushed east because the output pads are at the east end of the south edge, while the sample pads at the west end need only the capture flops and the FIFO.
 

@@ -11,7 +11,7 @@ The chip-level control sits inside the pad ring in ``brno_rrx_core``. It derives
      - contents
    * - ``rrx_clocks_resets``
      - all
-     - test clock muxes, one reset synchronizer per domain, soft reset flops
+     - test clock muxes, one reset synchronizer per domain and per lane, soft reset flops
    * - ``rrx_ring_node``
      - ``clk_ring``
      - 56-stage store-and-forward line, packet framing, request and reply
@@ -56,7 +56,7 @@ Every flop has an asynchronous active-low reset. ``rst_n`` asserts every domain 
      - ring node and the handshake ring side
    * - ``rst_lane_n[l]``
      - ``clk_core``
-     - ``rst_core_n`` and the lane's soft reset flop
+     - ``rst_n`` through the lane's own ``rrx_reset_sync``, and the lane's soft reset flop
      - lane ``l``
 
 Soft resets
@@ -64,10 +64,12 @@ Soft resets
 
 The soft reset bits of ``CONTROL`` are plain registers. Each one is retimed by a flop of its own on ``clk_core`` (reset by ``rst_core_n`` to the asserted state) that can be placed near the logic it resets, so a soft reset acts one cycle after the write that sets or clears its bit and lasts for as long as the bit is 1.
 
-- A lane soft reset reaches the lane on its asynchronous reset pin: ``rst_lane_n[l] = rst_core_n & (release[l] | scan_mode)``. It asserts one cycle after ``CONTROL[l]`` is set and releases synchronously one cycle after it is cleared. The same level (``lane_reset[l]``) goes to the lane's frame unit as ``write_reset`` and to the sequencer, which clears the lane's session-valid bit and stops waiting for it.
+- A lane soft reset reaches the lane on its asynchronous reset pin: ``rst_lane_n[l] = lane_sync_n[l] & (release[l] | scan_mode)``, where ``lane_sync_n[l]`` is the output of the lane's own reset synchronizer and also resets its release flop. A second release flop, reset by ``rst_core_n``, gives ``lane_reset[l]`` to the chip's own logic, so that the flop at the lane's port corner drives only the lane's pin. It asserts one cycle after ``CONTROL[l]`` is set and releases synchronously one cycle after it is cleared. The same level (``lane_reset[l]``) goes to the lane's frame unit as ``write_reset`` and to the sequencer, which clears the lane's session-valid bit and stops waiting for it.
 - The sample-path soft reset (``sample_reset``) and the output-port soft reset (``output_reset``) are levels. The FIFO clears both of its pointers from the sample-path level with its own handshake, and the output port and every frame unit's read side take the output-port level as a synchronous clear. Neither changes a reset net.
 
-After a chip reset every release flop loads 1 at the first ``clk_core`` edge after ``rst_core_n`` rises, so the lanes leave reset one cycle after the rest of the core domain.
+After a chip reset every release flop loads 1 at the first ``clk_core`` edge after its synchronizer releases, so a lane leaves reset one cycle after the rest of the core domain. The lane's synchronizer and the core's can resolve the release of ``rst_n`` one cycle apart, so in silicon the lag is zero to two cycles, and ``lane_reset[l]`` can fall one cycle before or after the lane leaves reset. Nothing depends on it, because a lane stays frozen from reset until a restore loads it, and a restore needs a slot strobe after a schedule write.
+
+Each lane's synchronizer and release flop sit beside the lane's port corner. The lane asks for ``rst_n`` 5.26 ns ahead of its clock, and a reset taken from the core's reset tree arrived about 3.3 ns too late at the slow corner (run brno_rrx_cts_1).
 
 Scan mode
 ~~~~~~~~~

@@ -65,7 +65,7 @@ The phase counter ``phase`` runs freely from reset. Lane ``L`` gets ``ctx_slot =
      - 1
      - 2
 
-All requesters take the same three edges from their request register to the SRAM, so the phases stay apart at every bank and a bank sees its requests in the order they were issued. Every bank's request stage selects requester ``(bank - phase + 2) mod 4`` with one 4:1 select, and every read stage selects the bank from the word's two low bits. With two lanes the host keeps phase 2 and phase 3 stays unused. With four lanes the host shares lane 0's phase and issues only while no swap is in progress, because lanes request only during a swap.
+All requesters take the same three edges from their request register to the SRAM, so the phases stay apart at every bank and a bank sees its requests in the order they were issued. Every bank's request stage selects requester ``(bank - phase + 2) mod 4`` with one 4:1 select, and every read stage selects the bank from the word's two low bits. Each bank keeps its own copy of the phase counter (``bank_phase``, loaded with the next value of ``phase``, so equal to it in every cycle) beside its select, because a single counter driving the select lines of all four banks across the core missed the cycle by 3 ns after global routing. With two lanes the host keeps phase 2 and phase 3 stays unused. With four lanes the host shares lane 0's phase and issues only while no swap is in progress, because lanes request only during a swap.
 
 Word ``w`` of session ``s`` lives in bank ``w mod 4`` at address ``8s + w/4``, so the request buses carry the address as ``{session, word[4:2]}``. A session's words 0 to 7 are the host's set-up words and words 8 to 31 the lane's loop state, so a save writes six words in each bank and a restore reads eight. In any cycle the lane's slot bank holds a word that it has not sent yet, so a save takes exactly 24 cycles and a restore 32.
 

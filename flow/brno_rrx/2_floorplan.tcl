@@ -62,7 +62,10 @@ set south_strip 100.0
 set north_strip 30.0
 set spine [expr {$core_width - $lane_width - $bank_width}]
 set lane_escape 60.0
-set channel 100.0
+# The channels take the height between the frame buffer row and the north lanes' escape that
+# the bank column leaves, less a 40 um gap above the buffers. At 100 um each mouth was full
+# in global routing, with about 420 wires against about 400 tracks.
+set channel 150.0
 set bank_gap 10.0
 set buffer_gap 20.0
 

@@ -3,10 +3,14 @@ source flow/brno_rrx/scan.tcl
 load_stage 3_pdn $chip_sdc
 
 # CHANNEL FENCES
-# Each bank pair's request stages, read registers and requester select are fenced into the
-# channel that the pair faces, and no other cell may enter it. The SRAMs leave no vertical
-# track, so a cell that joins both channels (the lanes' bank select) or a channel and the
-# rows above or below the column must sit in the spine, or its nets cross a bank.
+# Each bank pair's request stages and read registers are fenced into the channel that the
+# pair faces, and no other cell may enter it. The requester select of each bank stays
+# outside, at the channel's mouth, so that only its selected request (74 wires a bank) enters
+# the channel. With the select inside, all four requesters' buses (296 wires, shared by the
+# pair) and the read data crossed each mouth, and global routing overflowed there. The SRAMs
+# leave no vertical track, so a cell that joins both channels (the lanes' bank select) or a
+# channel and the rows above or below the column must sit in the spine, or its nets cross a
+# bank.
 set banks [instances_of $context_sram]
 set core [[block] getCoreArea]
 
@@ -15,9 +19,9 @@ set core [[block] getCoreArea]
 set fence_inset [dbu [expr {5.0 + 3 * $row_height}]]
 foreach {upper lower} $banks channel {A B} {
     set prefix [string range [$upper getName] 0 [string first sram.macro [$upper getName]]-1]
-    set cells [concat [named_cells $prefix] [exclusive_fanin [named_cells $prefix] [list $upper]]]
+    set cells [named_cells $prefix]
     set prefix [string range [$lower getName] 0 [string first sram.macro [$lower getName]]-1]
-    lappend cells {*}[named_cells $prefix] {*}[exclusive_fanin [named_cells $prefix] [list $lower]]
+    lappend cells {*}[named_cells $prefix]
     set box [list [[$lower getBBox] xMin] [expr {[[$lower getBBox] yMax] + $fence_inset}] \
         [$core xMax] [expr {[[$upper getBBox] yMin] - $fence_inset}]]
     create_fence channel_$channel $box $cells
@@ -63,6 +67,18 @@ foreach pad [[block] getInsts] {
         $register setLocation $x $y
         puts "PORT REGISTER [$register getName] to [format %.1f [microns $x]] [format %.1f [microns $y]]"
     }
+}
+
+# LANE RESETS
+# Each lane's reset synchronizer and release flop go just south of the lane's rst_n pin, so
+# that the reset reaches the lane within its port budget.
+foreach lane [instances_of rrx_lane] index [lsearch -all [instances_of rrx_lane] *] {
+    lassign [[$lane findITerm rst_n] getAvgXY] found pin_x pin_y
+    set y [expr {[[$lane getBBox] yMin] - [dbu 12.0]}]
+    set registers [named_cells "u_core.clocks_resets.lane_resets\\\[$index\\\].lane_"]
+    if {![llength $registers]} { error "no reset cells for lane $index" }
+    foreach register $registers { $register setLocation $pin_x $y }
+    puts "LANE RESET [$lane getName] at [format %.1f [microns $pin_x]] [format %.1f [microns $y]]"
 }
 
 # SCAN CHAINS

@@ -54,46 +54,6 @@ proc named_cells {prefix} {
     return $found
 }
 
-# The gates that serve only the given cells: every combinational cell whose loads all lie
-# among them or on one of the given macros, followed back until no more join.
-proc exclusive_fanin {cells macros} {
-    set member [dict create]
-    foreach inst [concat $cells $macros] { dict set member [$inst getName] 1 }
-    set work $cells
-    lappend work {*}$macros
-    set added {}
-    while {[llength $work]} {
-        set inst [lindex $work end]
-        set work [lrange $work 0 end-1]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-            foreach source [$net getITerms] {
-                if {![$source isOutputSignal]} continue
-                set driver [$source getInst]
-                set master [$driver getMaster]
-                if {[dict exists $member [$driver getName]] || [$master isBlock] || [$master isPad]} continue
-                if {[string match *df* [$master getName]] || [string match *lgcp* [$master getName]]} continue
-                set private 1
-                foreach output [$driver getITerms] {
-                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                    if {[llength [[$output getNet] getBTerms]]} { set private 0 }
-                    foreach load [[$output getNet] getITerms] {
-                        if {[$load isInputSignal] && ![dict exists $member [[$load getInst] getName]]} { set private 0 }
-                    }
-                }
-                if {$private} {
-                    dict set member [$driver getName] 1
-                    lappend added $driver
-                    lappend work $driver
-                }
-            }
-        }
-    }
-    return $added
-}
-
 # An exclusive region: its cells are placed inside it, and no other cell is.
 proc create_fence {name box cells} {
     set region [odb::dbRegion_create [block] $name]

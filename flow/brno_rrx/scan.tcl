@@ -81,8 +81,33 @@ proc stitch_chip_chains {lanes} {
         [concat [strip_order $sample_falling $strip 0] [strip_order $sample_rising $strip 0] \
                 [stretch_order [lrange $core 0 [expr {$south_count - 1}]] $strip] [strip_order $ring $strip 0]]]
 
-    set lengths {}
+    # A lane's scan output and the next lane's scan input each keep 5.26 ns of the cycle inside
+    # their lane, so a clk_core flop of the chip stands between them, the one of the chain
+    # nearest the later lane's scan input.
+    set bridges {}
+    set core_member [dict create]
+    foreach inst $core { dict set core_member $inst 1 }
     foreach order $chains chain {0 1} {
+        set chain_bridges {}
+        foreach lane [lrange $lanes 1 end] {
+            lassign [[$lane findITerm "scan_in\[$chain\]"] getAvgXY] found pin_x pin_y
+            set best {}
+            foreach inst $order {
+                if {![dict exists $core_member $inst]} continue
+                lassign [inst_center $inst] x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+            }
+            set bridge [lindex $best 1]
+            set order [lsearch -all -inline -not -exact $order $bridge]
+            lappend chain_bridges $bridge
+        }
+        lset chains $chain $order
+        lappend bridges $chain_bridges
+    }
+
+    set lengths {}
+    foreach order $chains chain {0 1} chain_bridges $bridges {
         set previous [[pad_core_pin "scan_in\[$chain\]" p2c] getNet]
         set lane_input [$first_lane findITerm "scan_in\[$chain\]"]
         $lane_input disconnect
@@ -93,11 +118,20 @@ proc stitch_chip_chains {lanes} {
         }
         $lane_input connect $previous
 
+        foreach lane [lrange $lanes 1 end] earlier [lrange $lanes 0 end-1] bridge $chain_bridges {
+            set lane_input [$lane findITerm "scan_in\[$chain\]"]
+            $lane_input disconnect
+            [$bridge findITerm SCD] connect [pin_net $earlier "scan_out\[$chain\]"]
+            [$bridge findITerm SCE] connect $enable
+            $lane_input connect [pin_net $bridge Q]
+            puts "SCAN chain $chain: [$bridge getName] between [$earlier getName] and [$lane getName]"
+        }
+
         # The core ties scan_out low: the last lane's scan output drives the pad instead.
         set pad_input [pad_core_pin "scan_out\[$chain\]" c2p]
         $pad_input disconnect
         $pad_input connect [pin_net [lindex $lanes end] "scan_out\[$chain\]"]
-        lappend lengths [llength $order]
+        lappend lengths [expr {[llength $order] + [llength $chain_bridges]}]
         puts "SCAN chain $chain: [llength $order] chip flops, [[lindex $order 0] getName] to [[lindex $order end] getName], then lanes [join [lmap lane $lanes {$lane getName}] {, }]"
     }
     puts "SCAN clk_core [llength $core], clk_half falling [llength $half_falling], clk_sample [llength $sample_falling] falling and [llength $sample_rising] rising, clk_ring [llength $ring]"

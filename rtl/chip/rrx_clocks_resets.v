@@ -65,27 +65,61 @@ module rrx_clocks_resets #(
 
   // SOFT RESETS
   // Each soft reset is retimed in a flop of its own, placed near the logic it resets.
-  reg [LANES-1:0] lane_release;
-  reg             sample_release;
-  reg             output_release;
+  reg sample_release;
+  reg output_release;
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      lane_release <= {LANES{1'b0}};
       sample_release <= 1'b0;
       output_release <= 1'b0;
     end else begin
-      lane_release <= ~lane_soft_reset;
       sample_release <= ~sample_soft_reset;
       output_release <= ~output_soft_reset;
     end
   end
 
-  assign lane_reset = ~lane_release;
   assign sample_reset = ~sample_release;
   assign output_reset = ~output_release;
 
-  // The lane takes its soft reset on its asynchronous reset pin. In scan mode it follows the rst_n pin, so shifting the release flops cannot reset the chains.
-  assign rst_lane_n = {LANES{rst_core_n}} & (lane_release | {LANES{scan_mode}});
+  // LANE RESETS
+  // Every lane has a synchronizer and a release flop of its own beside its port corner. The
+  // lane needs its reset 5.26 ns ahead of its clock, which the core reset tree cannot meet
+  // across the spine. The lane takes its soft reset on its asynchronous reset pin, and in scan
+  // mode it follows the rst_n pin, so that shifting the release flop cannot reset the chains.
+  // A second release flop on rst_core_n drives lane_reset to the chip's own logic, so that the
+  // flop at the port corner has no long wire to drive.
+  genvar l;
+
+  for (l = 0; l < LANES; l = l + 1) begin : lane_resets
+    wire lane_sync_n;
+    reg  lane_release;
+    reg  chip_release;
+
+    rrx_reset_sync lane_sync (
+      .clk(clk_core),
+      .rst_n(rst_n),
+      .scan_mode(scan_mode),
+      .rst_sync_n(lane_sync_n)
+    );
+
+    always @(posedge clk_core or negedge lane_sync_n) begin
+      if (!lane_sync_n) begin
+        lane_release <= 1'b0;
+      end else begin
+        lane_release <= ~lane_soft_reset[l];
+      end
+    end
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        chip_release <= 1'b0;
+      end else begin
+        chip_release <= ~lane_soft_reset[l];
+      end
+    end
+
+    assign lane_reset[l] = ~chip_release;
+    assign rst_lane_n[l] = lane_sync_n & (lane_release | scan_mode);
+  end
 
 endmodule

@@ -20,10 +20,22 @@ module rrx_context_bank #(
 
   localparam HOST_SLOT = LANES % 4;
 
+  // The bank keeps its own copy of the phase counter beside its requester select, so that the
+  // select lines of its 74 muxes are driven locally and not from the sequencer. The copy
+  // loads the counter's next value and so equals phase in every cycle.
+  reg  [1:0]   bank_phase;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bank_phase <= 2'd0;
+    else
+      bank_phase <= phase + 2'd1;
+  end
+
   // The requester that the phase table gives this bank: a request registered
   // at the end of cycle t with phase p addresses bank (p + r) mod 4, and
   // reaches this stage two cycles later.
-  wire [1:0]   select = BANK[1:0] - phase + 2'd2;
+  wire [1:0]   select = BANK[1:0] - bank_phase + 2'd2;
 
   wire [3:0]   slot_valid;
   wire [3:0]   slot_write;

@@ -6,7 +6,7 @@ The chip testbench `brno_rrx_tb` (tb/brno_rrx_tb.sv with its ring master, sample
 
 - `smp_clk` runs at 40 MHz. I for a rising edge and Q for the falling edge after it are driven 4 ns after the edge before, the latest the sample bus allows, so each value holds until the edge after its capture edge.
 - `core_clk` runs at `+period_ns` (8.51 ns), `ring_clk` at 100 ns, and the three clocks start at unrelated phases. `scan_mode` and `scan_en` stay low.
-- `rst_n` falls 0.5 ns after time zero, so every asynchronous reset acts whatever the flops start at, and each run then applies a chip reset of its own.
+- `rst_n` is high at time zero and falls at 150 ns, once every reset synchronizer has clocked in a one (`clk_ring`, the slowest clock, rises at 37 ns and 137 ns). From a random start a synchronizer's second stage may already be low, and an earlier fall would then give the flops behind it no reset edge. The chip runs from its start values until this fall, so no output is judged before it. Each script asserts its own chip reset at 200 ns, while `rst_n` is still low, and releases it at 500 ns.
 - `ring_din` changes 12 ns after the rising edge of `ring_clk`. The ring master sends one packet every 64 ring cycles (48 bits and 16 idle bits).
 - `slot_strobe` is a 100 ns pulse at a time set by sample index, so it has no relation to any clock.
 - Some swaps come with `smp_clk` stopped. The clock stops 10 ns after the rising edge of a chosen sample and starts again 10 ns after the rising edge of another, so the lanes get every sample before the stop, freeze on input idleness, and after the release take first the pair that waited in the capture flops and then the samples from the restart on. The models then see exactly the samples of each lane.
