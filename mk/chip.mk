@@ -81,5 +81,10 @@ chip-finish: $(CHIP_BUILD)/brno_rrx.gds
 $(CHIP_BUILD)/%.odb: $(CHIP_BUILD)/%.inputs
 	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/$*.log $(CHIP_FLOW)/$*.tcl
 
+# The detailed router runs on 8 threads, the other stages on 4. Each count is fixed, so
+# that a rebuild repeats the same result.
+$(CHIP_BUILD)/6_route.odb: $(CHIP_BUILD)/6_route.inputs
+	$(subst -threads 4,-threads 8,$(CHIP_OPENROAD)) -log $(CHIP_BUILD)/6_route.log $(CHIP_FLOW)/6_route.tcl
+
 # 7_finish.odb and the GDS come from one run.
 $(CHIP_BUILD)/brno_rrx.gds: $(CHIP_BUILD)/7_finish.odb

@@ -4,13 +4,13 @@ load_stage 3_pdn $chip_sdc
 
 # CHANNEL FENCES
 # Each bank pair's request stages and read registers are fenced into the channel that the
-# pair faces, and no other cell may enter it. The requester select of each bank stays
-# outside, at the channel's mouth, so that only its selected request (74 wires a bank) enters
-# the channel. With the select inside, all four requesters' buses (296 wires, shared by the
-# pair) and the read data crossed each mouth, and global routing overflowed there. The SRAMs
-# leave no vertical track, so a cell that joins both channels (the lanes' bank select) or a
-# channel and the rows above or below the column must sit in the spine, or its nets cross a
-# bank.
+# pair faces, and no other cell may enter it. The requester select of each bank and its
+# phase copy stay outside, at the channel's mouth, so that only its selected request (74
+# wires a bank) enters the channel. With the select inside, all four requesters' buses
+# (296 wires, shared by the pair) and the read data crossed each mouth, and global routing
+# overflowed there. The SRAMs leave no vertical track, so a cell that joins both channels
+# (the lanes' bank select) or a channel and the rows above or below the column must sit in
+# the spine, or its nets cross a bank.
 set banks [instances_of $context_sram]
 set core [[block] getCoreArea]
 
@@ -22,6 +22,10 @@ foreach {upper lower} $banks channel {A B} {
     set cells [named_cells $prefix]
     set prefix [string range [$lower getName] 0 [string first sram.macro [$lower getName]]-1]
     lappend cells {*}[named_cells $prefix]
+    set cells [lmap inst $cells {
+        if {[string match *.bank_phase* [$inst getName]]} continue
+        set inst
+    }]
     set box [list [[$lower getBBox] xMin] [expr {[[$lower getBBox] yMax] + $fence_inset}] \
         [$core xMax] [expr {[[$upper getBBox] yMin] - $fence_inset}]]
     create_fence channel_$channel $box $cells

@@ -42,6 +42,15 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
+# CLOCK NETS
+# The clock nets lose the tree's non-default rules and may use Metal2. With double spacing and
+# Metal3 as their lowest layer, thirty congestion iterations left 578 of overflow in the
+# spine, and fifteen left 54 without.
+foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
+
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -97,9 +97,10 @@ proc buffer_channel_mouths {master margin} {
     set inset [dbu 8.0]
     set count 0
     foreach box $::fence_boxes {
-        lassign $box x0 y0 x1 y1
-        set y0 [expr {$y0 - $margin}]
-        set y1 [expr {$y1 + $margin}]
+        lassign $box x0 fence_y0 x1 fence_y1
+        set y0 [expr {$fence_y0 - $margin}]
+        set y1 [expr {$fence_y1 + $margin}]
+        set splits {}
         foreach net [[block] getNets] {
             if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [clock_net $net]} continue
             set inside {}
@@ -114,23 +115,30 @@ proc buffer_channel_mouths {master margin} {
                 if {$in} { lappend inside $iterm } else { incr outside }
             }
             if {![llength $inside] || !$outside || ![llength $driver]} continue
-
-            # The buffer stands at the channel's height of its pins, just west of the mouth.
             set total 0
             foreach iterm $inside { incr total [lindex [$iterm getAvgXY] 2] }
-            set y [expr {min($y1 - [dbu 4.0], max($y0, $total / [llength $inside]))}]
+            lappend splits [list [expr {$total / [llength $inside]}] $net $inside [lindex $driver 1]]
+        }
+
+        # The buffers stand just west of the mouth, in the order of their pins' height, spread
+        # evenly over the fenced rows. Placed at their pins' own height, those of a bank's pin
+        # edge piled up at the channel's edge and overflowed the spine there.
+        set splits [lsort -integer -index 0 $splits]
+        set pitch [expr {($fence_y1 - $fence_y0) / double(max(1, [llength $splits]))}]
+        foreach split $splits index [lsearch -all $splits *] {
+            lassign $split average net inside driven_inside
+            set y [expr {round($fence_y0 + ($index + 0.5) * $pitch)}]
             set name chanbuf_[incr ::channel_buffers]
             set buffer [odb::dbInst_create [block] $master $name]
             $buffer setLocation [expr {$x0 - $inset}] $y
             $buffer setPlacementStatus PLACED
             set channel_net [odb::dbNet_create [block] ${name}_net]
-            if {[lindex $driver 1]} {
+            foreach iterm $inside { $iterm disconnect; $iterm connect $channel_net }
+            if {$driven_inside} {
                 # driven from inside: the channel's pins move to the buffer's input
-                foreach iterm $inside { $iterm disconnect; $iterm connect $channel_net }
                 [$buffer findITerm A] connect $channel_net
                 [$buffer findITerm X] connect $net
             } else {
-                foreach iterm $inside { $iterm disconnect; $iterm connect $channel_net }
                 [$buffer findITerm A] connect $net
                 [$buffer findITerm X] connect $channel_net
             }

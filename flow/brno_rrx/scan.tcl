@@ -85,6 +85,7 @@ proc stitch_chip_chains {lanes} {
     # their lane, so a clk_core flop of the chip stands between them, the one of the chain
     # nearest the later lane's scan input.
     set bridges {}
+    set exits {}
     set core_member [dict create]
     foreach inst $core { dict set core_member $inst 1 }
     foreach order $chains chain {0 1} {
@@ -102,6 +103,20 @@ proc stitch_chip_chains {lanes} {
             set order [lsearch -all -inline -not -exact $order $bridge]
             lappend chain_bridges $bridge
         }
+
+        # The last lane's scan output meets a flop beside the scan_out pad too, because the pad
+        # takes most of the cycle into its board load. That flop ends the chain, so it is never
+        # a synchronizer's first stage.
+        lassign [[pad_core_pin "scan_out\[$chain\]" c2p] getAvgXY] found pin_x pin_y
+        set best {}
+        foreach inst $order {
+            if {![dict exists $core_member $inst] || [string match *.stage1* [$inst getName]]} continue
+            lassign [inst_center $inst] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+        }
+        set order [lsearch -all -inline -not -exact $order [lindex $best 1]]
+        lappend exits [lindex $best 1]
         lset chains $chain $order
         lappend bridges $chain_bridges
     }
@@ -127,11 +142,16 @@ proc stitch_chip_chains {lanes} {
             puts "SCAN chain $chain: [$bridge getName] between [$earlier getName] and [$lane getName]"
         }
 
-        # The core ties scan_out low: the last lane's scan output drives the pad instead.
+        # The core ties scan_out low: the last lane's scan output drives the pad through the exit
+        # flop instead.
+        set exit [lindex $exits $chain]
+        [$exit findITerm SCD] connect [pin_net [lindex $lanes end] "scan_out\[$chain\]"]
+        [$exit findITerm SCE] connect $enable
         set pad_input [pad_core_pin "scan_out\[$chain\]" c2p]
         $pad_input disconnect
-        $pad_input connect [pin_net [lindex $lanes end] "scan_out\[$chain\]"]
-        lappend lengths [expr {[llength $order] + [llength $chain_bridges]}]
+        $pad_input connect [pin_net $exit Q]
+        puts "SCAN chain $chain: [$exit getName] between [[lindex $lanes end] getName] and scan_out\[$chain\]"
+        lappend lengths [expr {[llength $order] + [llength $chain_bridges] + 1}]
         puts "SCAN chain $chain: [llength $order] chip flops, [[lindex $order 0] getName] to [[lindex $order end] getName], then lanes [join [lmap lane $lanes {$lane getName}] {, }]"
     }
     puts "SCAN clk_core [llength $core], clk_half falling [llength $half_falling], clk_sample [llength $sample_falling] falling and [llength $sample_rising] rising, clk_ring [llength $ring]"
