@@ -147,9 +147,9 @@ During a swap, lane ``L`` may use bank (t + L) mod 4 in cycle t, so saves and re
 Resets and test
 ---------------
 
-Each clock domain has its own reset synchronizer on ``rst_n`` (asynchronous assert, synchronous release). Soft resets in ``CONTROL`` reset one lane, the sample path or the output port alone. The interface note lists what each reset does and what the rest of the chip sees.
+Each clock domain has its own reset synchronizer on ``rst_n`` (asynchronous assert, synchronous release), and each lane has one more beside its port corner. Soft resets in ``CONTROL`` reset one lane, the sample path or the output port alone. The interface note lists what each reset does and what the rest of the chip sees.
 
-Clock gates are latch-based (sg13g2_slgcp_1) behind a wrapper, with ``scan_en`` as their test enable, one for each enable group of 16 or more registers. Scan is full. Each lane has two internal chains, and chip chain ``k`` runs from ``scan_in[k]`` through half of the chip-level registers and chain ``k`` of every lane to ``scan_out[k]``. ``scan_mode`` holds the clock muxes and the reset bypasses, and ``scan_en`` selects shift. No chain ends on a synchronizer's first stage.
+Clock gates are latch-based (sg13g2_slgcp_1) behind a wrapper, with ``scan_en`` as their test enable, one for each enable group of 16 or more registers. Scan is full. Each lane has two internal chains, and chip chain ``k`` runs from ``scan_in[k]`` through half of the chip-level registers and chain ``k`` of every lane to ``scan_out[k]``. A chip-level flop stands between consecutive lanes in each chain and ahead of each ``scan_out`` pad, because two lanes' port budgets together leave less than a cycle. ``scan_mode`` holds the clock muxes and the reset bypasses, and ``scan_en`` selects shift. No chain ends on a synchronizer's first stage.
 
 Power
 -----

@@ -12,7 +12,7 @@ With one corner loaded per session, the tree gave these slacks from placement pa
    CORNER fast setup 3.3239070214835933 hold 0.027041036841752915 tns 0.0
    scan_out[1] (output)                   10.31   10.41   -0.10 (VIOLATED)
 
-The lanes' ``rst_n`` misses of brno_rrx_cts_1 are gone with the reset synchronizer at each port corner. The one miss left is ``scan_out[1]``, driven straight by lane 2's scan output into the pad and its 10 pF. The earlier reading of -3.35 ns on ``rst_n`` had loaded the abstract's Liberty view (the lane's 5.26 ns budget) in place of the lane's own view, because the session that timed it did not set ``LANE_VIEW``. The lane's own view asks for ``rst_n`` 1.51 ns ahead of its clock.
+The lanes' ``rst_n`` misses of brno_rrx_cts_1 are gone with the reset synchronizer at each port corner. The one miss left is ``scan_out[1]``, driven straight by lane 2's scan output into the pad and its 10 pF. The timing sessions take the lane's views from ``LANE_VIEW`` and read the abstract's Liberty view without it, which asks for every lane input 5.26 ns ahead of the clock (the lane's budget). Timed that way, this database reads -2.50 ns on lane 0's ``rst_n``, while the lane's own view asks for 1.51 ns and the path passes. The one-corner figures of brno_rrx_cts_1 (-3.35 ns on ``rst_n``, -2.61 ns on ``scan_in``) look like such readings, so we do not use them further.
 
 Global route
 ------------

@@ -154,7 +154,7 @@ The trial global route of ten congestion iterations fell from 7,073 to 3,095 wit
 Scan chains
 -----------
 
-The core joins the lanes' chains in order (lane 0, 1, 2) and ties ``scan_out`` low, so the placement script stitches the chip-level scan flops ahead of lane 0 by location, after global placement. Chain 0 takes the five falling-edge output-port flops (``clk_half``) and the northern ``clk_core`` flops. Chain 1 takes the ten falling-edge Q capture flops, the other ``clk_sample`` flops, the southern ``clk_core`` flops and the ``clk_ring`` flops, in that order. Falling-edge flops lead each chain, so none of them takes a bit in the same test cycle as the rising-edge flop ahead of it, and a chain crosses only between ``clk_core`` and one outside clock at a time, which the constraints already bound. The split between the chains balances their chip-level lengths. Lane 2's ``scan_out`` drives the ``scan_out`` pad in place of the tie.
+The core joins the lanes' chains in order (lane 0, 1, 2) and ties ``scan_out`` low, so the placement script stitches the chip-level scan flops ahead of lane 0 by location, after global placement. Chain 0 takes the five falling-edge output-port flops (``clk_half``) and the northern ``clk_core`` flops. Chain 1 takes the ten falling-edge Q capture flops, the other ``clk_sample`` flops, the southern ``clk_core`` flops and the ``clk_ring`` flops, in that order. Falling-edge flops lead each chain, so none of them takes a bit in the same test cycle as the rising-edge flop ahead of it, and a chain crosses only between ``clk_core`` and one outside clock at a time, which the constraints already bound. The split between the chains balances their chip-level lengths. Each lane's port budget gives it 5.26 ns of the 8.26 ns cycle at its scan output and at its scan input, so two lanes joined directly would have no budget left for the wire between them. The stitcher therefore takes the chain's ``clk_core`` flop nearest the next lane's ``scan_in`` out of the chain's order and puts it between the two lanes, and the flop nearest the ``scan_out`` pad between lane 2 and the pad, in place of the tie. That last flop is never a synchronizer's first stage.
 
 Power grid
 ----------

@@ -52,7 +52,10 @@ foreach net [[block] getNets] {
 set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+# Fifty congestion iterations end at about 50 of overflow in two spots, the foot of channel
+# A's mouth and the east end of channel B beside bank 2's pin edge, against 54 after fifteen,
+# so the stage goes on with thirty and leaves the rest to the detailed router.
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage 6_global_route
 
@@ -61,7 +64,7 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt -allow_congestion
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 10
