@@ -156,6 +156,11 @@ Power
 
 Signals use Metal1 to Metal5. TopMetal1 and TopMetal2 carry the grid, with Metal5 straps and TopMetal1 over every SRAM strip to reach its Metal4 supply pins. The lane's grid ends at TopMetal1 pins, and the chip joins it from TopMetal2. Core supply enters from the west, north and east edges. The static IR-drop limit of 3% per rail is shared out as 1.5% for the chip level and 1.5% inside a lane, because the drops of the two levels add.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit df4a311, after the lane's sign-off runs and the chip's placement, clock-tree and global-route runs had called for their last changes (a reset synchronizer and release flop per lane at its port corner, and a phase copy in every bank). From freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message. The chip's outline at the 52% starting utilization is 1,839.84 x 1,837.08 um of core in a 2,541 um die (run brno_rrx_outline).
+
 Units
 -----
 

@@ -133,23 +133,24 @@ Each lane has a 78-bit request bus and a 64-bit read bus, so the spine carries 3
 Worst context read path
 -----------------------
 
-The farthest pair is lane 0 and bank 3. Lane 0's port corner lies at (905, 1,130) um. Bank 3's address and control pins lie at the middle of its pin edge, at (1,398, 504) um, 492 um across and 626 um down, 1,118 um in all. Its write and read data pins spread along the whole 784 um edge, and the farthest of them (bit 63 at the east end) is 1,514 um from lane 0's port corner. The floorplan script prints this figure for every run (``WORST CONTEXT READ`` in the floorplan log).
+The farthest pair is lane 0 and bank 3. Lane 0's port corner lies at (927.6, 1,175.6) um. Bank 3's address and control pins lie at the middle of its pin edge, at (1,446.3, 447.6) um, 519 um across and 728 um down, 1,247 um in all. Its write and read data pins spread along the whole 784 um edge, and the farthest of them (bit 63 at the east end) is 1,639 um from lane 0's port corner. The floorplan script prints this figure for every run (``WORST CONTEXT READ`` in the floorplan log).
 
-Each long wire has a cycle of its own in the six-cycle read: the lane request stage at the port corner drives the bank request stage beside the bank's pin edge (edge 1 to 2), and the bank read register drives the lane read stage at the port corner after the bank select (edge 4 to 5). On the placed design at the slow corner, the slowest path out of bank 3's read registers reaches a lane read stage in 4.12 ns (3.68 ns of slack, through the bank select), and the read stages reach lane 0's ``ctx_rdata`` pins in under 1 ns, with 5.46 ns of slack against the lane's own view. Neither cycle is limited by its wire.
+Each long wire has a cycle of its own in the six-cycle read: the lane request stage at the port corner drives the bank request stage beside the bank's pin edge (edge 1 to 2), and the bank read register drives the lane read stage at the port corner after the bank select (edge 4 to 5). On the placement of the 1,795 um core at the slow corner, the slowest path out of bank 3's read registers reaches a lane read stage in 4.12 ns (3.68 ns of slack, through the bank select), and the read stages reach lane 0's ``ctx_rdata`` pins in under 1 ns, with 5.46 ns of slack against the lane's own view. Neither cycle is limited by its wire.
 
 Routability
 -----------
 
-The SRAMs block Metal1 to Metal4 and the lanes every signal layer, so the spine is the only vertical path through the middle row, and a net between two channels, or between a channel and the rows above or below the bank column, must run through it. The global router builds each net's tree from the pins' positions and only then routes each branch around the blockages, so a net with pins in channel A and channel B at the same x is joined straight across the banks between them. On the first placements such nets overflowed the bank column and the pad ring beyond it. The placement script therefore keeps each channel's logic in its channel and reaches each channel only from its mouth:
+The SRAMs block Metal1 to Metal4 and the lanes every signal layer, so the spine is the only vertical path through the middle row, and a net between two channels, or between a channel and the rows above or below the bank column, must run through it. The global router builds each net's tree from the pins' positions and only then routes each branch around the blockages, so a net with pins in channel A and channel B at the same x is joined straight across the banks between them. On the first placements such nets overflowed the bank column and the pad ring beyond it. The placement script therefore keeps each channel's registers in its channel and reaches each channel only from its mouth:
 
-- Each bank pair's named registers and clock gate, with every gate whose loads all lie among them or on the pair's SRAMs, are fenced into the rows of the channel that the pair faces during global placement. No other cell may enter, so the lanes' bank select stands in the spine.
+- Each bank pair's named registers and clock gate are fenced into the rows of the channel that the pair faces during global placement. No other cell may enter, so the requester selects, the banks' phase copies and the lanes' bank select stand in the spine.
 - The rows east of the spine above the bank column and between the frame buffer row and bank 3 are cut, because every cell there would reach a channel only across a bank.
-- Every net with pins both inside a channel (the banks' pin edges included) and outside it is split by a buffer in the spine beside the channel's mouth, once after global placement and once after the electrical repair, so that no tree joins the two channels directly.
+- Every net with pins both inside a channel (the banks' pin edges included) and outside it is split by a buffer in the spine beside the channel's mouth, once after global placement and once after the electrical repair, so that no tree joins the two channels directly. The buffers are spread over the mouth's height in the order of their pins.
 - The scan chains visit the flops by stretches of rows that the macros divide.
+- In the route stage the clock nets lose the tree's non-default rules and may use Metal2.
 
-With these the crossbar stands in the spine, which now carries about 560 wires between the two mouths (the four banks' 256 read data wires on their way to the lanes' bank select, the lanes' 234 request wires and the host's 72), against the 426 that its width was derived from, and each mouth carries about 500 into its channel. All other traffic between the north row and the south of the core passes the middle row there too, because lane 2 fills the row from the core's west edge. The spine's 204 um give about 425 tracks on each of Metal2 and Metal4, less about 15% under the grid's via stacks, so the chip keeps 85% of Metal2, 80% of Metal3 and 95% of Metal4 and Metal5 for the router.
+The spine carries about 560 wires between the two mouths (the four banks' 256 read data wires on their way to the lanes' bank select, and the four requesters' request buses), against the 426 that its width was first derived from. Its 249 um give about 520 tracks on each of Metal2 and Metal4, less about 15% under the grid's via stacks, so the chip keeps 85% of Metal2, 80% of Metal3 and 95% of Metal4 and Metal5 for the router.
 
-The trial global route of ten congestion iterations fell from 7,073 to 3,095 with these changes, but thirty iterations ended at 5,603, with the spine and the channels emptied and the north-south nets sent around the core through the pad ring. The placement is not routable with a 204 um spine, so the spine width above is not confirmed. We propose a wider spine. At 260 um (about a quarter more vertical tracks) the middle row would take 1,850 um, the core 1,850 um on a side and the die about 2,550 um. The pads move along their edges, the macros keep their arrangement, orientations and pin sides, and the chip-wide utilization falls from 51.3% to about 48%, further below the specification's 52% than the middle row already forces. A scratch placement at this size with the same scripts gave 1,440 of overflow in ten congestion iterations and 2,548 in thirty, against 3,095 and 5,603 with the 204 um spine, so the wider spine halves the overflow but does not remove it on its own. Like every change of the core, it must be reviewed again before the flow goes past placement.
+What set the channels' height was the mouths. With the requester select inside a 100 um channel, all four requesters' buses (296 wires, shared by the pair) and 128 read data wires crossed each mouth, about 420 wires against about 400 horizontal tracks, and thirty congestion iterations ended at 3,301 of overflow. With the select at the mouth and 150 um channels, the placed chip's trial global route ended at 30 to 46 (runs brno_rrx_place_8), and the route stage at 34 after the clock tree (run brno_rrx_route_3 and later). What is left lies at the foot of channel A's mouth and at the east end of channel B, where the bank column stands 1 um from the core's edge, and the detailed router is left to clear it.
 
 Scan chains
 -----------

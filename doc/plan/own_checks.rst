@@ -68,3 +68,45 @@ Run on the placed lane (``rrx_lane`` through routing) and the chip through place
    * - ``flat-timing``
      - fail
      - the chip has no final netlist or SPEF yet
+
+Coverage exclusions
+-------------------
+
+In the sign-off coverage check the chip testbench reaches 99.23% of lines (1,681 of 1,694) and 97.81% of branches (848 of 867), against 90% for each, and the 19 branch items below are never reached. Each is excluded for the reason given until a test with the stimulus in the last column exists. The loop value ranges come from the lane front-end model run over every sample of the seven scene files of the testbench, with each lander's own set-up words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+     - what a test needs
+   * - ``rtl/chip/rrx_frame_unit.v:203``, ``write_drop``
+     - Reachable but not driven. The output port empties a frame buffer far faster than a lane fills it, so at full load the writer never meets an unread word, and every run expects ``DROP_FULL`` to stay zero.
+     - Hold the output-port soft reset (``CONTROL[5]``) while one lane completes a 2,048-byte frame and starts the next. The second frame is never sent and is counted in ``DROP_FULL`` with ``drop_full`` set, and the first one goes out after the release.
+   * - ``rtl/chip/rrx_ring_node.v:53``, start bit in the guard window
+     - Reachable but not driven. The ring master always leaves exactly 16 idle bits between packets, so no start bit arrives inside the guard window.
+     - A ring master option that starts a packet after fewer idle bits (8, for example). That packet gets no reply and changes no register, the reply to the packet before it is intact, and the next packet that keeps 16 idle bits after the lost one is answered.
+   * - ``rtl/chip/rrx_sample_fifo.v:98``, sample finds the FIFO full
+     - Reachable but not driven. The read side takes one entry every two core cycles (58.75 M entries/s against 40 MS/s), so the FIFO fills only while ``core_clk`` is stopped or has a period above 12.5 ns. The only run that stops ``core_clk`` stops ``smp_clk`` with it.
+     - Stop ``core_clk`` for about 1 us with ``smp_clk`` running, ``rst_n`` high and the sample path out of soft reset. ``fifo_overflow`` is set once the clock runs again, and the lanes' models skip the samples of the stop. A stop keeps both clocks at the periods that the sign-off bench check compares with the configuration.
+   * - ``rtl/chip/rrx_sample_fifo.v:175``, ``:178`` and both arms of ``:179``, the ``RERUN`` state
+     - Reachable but not driven. After a sample-path reset ends, the clear handshake stays in ``RELEASE`` for about three sample periods and two core cycles, and two ring writes are at least 64 ring cycles (6.4 us) apart. A second reset can therefore meet ``RELEASE`` only while ``smp_clk`` is stopped, and the testbench sets and clears every sample-path reset with ``smp_clk`` running.
+     - Set ``CONTROL[4]`` with ``smp_clk`` running, stop ``smp_clk``, clear ``CONTROL[4]`` and set it again, then restart ``smp_clk`` and clear the bit. The handshake passes through ``RERUN`` back to ``REQUEST``, ``fifo_overflow`` stays clear and the lanes decode again.
+   * - ``rtl/lane/rrx_costas.v:50``, both arms of the gain limiter
+     - Unreachable by design. The interpolant of 8-bit line values stays between -320 and +320, which we found by evaluating the model's interpolator at every corner of the line range for all 32 values of mu. The error shifted by the largest gain of 15 therefore stays within 10,485,760 of zero, inside the 25-bit limit of 16,777,215.
+     - None while the line is limited to 8 bits.
+   * - ``rtl/lane/rrx_costas.v:67``, both arms of the integrator and offset limit
+     - Reachable but not driven. Over the scenes the integrator stays between -1.04 M and +1.12 M and the offset sum between -5.24 M and +4.70 M, against a limit of 8.39 M either way. The integrator limit is a carrier error of 78 kHz, and the landers' Doppler offsets are at most 10 kHz.
+     - Sessions whose nominal frequency lies 100 kHz above and below their lander's carrier. In the model these reach the lower and the upper limit within one 2.2 ms scene, and the saved word 9 is compared with the model's. A restored word 9 with the Costas integrator at either limit reaches the same arms.
+   * - ``rtl/lane/rrx_gardner.v:58`` and ``:59``, both arms of the line limit on each rail
+     - Reachable but not driven. At the testbench's signal level (amplitude 96) the filter output after the shift stays between -102 and +98 on both rails, against -128 and +127.
+     - A lander at twice the level whose session's nominal frequency is 200 kHz off its carrier, so that Q carries the full symbol. With one scene's samples doubled and clipped, the model reaches -152 to +155 on I and -159 to +151 on Q.
+   * - ``rtl/lane/rrx_gardner.v:367``, both arms of the integrator limit
+     - Defensive. The limit equals an interval offset of 8,192 on the nominal 80,000, a symbol rate about 10% off, while the landers' symbol clocks are within 100 ppm. Over the scenes the integrator stays between -6,324 and +6,060, against -524,288 and +524,287.
+     - Two sessions restored with ``NEW_SESSION`` clear from a word 9 whose Gardner field (bits 51:32) holds 524,287 in one and -524,288 in the other, with the saved loop state compared with the model's.
+   * - ``rtl/lane/rrx_lane_context.v:59``, ``else`` arm of ``advance``, bank held
+     - Unreachable by design. In the first cycle of a save the predicted bank is set to the next ``ctx_slot``, and since the sequencer steps ``ctx_slot`` by one every cycle from reset, the two stay equal for the rest of the save. The lane then either issues in that bank or has finished it, so ``advance`` is true whenever ``predicted_valid`` is set.
+     - Only a lane-level bench that holds ``ctx_slot`` or steps it irregularly, which the lane ports section of the interface note rules out.
+   * - ``rtl/lane/rrx_node_sync.v:160``, accumulator saturation
+     - Unreachable from start values or from any state that a lane saved. The best metric grows by at most 14 a pass (two soft symbols at a distance of at most 7), so a window of at most 4,095 passes sums to 57,330 at most, under 65,535. The testbench's window of 256 gives at most 3,584.
+     - A session restored with ``NEW_SESSION`` clear from a word 23 whose accumulator field (bits 39:24) holds 0xFFFF. The first pass with any growth saturates, and the slip and the saved word 23 match the decoder model, which limits the same way.

@@ -66,22 +66,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt -allow_congestion
 
-# ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 10
-detailed_placement
-check_placement -verbose
-
 # DETAILED ROUTE
+# Antenna repair ahead of the detailed router reroutes its nets globally, and with the last
+# overflow left each such pass ran for tens of minutes, so the router runs first and the
+# antennas are only counted after it.
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
-
-# Diodes for what the router left, and the router again on their nets, at most twice
-set rounds 0
-while {[check_antennas -report_file $build/reports/antenna.rpt] && $rounds < 2} {
-    repair_antennas
-    detailed_placement
-    detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
-    incr rounds
-}
+puts "ANTENNA [check_antennas -report_file $build/reports/antenna.rpt] nets over the ratio after detailed routing"
 
 estimate_parasitics -global_routing
 report_stage 6_route

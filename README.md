@@ -8,24 +8,26 @@ The placed chip (run brno_rrx_core_1): the pad ring in grey, the three lanes in 
 
 ## Targets and results
 
-Figures are from commit 668b0bd and the runs named. Nothing is signed off: no `signoff run` has given SIGNOFF PASS at either level yet.
+Figures are from commit COMMIT and the runs named. The lane is signed off (SIGNOFF PASS in run rrx_lane_signoff_2). The chip level is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner, lane | 8.51 ns; placed slack above about -0.43 ns | placed -0.004 ns; routed +0.153 ns in sign-off | rrx_lane_place_4, rrx_lane_signoff_1 |
-| hold, lane, every corner | 0 ns or more | +0.023 ns (fast corner) in sign-off | rrx_lane_signoff_1 |
-| setup, slow corner, chip level, placed | as above | +0.025 ns, on the lane's own views | brno_rrx_core_1 |
+| setup, slow corner, lane | 8.51 ns | +0.153 ns in sign-off, routed and extracted | rrx_lane_signoff_2 |
+| hold, lane, every corner | 0 ns or more | +0.023 ns (fast corner) in sign-off | rrx_lane_signoff_2 |
+| setup and hold, chip level | as for the lane | CHIPTIMING | CHIPRUN |
 | swap, last freeze to last restore | at most 117 cycles | 72 cycles (`bench_swap_cycles`) | bench `test=workload` |
 | decoded rate of the slowest lane | at least 2,048 kb/s | 2,048 kb/s (`bench_lane_kbps`) | bench `test=workload` |
 | context read from the farthest bank | 6 cycles, no multicycle exception | 6 edges for all 96 reads, every lane against every bank | own check `context-read` |
-| starting utilization, chip-wide | 52% | 52.15% (core 1,840 um, die 2,541 um) | brno_rrx_core_1 |
+| starting utilization, chip-wide | 52% | 52.16% (core 1,839.84 x 1,837.08 um, die 2,541 um) | brno_rrx_outline |
 | cells, chip-wide, buffers and ties apart | about 31,000 | 35,663 at three lanes | first_synthesis |
-| static IR drop, lane | 1.5% (its share of 3%) | 0.081% | rrx_lane_signoff_1 |
-| mutants caught, chip level | 26 of 30; 14 of 20 in control | 29 of 30; 20 of 20 | chip_mutants_1 |
-| mutants caught, lane | 26 of 30; 14 of 20 in control | 90%; 95% | rrx_lane_signoff_1 |
-| coverage | 90% of lines and of branches | chip 99.2% and 97.8%; lane 100% and 97.7% | CI, rrx_lane_signoff_1 |
+| static IR drop, lane | 1.5% (its share of 3%) | 0.081% | rrx_lane_signoff_2 |
+| static IR drop, chip level | 1.5% | CHIPIR | CHIPRUN |
+| DRC and LVS | clean | lane clean; chip CHIPDRC | rrx_lane_signoff_2, CHIPRUN |
+| mutants caught, chip level | 85% of 30; 70% of 20 in control | 28 of 30; 19 of 20 | sign-off run of the chip's function checks (build/so_chip_pre) |
+| mutants caught, lane | as above | 27 of 30; 19 of 20 | rrx_lane_signoff_2 |
+| coverage | 90% of lines and of branches | chip CHIPCOV; lane 100% and 97.7% | CI, rrx_lane_signoff_2 |
 | no unknown control output after reset | none | none, chip and lane (Icarus, four-state) | own check `reset-xcheck` |
-| scan shift through every chain | intact | lane 969 and 969 flops; chip 4,340 and 4,339 flops | own check `scan-shift` |
+| scan shift through every chain | intact | lane 969 and 969 flops; chip 4,341 and 4,341 flops | own check `scan-shift` on the placed netlists |
 | pad ring against the pad table | proved | 102 connectivity properties proved | brno_rrx_pads_proof |
 | swap protocol | no error or deadlock | 859,616 and 447,458 states, no error | `make model` |
 
@@ -34,17 +36,15 @@ Figures are from commit 668b0bd and the runs named. Nothing is signed off: no `s
 Closed:
 - The specification (doc/plan.rst with its unit sections), the interface (doc/interface.rst), the review table (doc/design_review.rst) and the integration notes.
 - Bit-accurate models of the lane front end, the decoder, the frame unit and the output port, the lander model, and the two Murphi models of the swap.
-- Full-size RTL of both levels, passing the chip testbench's seven runs under sign-off, with mutants and coverage over their bars.
-- Both levels placed on the designed floorplan with slow-corner slack inside the placement target.
-- The lane routed to GDS with its views; its whole sign-off run passes 27 checks, among them slack, DRC, LVS, power and IR drop.
+- Full-size RTL of both levels, passing the chip testbench's seven runs under sign-off, with mutants and coverage over their bars. The RTL is frozen at commit df4a311 (doc/plan.rst, RTL freeze).
+- The lane: routed to GDS with its views, and signed off (SIGNOFF PASS, run rrx_lane_signoff_2).
+- The chip's outline at 52% (runs/brno_rrx_outline.rst).
 
 Open (each stands in signoff/pending with its figure):
-- The chip level is not routed. On the 1,795 um core its global route did not converge (about 7,000 overflow, and 1,440 in a trial with a wider spine); the core is now 1,840 um and its global route has not run.
-- Chip clock tree, routing, GDS and whole sign-off run, and the flat timing across both levels, which needs the routed chip.
-- The lane's gate simulation fails from two of three random starts on a start-up reset check (rrx_lane_signoff_1); the lane's row in runs/signoff.csv is missing.
-- The bench runs take about 120 s of CPU together, over the 40 s that the sign-off tool aims at, so mutant runs take about ten minutes a level.
-- One chip mutant (the sequencer's torn-save comparison) survives four directed placements of a cut save.
-- RTL freeze is not declared.
+CHIPOPEN
+- Four lane mutants and two chip mutants survive (listed in runs/rrx_lane_signoff_2.rst and runs/chip_mutants_1.rst); the chip's new survivor is the per-lane reset synchronizer's second stage without its reset, which changes only when the lane's reset asserts (at once or at the next clock edge) and is not seen at the chip's ports.
+- The bench runs take about 120 s of CPU together, over the 40 s that the sign-off tool aims at.
+- Coverage leaves 19 branch items unreached; doc/plan/own_checks.rst gives the reason for each (no new test yet).
 
 ## Building and testing
 

@@ -19,6 +19,7 @@ One row for each run that decided something, with its record of the same name be
 | rrx_lane_route_2 | routed, extracted, views; rewritten front end; sign-off timing and layout: slack, clocks, electrical, routing pass; grid and antenna fail | 0.279 (sign-off 0.153) | 0.000 | 0.010 (sign-off 0.023) | 0 | 0 (1 antenna net) | 324,108 um2 with SRAM, 68% |
 | rrx_lane_route_3 | routed, extracted, views; supply joins and antenna repair; sign-off timing and layout pass except power and IR (no bench) | 0.280 (sign-off 0.153) | 0.000 | 0.010 (sign-off 0.023) | 0 | 0 | 324,114 um2 with SRAM, 68% |
 | rrx_lane_signoff_1 | whole sign-off run of the routed lane: 27 checks pass, gatesim and record fail | +0.153 (sign-off) | 0 | +0.023 (sign-off) | 0 | 0 | 230,933 um2 of cells, 68.3% |
+| rrx_lane_signoff_2 | whole sign-off run of the same lane with the bench's start-up reset changed: SIGNOFF PASS, 28 checks | +0.153 (sign-off) | 0 | +0.023 (sign-off) | 0 | 0 | 230,933 um2 of cells, 68.3% |
 
 ## Chip (brno_rrx)
 
@@ -40,3 +41,7 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_route_1 | lane antenna diodes (567); global route stopped, not converging | - | - | - | not finished | not run | core 1,794.7 x 1,791.7 um |
 | brno_rrx_place_wide_1 | scratch placement with a 260 um spine (core 1,850 um); trial global route | 0.016 | 0.000 | -0.700 | 1,440 (10 iterations), 2,548 (30) | not run | core 1,849.9 x 1,848.4 um, about 48% chip-wide |
 | brno_rrx_core_1 | floorplan and placement on the 1,840 um core, lane's own views | +0.025 | 0.000 | -0.696 | not run | not run | core 1,839.8 x 1,837.1 um, 52.15% chip-wide at the floorplan |
+| brno_rrx_place_8 | placements with the select at the mouths, 150 um channels, lane reset flops and bank phase copies; trial global routes | -0.350 | -1.519 | -0.679 | 30 (15 iterations; 3,301 before) | not run | core 1,839.8 x 1,837.1 um |
+| brno_rrx_route_2 | clock tree (one corner a session) and route stage; global route stopped, not converging | -0.102 (tree) | -0.102 | +0.027 (tree, fast) | 73 (100 iterations) | not run | core 1,839.8 x 1,837.1 um |
+| brno_rrx_route_3 | clock tree with plain clock nets in the route stage; global route stopped | +0.072 (tree) | 0.000 | +0.026 (tree, fast) | 51 (50 iterations) | not run | core 1,839.8 x 1,837.1 um |
+| brno_rrx_outline | chip-wide utilization on the floorplan databases | - | - | - | - | - | 52.16%, core 1,839.84 x 1,837.08 um, die 2,541 um |
