@@ -48,3 +48,11 @@ pictures: build/rrx_lane/4_place.odb build/brno_rrx/4_place.odb
 	klayout -zz -r scripts/floorplan_picture.py -rd boxes_file=build/pictures/rrx_lane.boxes -rd output_file=doc/pictures/rrx_lane_placed.png -rd size=500
 	klayout -zz -r scripts/floorplan_picture.py -rd boxes_file=build/pictures/brno_rrx.boxes -rd output_file=doc/pictures/brno_rrx_placed.png -rd size=600
 	rm -f doc/pictures/*.png.gds
+
+# Pictures of the finished layouts, from each level's GDS
+.PHONY: lane-layout-picture chip-layout-picture
+lane-layout-picture: build/rrx_lane/7_finish.odb
+	klayout -zz -r scripts/layout_picture.py -rd input_file=build/rrx_lane/rrx_lane.gds -rd output_file=doc/pictures/rrx_lane_routed.png -rd size=400
+
+chip-layout-picture: build/brno_rrx/brno_rrx.gds
+	klayout -zz -r scripts/layout_picture.py -rd input_file=build/brno_rrx/brno_rrx.gds -rd output_file=doc/pictures/brno_rrx_routed.png -rd size=600

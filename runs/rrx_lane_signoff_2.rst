@@ -38,3 +38,22 @@ With the row removed, the second run passed::
      - +44.809
 
 Other figures of the run: clock skew 0.299 ns and latency 1.578 ns, 68.3% utilization inside the lane, 9.33 mW on the workload at the typical corner, static IR drop 0.081% (0.97 mV) against the lane's 1.5% share, 100% of lines and 97.7% of branches covered, DRC and router violations 0, LVS clean. Mutants: 27 of 30 caught (90%) and 19 of 20 in control logic (95%). The survivors are a constant bit in the Gardner limiter's lower bound, a constant bit in the matched filter's tap select, the context port's ``saving`` select stuck at 0, and ``~draining`` stuck at 1 in the traceback's block start. They are the same four as in rrx_lane_signoff_1 and have no test yet.
+
+Worst paths
+-----------
+
+The worst setup and hold path of each mode and corner, as ``python3 scripts/worst_paths.py build/signoff/rrx_lane`` reads them from the run's timing reports::
+
+   mode   corner           check  slack (ns)  startpoint -> endpoint
+   func   fast_1p32V_m40C  setup       3.319  ctx_slot[1] -> context_port.decoder_read_data[24]_reg
+   func   fast_1p32V_m40C  hold        0.023  viterbi.pass.result_cycle[2]_reg -> viterbi.decisions.macro
+   func   slow_1p08V_125C  setup       0.153  scan_en -> viterbi.metrics.words[5].gate.gate
+   func   slow_1p08V_125C  hold        0.195  context_port.gardner_kp[0]_reg -> gardner.error[5]_reg
+   func   typ_1p20V_25C    setup       2.166  scan_en -> viterbi.metrics.words[5].gate.gate
+   func   typ_1p20V_25C    hold        0.094  viterbi.pass.result_cycle[2]_reg -> viterbi.decisions.macro
+   shift  fast_1p32V_m40C  setup      44.809  ctx_slot[1] -> context_port.decoder_read_data[24]_reg
+   shift  fast_1p32V_m40C  hold        0.023  viterbi.pass.result_cycle[2]_reg -> viterbi.decisions.macro
+   shift  slow_1p08V_125C  setup      41.645  ctx_slot[1] -> context_port.decoder_read_data[21]_reg
+   shift  slow_1p08V_125C  hold        0.195  context_port.gardner_kp[0]_reg -> gardner.error[5]_reg
+   shift  typ_1p20V_25C    setup      43.663  ctx_slot[1] -> context_port.decoder_read_data[24]_reg
+   shift  typ_1p20V_25C    hold        0.094  viterbi.pass.result_cycle[2]_reg -> viterbi.decisions.macro
