@@ -24,3 +24,16 @@ Fix
 ---
 
 The route stage now runs the detailed router straight after the repair at global route, and counts the nets over the antenna ratio after it, without repairing them. The diodes that the stage places beside the lanes' pins and the gates the lanes drive before global routing (571) stay. Nets still over the ratio then stand as an open item of the sign-off run's antenna check.
+
+The worst path left after repair at global route
+------------------------------------------------
+
+Timed on the clock-tree database with the slow corner alone and placement parasitics, the endpoint that repair at global route left worst (``u_core.lanes\[1\].frame_unit.pol_flip``) starts at the marker search's shift register and passes 17 gates of the correlation and tolerance compare::
+
+   0.404    3.359 ^ u_core.lanes[1].frame_unit.shift[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   0.699    4.058 ^ hold2987/X (sg13g2_dlygate4sd3_1)
+   0.585    4.643 ^ fanout875/X (sg13g2_buf_1)
+   ...
+   0.567   10.558 ^ _10941_/Y (sg13g2_a221oi_1)
+
+Hold repair at the clock tree put a 0.7 ns delay cell on the shift register's output, ahead of its functional fanout, for the scan path that the same output drives. Placement parasitics give the path a small positive slack. The wires of the global route take it to -1.16 ns with both corners loaded.
