@@ -1,8 +1,8 @@
 # OWN CHECKS
 # Targets that signoff does not measure. Each script fails when it cannot run.
-.PHONY: own-checks reset-xcheck context-read chip-utilization scan-shift scan-shift-lane scan-shift-chip flat-timing
+.PHONY: own-checks reset-xcheck context-read chip-utilization scan-shift scan-shift-lane scan-shift-chip flat-timing clock-tree
 
-own-checks: reset-xcheck context-read chip-utilization scan-shift flat-timing
+own-checks: reset-xcheck context-read chip-utilization scan-shift flat-timing clock-tree
 
 reset-xcheck:
 	bash scripts/reset_xcheck.sh
@@ -25,3 +25,10 @@ scan-shift-chip:
 
 flat-timing:
 	bash scripts/flat_timing.sh
+
+# chip-wide insertion delay and skew of clk_core on the finished chip, one corner a session
+clock-tree:
+	for corner in slow fast; do \
+	  DB=build/brno_rrx/7_finish.odb SPEF=build/brno_rrx/7_finish.spef CORNER=$$corner \
+	    openroad -no_init -no_splash -exit scripts/clock_tree.tcl || exit 1; \
+	done

@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Five targets of the specification are not measured by ``signoff``, so short scripts of our own cover them. Each one is a make target in ``mk/checks.mk``, writes its scratch files to ``build/checks/``, and fails when it cannot run: a missing file or tool, a line that it cannot parse, a compile error or a time-out fails the target, and nothing is skipped silently. ``make own-checks`` runs all five.
+Six targets of the specification and the work plan are not measured by ``signoff``, so short scripts of our own cover them. Each one is a make target in ``mk/checks.mk``, writes its scratch files to ``build/checks/``, and fails when it cannot run: a missing file or tool, a line that it cannot parse, a compile error or a time-out fails the target, and nothing is skipped silently. ``make own-checks`` runs all six.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +30,10 @@ Five targets of the specification are not measured by ``signoff``, so short scri
      - ``scripts/flat_timing.sh`` and ``flat_timing.tcl`` (``sta``)
      - setup and hold of the chip's final netlist with every lane instance linked as the lane's final netlist and annotated with the lane's SPEF, per mode and corner
      - no negative setup or hold slack in ``func`` or ``shift`` at the slow, typical and fast corners, and no driver without parasitics
+   * - ``clock-tree``
+     - ``scripts/clock_tree.tcl`` (``openroad``)
+     - the insertion delay and skew of ``clk_core`` on the finished chip, one corner a session (slow and fast): every chip register on the rising edge of ``clk_core`` and every SRAM clock pin from the database and its SPEF, and each lane's registers as the arrival at its clock pin plus the mean ``max_clock_tree_path`` of its view, which ``signoff`` leaves out of the chip's clock figures
+     - each lane's mean register arrival lies within the 0.25 ns setup uncertainty of the chip registers' mean, because both levels' port budgets count from that mean
 
 Pass rules
 ----------
@@ -45,7 +49,7 @@ Flat timing reads each level's sign-off out folder (``layout/final.v`` and ``par
 Results
 -------
 
-Run on the placed lane (``rrx_lane`` through routing) and the chip through placement.
+Run on the signed-off lane and the chip through its clock tree (the chip has no finished database yet).
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +64,17 @@ Run on the placed lane (``rrx_lane`` through routing) and the chip through place
      - pass
      - 96 reads, every one six edges, lane 0 from bank 3 included
    * - ``chip-utilization``
-     - fail
-     - 56.80%: chip-level cells 291,576 um2, three lanes 643,642 um2, ten SRAMs 891,424 um2, core 3,215,636 um2
-   * - ``scan-shift``
      - pass
-     - lane chains 969 and 969 flops in 969 cycles; chip chains 4,340 and 4,339 flops in 4,339 and 4,338 cycles
+     - 52.16%: chip-level cells 265,405 um2, three lanes 606,100 um2, ten SRAMs 891,424 um2, core 3,379,933 um2
+   * - ``scan-shift``
+     - pass on the placed netlists
+     - lane chains 969 and 969 flops; chip chains 4,341 and 4,341 flops in 4,340 cycles each
    * - ``flat-timing``
      - fail
      - the chip has no final netlist or SPEF yet
+   * - ``clock-tree``
+     - fail
+     - no finished chip database. On the clock-tree database with placement parasitics it passes: chip registers 3.137 ns mean at the slow corner (1.614 ns fast), lanes +0.044 to +0.086 ns from it (+0.093 to +0.140 ns fast). A copy with lane 2's clock pin moved to the clock pad's net failed (-0.402 ns), as it should.
 
 Coverage exclusions
 -------------------

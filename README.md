@@ -28,6 +28,7 @@ Figures are from the runs named, on the scripts of commit 8d0fc4b. The lane is s
 | coverage | 90% of lines and of branches | chip 99.2% and 97.8%; lane 100% and 97.7% | CI, rrx_lane_signoff_2 |
 | no unknown control output after reset | none | none, chip and lane (Icarus, four-state) | own check `reset-xcheck` |
 | scan shift through every chain | intact | lane 969 and 969 flops; chip 4,341 and 4,341 flops | own check `scan-shift` on the placed netlists |
+| chip-wide clock insertion, lanes against chip registers | each lane's mean within 0.25 ns of the chip's | not run on a finished chip; on the clock-tree database +0.044 to +0.086 ns (slow), +0.093 to +0.140 ns (fast) | own check `clock-tree`, brno_rrx_route_3's tree |
 | pad ring against the pad table | proved | 102 connectivity properties proved | brno_rrx_pads_proof |
 | swap protocol | no error or deadlock | 859,616 and 447,458 states, no error | `make model` |
 
