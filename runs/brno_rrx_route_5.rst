@@ -35,10 +35,13 @@ The detailed router's violations by iteration:
    * - 7
      - 1,748
      - 17:30
+   * - 8
+     - 1,505
+     - 17:45
 
-Each iteration took 8 to 14 minutes on 8 threads, and after the third the count fell by about a fifth an iteration.
+Each iteration took 8 to 15 minutes on 8 threads, and after the third the count fell by a fifth to a seventh an iteration, so at this pace the router would need many more hours.
 
 What is not done
 ----------------
 
-The run was in its 8th iteration when this record was written, and the router allows 64. No routed database exists yet, so the chip has no extraction, no GDS from a route, no timing from routed parasitics and no sign-off run. The violations were not yet broken down by place or rule (the router writes its report at the end). The global route left its overflow at the foot of channel A's mouth and at the east end of channel B, and those are the first places to look.
+The run was in its 9th iteration, which had taken over 30 minutes, when this record was written, and the router allows 64. No routed database exists yet, so the chip has no extraction, no GDS from a route, no timing from routed parasitics and no sign-off run. The violations were not yet broken down by place or rule (the router writes its report at the end). The global route left its overflow at the foot of channel A's mouth and at the east end of channel B, and those are the first places to look.

@@ -45,5 +45,6 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_route_2 | clock tree (one corner a session) and route stage; global route stopped, not converging | -0.102 (tree) | -0.102 | +0.027 (tree, fast) | 73 (100 iterations) | not run | core 1,839.8 x 1,837.1 um |
 | brno_rrx_route_3 | clock tree with plain clock nets in the route stage; global route stopped | +0.072 (tree) | 0.000 | +0.026 (tree, fast) | 51 (50 iterations) | not run | core 1,839.8 x 1,837.1 um |
 | brno_rrx_route_4 | route stage from a global route with 34 overflow; stopped in antenna repair after 48 minutes | -1.163 (global route, repaired, both corners) | -11.5 | +0.013 (global route) | 34 (30 iterations) | not run | core 1,839.8 x 1,837.1 um |
-| brno_rrx_route_5 | detailed routing without antenna repair ahead of it; unfinished, 1,748 violations at the 7th iteration | -1.163 (global route, repaired) | -11.5 | +0.013 (global route) | 34 (30 iterations) | 1,748 router violations, iteration 7 | core 1,839.8 x 1,837.1 um |
+| brno_rrx_route_5 | detailed routing without antenna repair ahead of it; unfinished, 1,505 violations at the 8th iteration | -1.163 (global route, repaired) | -11.5 | +0.013 (global route) | 34 (30 iterations) | 1,505 router violations, iteration 8 | core 1,839.8 x 1,837.1 um |
+| brno_rrx_place_9 | trial: bank column 12 um off the core's edge, placement density 0.6; global route after the tree | -0.415 | -14.964 | +0.014 (tree, both corners) | 4,733 (30 iterations) | not run | core 1,839.8 x 1,837.1 um |
 | brno_rrx_outline | chip-wide utilization on the floorplan databases | - | - | - | - | - | 52.16%, core 1,839.84 x 1,837.08 um, die 2,541 um |
