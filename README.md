@@ -43,7 +43,7 @@ Closed:
 
 Open (each stands in signoff/pending with its figure):
 - The chip level has no GDS yet. Its global route ends with 34 of overflow in two spots (run brno_rrx_route_3), antenna repair ahead of the detailed router did not finish (brno_rrx_route_4), and the detailed router was still working down 1,505 violations at its 8th iteration when these figures were taken (brno_rrx_route_5). So the chip's whole sign-off run, the flat timing across both levels and the chip's scan shift on its final netlist have not run. Every check of the chip's sign-off that needs the finished database stands in signoff/pending.
-- At global route the chip's setup read -1.163 ns after repair (both corners in one session) on lane 1's frame unit, from the marker search's shift register through 17 gates to ``pol_flip``. Hold repair had put a 0.7 ns delay cell on the shift register's output, ahead of its functional fanout, for the scan path that it also drives. The routed and extracted database must still confirm the figure, or an ECO must mend it.
+- At global route the chip's setup read -1.163 ns after repair (both corners in one session) on lane 1's frame unit, from the marker search's shift register through 17 gates to `pol_flip`. Hold repair had put a 0.7 ns delay cell on the shift register's output, ahead of its functional fanout, for the scan path that it also drives. The routed and extracted database must still confirm the figure, or an ECO must mend it.
 - Two pieces of lane logic can never act, as the coverage note shows: the Costas loop's first limiter and one arm of the context port's bank prediction.
 - Four lane mutants and two chip mutants survive (listed in runs/rrx_lane_signoff_2.rst and runs/chip_mutants_1.rst); the chip's new survivor is the per-lane reset synchronizer's second stage without its reset, which changes only when the lane's reset asserts (at once or at the next clock edge) and is not seen at the chip's ports.
 - The bench runs take about 120 s of CPU together, over the 40 s that the sign-off tool aims at.
