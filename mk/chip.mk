@@ -15,7 +15,7 @@ LANE_VIEW ?= $(if $(wildcard build/rrx_lane/rrx_lane.lef),build/rrx_lane/rrx_lan
 CHIP_LANE_ABSTRACT := $(filter $(CHIP_BUILD)/%,$(LANE_VIEW:=.lef))
 export LANE_VIEW
 
-.PHONY: chip-pads pads-proof chip-synth chip-floorplan chip-pdn chip-place chip-cts chip-route chip-finish
+.PHONY: chip-pads pads-proof chip-synth chip-floorplan chip-pdn chip-place chip-cts chip-groute chip-route chip-finish
 
 # PAD RING
 chip-pads:
@@ -55,7 +55,8 @@ $(CHIP_BUILD)/2_floorplan.inputs: $(CHIP_BUILD)/1_synth.v $(CHIP_LANE_ABSTRACT) 
 $(CHIP_BUILD)/3_pdn.inputs: $(CHIP_BUILD)/2_floorplan.odb $(CHIP_FLOW)/3_pdn.tcl $(CHIP_COMMON)
 $(CHIP_BUILD)/4_place.inputs: $(CHIP_BUILD)/3_pdn.odb $(CHIP_FLOW)/4_place.tcl $(CHIP_COMMON) $(CHIP_SDC)
 $(CHIP_BUILD)/5_cts.inputs: $(CHIP_BUILD)/4_place.odb $(CHIP_FLOW)/5_cts.tcl $(CHIP_COMMON) $(CHIP_SDC)
-$(CHIP_BUILD)/6_route.inputs: $(CHIP_BUILD)/5_cts.odb $(CHIP_FLOW)/6_route.tcl $(CHIP_COMMON) $(CHIP_SDC)
+$(CHIP_BUILD)/6_groute.inputs: $(CHIP_BUILD)/5_cts.odb $(CHIP_FLOW)/6_groute.tcl $(CHIP_COMMON) $(CHIP_SDC)
+$(CHIP_BUILD)/6_route.inputs: $(CHIP_BUILD)/6_groute.odb $(CHIP_FLOW)/6_route.tcl $(CHIP_COMMON) $(CHIP_SDC)
 $(CHIP_BUILD)/7_finish.inputs: $(CHIP_BUILD)/6_route.odb $(CHIP_FLOW)/7_finish.tcl $(CHIP_COMMON) $(CHIP_SDC) \
     $(wildcard $(LANE_VIEW).gds)
 
@@ -75,6 +76,7 @@ chip-floorplan: $(CHIP_BUILD)/2_floorplan.odb
 chip-pdn: $(CHIP_BUILD)/3_pdn.odb
 chip-place: $(CHIP_BUILD)/4_place.odb
 chip-cts: $(CHIP_BUILD)/5_cts.odb
+chip-groute: $(CHIP_BUILD)/6_groute.odb
 chip-route: $(CHIP_BUILD)/6_route.odb
 chip-finish: $(CHIP_BUILD)/brno_rrx.gds
 

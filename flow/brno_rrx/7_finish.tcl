@@ -33,6 +33,9 @@ foreach lef [list $tech_lef $cell_lef [sram_lef $context_sram] [sram_lef $frame_
 }
 regsub {<lef-files>.*?</lef-files>} $technology $lefs technology
 regsub {<map-file>.*?</map-file>} $technology "<map-file>$platform/sg13g2.map</map-file>" technology
+# KLayout would also read every LEF in the DEF's folder, where the planned lane's abstract
+# (rrx_lane_abstract.lef) stands beside the lane's own view, and stop on the duplicate macro.
+regsub {<read-lef-with-def>true</read-lef-with-def>} $technology {<read-lef-with-def>false</read-lef-with-def>} technology
 set file [open $build/sg13g2.lyt w]
 puts -nonewline $file $technology
 close $file
