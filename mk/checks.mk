@@ -1,8 +1,8 @@
 # OWN CHECKS
 # Targets that signoff does not measure. Each script fails when it cannot run.
-.PHONY: own-checks reset-xcheck context-read chip-utilization scan-shift scan-shift-lane scan-shift-chip flat-timing clock-tree
+.PHONY: own-checks reset-xcheck context-read chip-utilization scan-shift scan-shift-lane scan-shift-chip scan-shift-final flat-timing clock-tree top-layer
 
-own-checks: reset-xcheck context-read chip-utilization scan-shift flat-timing clock-tree
+own-checks: reset-xcheck context-read chip-utilization scan-shift-final flat-timing clock-tree top-layer
 
 reset-xcheck:
 	bash scripts/reset_xcheck.sh
@@ -20,6 +20,10 @@ scan-shift:
 scan-shift-lane:
 	python3 scripts/scan_shift.py --level lane
 
+# the same shift through the finished netlists of both levels
+scan-shift-final:
+	python3 scripts/scan_shift.py --lane build/rrx_lane/7_finish.v --chip build/brno_rrx/7_finish.v
+
 scan-shift-chip:
 	python3 scripts/scan_shift.py --level chip
 
@@ -32,3 +36,7 @@ clock-tree:
 	  DB=build/brno_rrx/7_finish.odb SPEF=build/brno_rrx/7_finish.spef CORNER=$$corner \
 	    openroad -no_init -no_splash -exit scripts/clock_tree.tcl || exit 1; \
 	done
+
+# signal layers of the finished chip: routing on Metal1 to Metal5, port pins above only on bond pads
+top-layer:
+	python3 scripts/top_layer.py build/brno_rrx/7_finish.def

@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Six targets of the specification and the work plan are not measured by ``signoff``, so short scripts of our own cover them. Each one is a make target in ``mk/checks.mk``, writes its scratch files to ``build/checks/``, and fails when it cannot run: a missing file or tool, a line that it cannot parse, a compile error or a time-out fails the target, and nothing is skipped silently. ``make own-checks`` runs all six.
+Seven targets of the specification and the work plan are not measured by ``signoff``, or not in a way that serves this chip, so short scripts of our own cover them. Each one is a make target in ``mk/checks.mk``, writes its scratch files to ``build/checks/``, and fails when it cannot run: a missing file or tool, a line that it cannot parse, a compile error or a time-out fails the target, and nothing is skipped silently. ``make own-checks`` runs all seven, with the scan shift on the finished netlists (``scan-shift-final``).
 
 .. list-table::
    :header-rows: 1
@@ -22,9 +22,9 @@ Six targets of the specification and the work plan are not measured by ``signoff
      - ``scripts/chip_utilization.py`` (``openroad -python``)
      - the plan's chip-wide starting utilization from the floorplan databases ``build/brno_rrx/2_floorplan.odb`` and ``build/rrx_lane/2_floorplan.odb``, which hold the synthesized cells with their scan flops swapped in: chip-level standard cells, each lane's standard cells, and every SRAM of both levels, over the chip's core area
      - 50% to 54%
-   * - ``scan-shift``
+   * - ``scan-shift``, ``scan-shift-final``
      - ``scripts/scan_shift.py``
-     - a pattern shifted through both chains of the placed lane netlist, then of the placed chip netlist with each lane as its netlist, with ``scan_mode`` and ``scan_en`` high at 20 MHz
+     - a pattern shifted through both chains of the lane netlist, then of the chip netlist with each lane as its netlist, with ``scan_mode`` and ``scan_en`` high at 20 MHz; ``scan-shift`` reads the placed netlists (CI), ``scan-shift-final`` the finished ones (``7_finish.v`` of both levels)
      - 256 pseudo-random bits come out of each chain intact after exactly the number of shift cycles that the traced chain gives
    * - ``flat-timing``
      - ``scripts/flat_timing.sh`` and ``flat_timing.tcl`` (``sta``)
@@ -34,6 +34,10 @@ Six targets of the specification and the work plan are not measured by ``signoff
      - ``scripts/clock_tree.tcl`` (``openroad``)
      - the insertion delay and skew of ``clk_core`` on the finished chip, one corner a session (slow and fast): every chip register on the rising edge of ``clk_core`` and every SRAM clock pin from the database and its SPEF, and each lane's registers as the arrival at its clock pin plus the mean ``max_clock_tree_path`` of its view, which ``signoff`` leaves out of the chip's clock figures
      - each lane's mean register arrival lies within the 0.25 ns setup uncertainty of the chip registers' mean, because both levels' port budgets count from that mean
+   * - ``top-layer``
+     - ``scripts/top_layer.py``
+     - the signal layers of the finished chip from ``build/brno_rrx/7_finish.def``: the layers and vias of every regular net's routing, the wiring of every special net that is no supply, and the place of every port pin above Metal5
+     - every routed net stays on Metal1 to Metal5 and their vias, no special signal net is wired above Metal5, and every port pin above Metal5 lies inside a bond pad; it stands in for sign-off's ``routing:top_layer``, which counts the bond pads' port pins as signal nets above Metal5
 
 Pass rules
 ----------
@@ -49,7 +53,7 @@ Flat timing reads each level's sign-off out folder (``layout/final.v`` and ``par
 Results
 -------
 
-Run on the signed-off lane and the chip through its clock tree (the chip has no finished database yet).
+Run on the signed-off lane and on the finished chip of runs brno_rrx_route_6 and brno_rrx_signoff_1 (the chip's database still has the router's 810 violations). Reset, context read and utilization read the RTL and the floorplan databases, which did not change; they were not run again for this table, and their figures are those of their earlier run.
 
 .. list-table::
    :header-rows: 1
@@ -66,15 +70,18 @@ Run on the signed-off lane and the chip through its clock tree (the chip has no 
    * - ``chip-utilization``
      - pass
      - 52.16%: chip-level cells 265,405 um2, three lanes 606,100 um2, ten SRAMs 891,424 um2, core 3,379,933 um2
-   * - ``scan-shift``
-     - pass on the placed netlists
-     - lane chains 969 and 969 flops; chip chains 4,341 and 4,341 flops in 4,340 cycles each
+   * - ``scan-shift``, ``scan-shift-final``
+     - pass on the placed and on the finished netlists
+     - lane chains 969 and 969 flops; chip chains 4,341 and 4,341 flops in 4,340 cycles each, 256 bits intact through each
    * - ``flat-timing``
      - fail
-     - the chip has no final netlist or SPEF yet
+     - func: setup -2.445 ns, hold -0.178 ns (slow); +1.969 ns, -0.065 ns (typical); +3.617 ns, -0.045 ns (fast). shift: hold -0.415, -0.196 and -0.099 ns. 34 port nets (bond pad to pad cell, no wire) have no parasitics.
    * - ``clock-tree``
      - fail
-     - no finished chip database. On the clock-tree database with placement parasitics it passes: chip registers 3.137 ns mean at the slow corner (1.614 ns fast), lanes +0.044 to +0.086 ns from it (+0.093 to +0.140 ns fast). A copy with lane 2's clock pin moved to the clock pad's net failed (-0.402 ns), as it should.
+     - finished chip, extracted: chip registers 3.496 ns mean at the slow corner (1.455 ns fast); lanes -0.222, -0.280 and +0.074 ns from it (slow; lane 1 outside 0.25 ns), +0.007, -0.046 and +0.276 ns (fast; lane 2 outside). On the clock-tree database with placement parasitics it had passed (+0.044 to +0.086 ns slow). A copy with lane 2's clock pin moved to the clock pad's net failed (-0.402 ns), as it should.
+   * - ``top-layer``
+     - pass
+     - 15,627 routed nets on Metal1 to Metal5; 34 port pins above Metal5, all on bond pads (80 bond pads). Copies of the DEF with one net given a TopMetal1 segment, and with ``core_clk``'s pin moved off its bond pad, each failed with that one item.
 
 Coverage exclusions
 -------------------
