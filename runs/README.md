@@ -48,3 +48,7 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_route_5 | detailed routing without antenna repair ahead of it; unfinished, 1,505 violations at the 8th iteration | -1.163 (global route, repaired) | -11.5 | +0.013 (global route) | 34 (30 iterations) | 1,505 router violations, iteration 8 | core 1,839.8 x 1,837.1 um |
 | brno_rrx_place_9 | trial: bank column 12 um off the core's edge, placement density 0.6; global route after the tree | -0.415 | -14.964 | +0.014 (tree, both corners) | 4,733 (30 iterations) | not run | core 1,839.8 x 1,837.1 um |
 | brno_rrx_outline | chip-wide utilization on the floorplan databases | - | - | - | - | - | 52.16%, core 1,839.84 x 1,837.08 um, die 2,541 um |
+| brno_rrx_place_10 | three placement trials against the router's hot spot at channel A's mouth: density 0.55, mouth buffers inside the channels, padding on the selects; none kept | -0.059 to -0.439 (placed) | - | - | 44 and 47 (30 iterations) | not run | core 1,839.8 x 1,837.1 um |
+| brno_rrx_route_6 | route in two stages, router capped at ten passes; first finished chip database and GDS | -1.359 (global route, repaired, both corners) | -254.7 | -0.038 (global route) | 34 (30 iterations) | 810 router violations after pass 10; 159 antenna nets | core 1,839.8 x 1,837.1 um |
+| brno_rrx_route_7 | trial H of brno_rrx_place_10 routed with the committed stages; not kept | -0.769 (global route, repaired) | -5.5 | -0.029 (global route) | 47 (30 iterations) | 721 router violations after pass 10; 132 antenna nets | core 1,839.8 x 1,837.1 um |
+| brno_rrx_signoff_1 | whole sign-off run of the finished chip of brno_rrx_route_6: 7 checks pass, 13 more pass but had stale pending rows, 11 open | -2.402 (sign-off, slow) | -171.6 (func, slow) | -0.373 (sign-off, shift, slow) | - | 781 router violations; DRC 12 rules; LVS 43 shorts | 341,936 um2 of cells, 73.2% with macros |
