@@ -105,6 +105,35 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "chip reset, asserted asynchronously and released through one synchronizer per domain"
 
+# Crossings of the ring bridge and the sample FIFO (register names as in the final netlist;
+# synthesis shares the top bit of each FIFO pointer between its binary and Gray counts).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.request", "u_core.ring_bridge.acknowledge", "u_core.sample_fifo.acknowledge_sync.data_in", "u_core.sample_fifo.clear_request", "u_core.sample_fifo.overflow_toggle", "u_core.sample_fifo.read_binary[3]", "u_core.sample_fifo.read_gray", "u_core.sample_fifo.write_binary[3]", "u_core.sample_fifo.write_gray"]
+reason = "two-stage synchronizers: the ring bridge's request and acknowledge, and the sample FIFO's Gray pointers, clear request, clear acknowledge and overflow toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.ring_bridge.core_ready"]
+reason = "the core's ready flag rises once after the core's reset is released and enters clk_ring through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.sample_fifo.entry[*].value"]
+to = ["u_core.sample_fifo.smp_i", "u_core.sample_fifo.smp_q"]
+reason = "FIFO words, read in clk_core only from entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.reply_data", "u_core.reply_refused"]
+to = ["u_core.ring_node.line"]
+reason = "the core's reply, held while the acknowledge is high, and loaded into the ring line only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.ring_node.hold"]
+reason = "the ring node's request word, held while its request is high, and read in clk_core only after the synchronized request"
+
 # OUTPUT PADS
 # The output pads' Liberty caps their load at 2.1 to 2.6 pF, below every board load, while their tables reach 10 pF and more.
 [[timing.macro_pin]]

@@ -8,7 +8,7 @@ The finished chip of run brno_rrx_route_6, drawn from its GDS (`make chip-layout
 
 ## Targets and results
 
-Figures are from the runs named. The lane's come from the scripts of commit 8d0fc4b, and the chip's finished database, GDS and sign-off run (brno_rrx_route_6, brno_rrx_signoff_1) from those of commit b3f48d8. The lane is signed off (SIGNOFF PASS in run rrx_lane_signoff_2). The chip level is not signed off: its first whole sign-off run has eleven checks open.
+Figures are from the runs named. The lane's come from the scripts of commit 8d0fc4b, and the chip's finished database, GDS and sign-off run (brno_rrx_route_6, brno_rrx_signoff_1) from those of commit b3f48d8. The lane is signed off (SIGNOFF PASS in run rrx_lane_signoff_2). The chip level is not signed off: its whole sign-off run brno_rrx_signoff_2 ends SIGNOFF OPEN, with 19 checks passing and 11 open, each of them in signoff/pending; the crossings check has passed since then on its own (`--only crossings`), after the ring bridge's and sample FIFO's crossings were listed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ Closed:
 - Full-size RTL of both levels, passing the chip testbench's seven runs under sign-off, with mutants and coverage over their bars. The RTL is frozen at commit df4a311 (doc/plan.rst, RTL freeze).
 - The lane: routed to GDS with its views, and signed off (SIGNOFF PASS, run rrx_lane_signoff_2).
 - The chip's outline at 52% (runs/brno_rrx_outline.rst).
-- The chip through every stage to GDS from make, and a whole sign-off run of it (brno_rrx_signoff_1), in which gatesim, structure, placement, macros, grid, power, IR drop, corners, parasitics, constraints, exceptions, levels, mutants and coverage pass.
+- The chip through every stage to GDS from make, and whole sign-off runs of it (brno_rrx_signoff_1 and _2, SIGNOFF OPEN), in which gatesim, structure, placement, macros, grid, power, IR drop, corners, parasitics, constraints, exceptions, levels, mutants, coverage and bench pass; crossings pass on their own since the configuration lists them.
 
 Open (each stands in signoff/pending with its figure):
 - The chip is finished (GDS from `make chip-finish`) but not clean. The detailed router stops after ten passes and left 810 violations, 797 of them in the spine beside bank 1 and the mouth of channel A, where the banks' requester selects, the mouth buffers and lane 2's buses meet (brno_rrx_route_6). Three placement trials and one routed trial did not clear that spot (brno_rrx_place_10, brno_rrx_route_7). Sign-off's routing, DRC and LVS fail there (brno_rrx_signoff_1).
@@ -50,7 +50,7 @@ Open (each stands in signoff/pending with its figure):
 - The chip-wide clock check fails by about 0.03 ns at each corner on the finished chip, after it had passed on the clock-tree database.
 - 159 antenna nets; the route stage has no antenna repair.
 - DRC also reads metal coverage under 25% in some 800 um windows over the lanes (no fill of their own), and global Activ and GatPoly density under the kit's minimum, because the fill step leaves Activ and GatPoly out.
-- Sign-off's crossings check finds 617 crossings without a `[[crossing]]` entry (the ring bridge among them), its sdc check finds the delays of the scan, status and shift-mode ports off the configuration's ranges, and its rtl check finds 503 registers that differ from the RTL while equiv finds the final netlist equal to the synthesized one; their causes were not found yet.
+- Sign-off's sdc check finds the delays of the scan, status and shift-mode ports off the configuration's ranges (the SDC counts them from the registers' mean clock arrival, the configuration from the pin edge, the default at pads), and its rtl check finds 503 registers that differ from the RTL while equiv finds the final netlist equal to the synthesized one; their causes were not found yet.
 - Two rows are `tool:` rows, each with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes); and `equiv:macros` finds the lanes' scan_in pins rewired by the chip's scan stitching, which `[[inserted]]` cannot name because it takes only ports (the six pins are on their chains in `scan-shift-final`).
 - Two pieces of lane logic can never act, as the coverage note shows: the Costas loop's first limiter and one arm of the context port's bank prediction.
 - Mutant survivors: four in the lane (runs/rrx_lane_signoff_2.rst); three in the chip's run brno_rrx_signoff_1 (rtl/chip/rrx_swap_sequencer.v:260, the torn-save comparison with one session bit inverted; rtl/lane/rrx_matched_filter.v:126, a lane's filter clear stuck at 1; and the per-lane reset synchronizer's second stage without its reset, which changes only when the lane's reset asserts (at once or at the next clock edge) and is not seen at the chip's ports).
@@ -64,7 +64,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 Other targets:
 - `make lane-place`, `make lane-finish`, `make lane-views` build the lane stage by stage into build/rrx_lane/; `make chip-place`, `make chip-groute` (global route and the repair at it), `make chip-route` (detailed route, ten passes at most) and `make chip-finish` the chip level into build/brno_rrx/. Each stage is redone when a digest of what it reads changes.
 - `make signoff` builds both levels to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. It takes hours.
-- `make own-checks` runs every own check; `make model` the Murphi models (needs Debian's `rumur`); `make pictures` the floorplan pictures, and `make lane-layout-picture` and `make chip-layout-picture` the pictures of the finished layouts.
+- `make own-checks` runs every own check (among them `scan-shift-final` on both levels' finished netlists and `top-layer` on the finished chip's DEF); `make model` the Murphi models (needs Debian's `rumur`); `make pictures` the floorplan pictures, and `make lane-layout-picture` and `make chip-layout-picture` the pictures of the finished layouts.
 
 Tools the project needs: the `signoff` command, which is the project's sign-off; Yosys, OpenROAD and OpenSTA, Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with NumPy, Tcl, and the IHP SG13G2 kit in `$PDK_ROOT`.
 

@@ -52,3 +52,4 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_route_6 | route in two stages, router capped at ten passes; first finished chip database and GDS | -1.359 (global route, repaired, both corners) | -254.7 | -0.038 (global route) | 34 (30 iterations) | 810 router violations after pass 10; 159 antenna nets | core 1,839.8 x 1,837.1 um |
 | brno_rrx_route_7 | trial H of brno_rrx_place_10 routed with the committed stages; not kept | -0.769 (global route, repaired) | -5.5 | -0.029 (global route) | 47 (30 iterations) | 721 router violations after pass 10; 132 antenna nets | core 1,839.8 x 1,837.1 um |
 | brno_rrx_signoff_1 | whole sign-off run of the finished chip of brno_rrx_route_6: 7 checks pass, 13 more pass but had stale pending rows, 11 open | -2.402 (sign-off, slow) | -171.6 (func, slow) | -0.373 (sign-off, shift, slow) | - | 781 router violations; DRC 12 rules; LVS 43 shorts | 341,936 um2 of cells, 73.2% with macros |
+| brno_rrx_signoff_2 | whole sign-off run on the rewritten pending list: SIGNOFF OPEN, 19 pass, 11 open; crossings pass afterwards with [[crossing]] entries (--only crossings) | -2.402 (sign-off, slow) | -171.6 (func, slow) | -0.373 (sign-off, shift, slow) | - | 781 router violations; DRC 12 rules; LVS 43 shorts | 341,936 um2 of cells, 73.2% with macros |
