@@ -19,13 +19,16 @@ bench:
 
 # SIGN-OFF
 # Both levels from their RTL to GDS, then the signoff command on each level and the own checks,
-# which read the sign-off runs' netlists and parasitics. A failing level does not stop the rest,
+# which read the sign-off runs' netlists and parasitics. The lane's sign-off runs beside the
+# chip's flow, which needs only the lane's views. A failing level does not stop the rest,
 # and the target fails at the end if any step failed.
 signoff:
 	status=0; \
 	$(MAKE) lane-finish lane-views || status=1; \
-	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-lane > build/signoff-lane.log 2>&1 & lane=$$!; \
 	$(MAKE) chip-finish || status=1; \
+	wait $$lane || status=1; \
+	cat build/signoff-lane.log; \
 	$(MAKE) signoff-chip || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

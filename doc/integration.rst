@@ -9,7 +9,7 @@ Board
 - The south edge keeps the previous single-lander part's pinout: ``smp_data[9:5]``, ``smp_clk``, ``smp_data[4:0]``, an IOVDD and IOVSS pair, ``out_clk``, ``out_valid``, ``out_data[3:0]`` and IOVSS, from west to east. The digitizer and host routing of that part carry over.
 - ``core_clk`` (117.5 MHz, 20 MHz for scan shift), ``rst_n``, ``slot_strobe`` and the ring pins are on the west edge, ``status[4:0]`` on the north edge and the scan pins on the east edge. The pad table ``pads/brno_rrx_pads.tsv`` gives every pad's position.
 - Core supply enters on 12 VDD and 12 VSS pads on the west, north and east edges. The I/O ring has 11 IOVDD and 11 IOVSS pads.
-- The output pads are 30 mA drivers, sized for the 10 pF board load of the host port. The status, ring and scan outputs are 16 mA drivers. The switching current of the output port is estimated below.
+- The output pads are 30 mA drivers, sized for the 10 pF board load of the host port. The status outputs are 30 mA drivers too, because the board samples them at the next core clock edge. The ring and scan outputs are 16 mA drivers. The switching current of the output port is estimated below.
 - ``scan_mode`` and ``scan_en`` must be tied low on the board in normal use.
 
 Bring-up

@@ -26,7 +26,7 @@ The pad table ``pads/brno_rrx_pads.tsv`` is the one source of the ring. ``script
      - 4, 4
      - 3, 3
    * - north
-     - ``status[4:0]`` (16 mA)
+     - ``status[4:0]`` (30 mA)
      - 4, 4
      - 4, 3
    * - east

@@ -30,8 +30,9 @@ proc net_driver {net} {
     return ""
 }
 
-proc enclosed_cells {cells sram} {
-    set members [dict create [$sram getName] 1]
+proc enclosed_cells {cells {sram ""}} {
+    set members [dict create]
+    if {$sram ne ""} { dict set members [$sram getName] 1 }
     foreach inst $cells { dict set members [$inst getName] 1 }
     set free {}
     foreach inst [[block] getInsts] {
@@ -101,6 +102,21 @@ foreach bank $banks below [concat [lrange $banks 1 end] [list {}]] index {0 1 2 
 set ::channel_boxes $::fence_boxes
 set ::channel_members $::fence_members
 
+# CONTROL FENCE
+# The register file and the ring logic reach the banks only through the host port, so they
+# are fenced into the free area below lane 2, west of the frame buffers and beside the ring
+# pads. Left free, 180 of their registers and their gates stood in the spine, much of it in
+# the strip in front of the bank column, where the detailed router left every violation
+# (brno_rrx_route_9). The area's lowest 50 um stay free for the sample capture at its pads,
+# and 200 um in front of the first frame buffer for the sample FIFO.
+set control_cells [concat [named_cells u_core.registers.] [named_cells u_core.ring_node.] \
+    [named_cells u_core.ring_bridge.]]
+lappend control_cells {*}[enclosed_cells $control_cells]
+set buffer_west [$core xMax]
+foreach buffer [instances_of $frame_sram] { set buffer_west [expr {min($buffer_west, [[$buffer getBBox] xMin])}] }
+create_fence control [list [expr {[$core xMin] + $halo}] [expr {[$core yMin] + [dbu 50.0]}] \
+    [expr {$buffer_west - [dbu 200.0]}] [expr {$buffer_top - $halo}]] $control_cells
+
 # The rows east of the spine above the bank column reach the rest of the core only through
 # the spine, so they are kept free of cells.
 set column_west [[lindex $banks 0] getBBox]
@@ -118,8 +134,18 @@ puts [format "KEEP-OUT east of x %.1f above the bank column" [microns [expr {$no
 # stops on a bank's phase register (RSZ-2008, wire step options empty), and repair follows
 # placement anyway. The placer's congestion estimate counts the tiles over the macros and
 # pads as overflowed (a third of all tiles), and with the fences it inflated the cells by 59%.
+#
+# The strip of the spine in front of the bank column carries every bus to the mouths, and
+# its cells' pins take the same Metal2 tracks. A partial blockage holds the placer to 40% of
+# its area there for global placement.
+set column_box [[lindex $banks 0] getBBox]
+create_blockage -region [list [microns [expr {[$column_box xMin] - [dbu 60.0]}]] [microns $buffer_top] \
+    [microns [$column_box xMin]] [microns $north_row_bottom]] -max_density 40
 global_placement -density 0.65 -pad_left 1 -pad_right 1
 remove_fences
+foreach blockage [[block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
+}
 
 # PORT REGISTERS
 # A register that drives an output pad goes to the core edge in front of its pad, so that the

@@ -170,6 +170,11 @@ run_session 6_eco_func {} {
     # UnbufferMove), so buffers are not removed here.
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+    # Antenna diodes join this round's two router passes, since a round of its own in the
+    # route stage reran the router's first pass over the whole spine (brno_rrx_route_9).
+    puts "ANTENNA [check_antennas -report_file $build/reports/antenna_eco_before.rpt] nets over the ratio before the ECO"
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     eco_route $before
     save_stage 6_eco
 }

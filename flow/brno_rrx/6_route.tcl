@@ -14,17 +14,11 @@ detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 
     -droute_end_iter $route_end_iteration -verbose 1
 
 # ANTENNAS
-# Nets still over the ratio on their detailed wires get diodes, and the router joins them in
-# one pass, since every pass also works on all the violations left in the spine. There are
-# two rounds at most, and what is left after them is reported.
+# Diodes are placed at global route only. A repair here would run the router's first pass
+# again, which rips up whole regions: one round took the violations from 2,203 to 6,091
+# (brno_rrx_route_9). Nets still over the ratio are reported for the sign-off's own check.
 set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]
 puts "ANTENNA $antenna_nets nets over the ratio after detailed routing"
-for {set round 1} {$antenna_nets && $round <= 2} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route -output_drc $build/reports/route_drc_antenna_$round.rpt -droute_end_iter 0 -verbose 1
-    set antenna_nets [check_antennas -report_file $build/reports/antenna_route_$round.rpt]
-    puts "ANTENNA $antenna_nets nets over the ratio after repair round $round"
-}
 
 report_stage 6_route
 save_stage 6_route

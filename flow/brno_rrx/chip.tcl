@@ -12,6 +12,12 @@ dict set layer_adjustment Metal3 0.2
 dict set layer_adjustment Metal4 0.05
 dict set layer_adjustment Metal5 0.05
 
+# CELLS
+# Repair spread the core reset and the lane reset releases over chains of sg13g2_buf_1 with
+# clock-like fan-outs and up to 1.4 ns of slew, which made the recovery miss of -0.252 ns
+# (brno_rrx_signoff_3), so the chip's repairs start at sg13g2_buf_2.
+lappend dont_use_cells sg13g2_buf_1
+
 # VIEWS
 # Pads and the lane are macros of this level beside the SRAMs. The lane is the view that
 # LANE_VIEW names: the lane flow's own, or the abstract of the planned lane.

@@ -173,11 +173,11 @@ module brno_rrx (
   sg13g2_IOPadVdd pad_north_01_vdd ();
   (* keep *)
   sg13g2_IOPadVss pad_north_02_vss ();
-  sg13g2_IOPadOut16mA pad_north_03_status_0 (
+  sg13g2_IOPadOut30mA pad_north_03_status_0 (
     .pad(status[0]),
     .c2p(status_core[0])
   );
-  sg13g2_IOPadOut16mA pad_north_04_status_1 (
+  sg13g2_IOPadOut30mA pad_north_04_status_1 (
     .pad(status[1]),
     .c2p(status_core[1])
   );
@@ -187,7 +187,7 @@ module brno_rrx (
   sg13g2_IOPadVdd pad_north_06_vdd ();
   (* keep *)
   sg13g2_IOPadVss pad_north_07_vss ();
-  sg13g2_IOPadOut16mA pad_north_08_status_2 (
+  sg13g2_IOPadOut30mA pad_north_08_status_2 (
     .pad(status[2]),
     .c2p(status_core[2])
   );
@@ -197,11 +197,11 @@ module brno_rrx (
   sg13g2_IOPadVdd pad_north_10_vdd ();
   (* keep *)
   sg13g2_IOPadVss pad_north_11_vss ();
-  sg13g2_IOPadOut16mA pad_north_12_status_3 (
+  sg13g2_IOPadOut30mA pad_north_12_status_3 (
     .pad(status[3]),
     .c2p(status_core[3])
   );
-  sg13g2_IOPadOut16mA pad_north_13_status_4 (
+  sg13g2_IOPadOut30mA pad_north_13_status_4 (
     .pad(status[4]),
     .c2p(status_core[4])
   );
