@@ -499,6 +499,77 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 puts "CLOCK SLEW $slew_buffers registers given a buffer of their own"
 estimate_parasitics -placement
 
+# STATUS REGISTERS
+# The board samples status at the next edge at core_clk's pin, and the pad alone takes about
+# 4.3 ns into 10 pF at slow, so each status register is clocked status_lead ahead of the mean,
+# inside the port skew limit of 0.5 ns. Its own buffer beside it is fed from the tree point
+# that measures closest to that, and no more than 0.05 ns earlier, among the eight nearest
+# with an early enough arrival. The register sits at the north edge, 600 um or more from
+# any tree net, so the wire's delay decides and is measured for each candidate. The mean
+# counts every clk_core register, the gated ones too, and is taken after every other move
+# of the tree. Against the ungated registers' mean earlier in the stage, the registers ended
+# anywhere from 0.19 to 0.55 ns ahead (brno_rrx_place_12).
+set status_lead 0.4
+set status_registers 0
+set core_arrivals {}
+foreach pin [all_registers -clock_pins -clock clk_core] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} { lappend core_arrivals $arrival }
+}
+set target [expr {[mean $core_arrivals] - $status_lead}]
+puts [format "STATUS mean of %d clk_core registers %.2f ns" [llength $core_arrivals] [mean $core_arrivals]]
+foreach pad [[block] getInsts] {
+    if {![[$pad getMaster] isPad] || ![string match *_status_* [$pad getName]]} continue
+    set register [net_driver [[$pad findITerm c2p] getNet]]
+    if {$register eq "" || ![string match sg13g2_*df* [[$register getMaster] getName]]} {
+        error "status pad [$pad getName] is not driven by a register"
+    }
+    set clock [$register findITerm CLK]
+    set root [tree_root [$clock getNet]]
+    set name clkbuf_status_$status_registers
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set tap [odb::dbNet_create [block] ${name}_net]
+    $tap setSigType CLOCK
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    set feed [$buffer findITerm A]
+    $feed connect [$clock getNet]
+    $clock disconnect
+    $clock connect $tap
+    [$buffer findITerm X] connect $tap
+
+    lassign [inst_center $register] x y
+    set candidates {}
+    dict for {net net_root} $::register_tree {
+        if {$net_root ne $root} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || [[$driver getMaster] isPad]} continue
+        set output [lindex [lmap iterm [$driver getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+        if {[pin_arrival $output] > $target - 0.3} continue
+        lassign [inst_center $driver] driver_x driver_y
+        lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+    }
+    set best {}
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 7] {
+        set net [lindex $candidate 1]
+        $feed disconnect
+        $feed connect $net
+        estimate_parasitics -placement
+        set arrival [pin_arrival $clock]
+        if {$arrival < $target - 0.05} continue
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { set best [list $net $arrival] }
+    }
+    if {$best eq ""} { error "no tree point early enough for [$register getName]" }
+    $feed disconnect
+    $feed connect [lindex $best 0]
+    puts [format "STATUS %s at %.2f ns, target %.2f ns" [$register getName] [lindex $best 1] $target]
+    incr status_registers
+}
+if {$status_registers != 5} { error "found $status_registers status registers, expected 5" }
+remove_idle_clock_buffers
+split_clock_fanout 8
+estimate_parasitics -placement
+
 # SAMPLE BUS DELAY
 # The Q capture flops are clocked by the smp_clk pad's falling edge, 1.4 ns after the pin at
 # slow with the 1 ns input transition, while smp_data may change 1 ns after that edge and
