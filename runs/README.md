@@ -60,3 +60,4 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_eco_1 | first ECO on the routed database, finish, partial sign-off: the ECO's electrical repair took setup to -3.333 ns | -3.333 (sign-off, slow) | - | met (sign-off) | - | 3,692 router violations after the ECO | core 1,839.8 x 1,837.1 um |
 | brno_rrx_signoff_3 | ECO without electrical repair, finish, whole sign-off run: equiv, rtl, sdc, crossings, clocks, antenna pass; routing, LVS, slack, electrical, DRC open | -0.411 (sign-off, slow; 20 endpoints) | -3.8 (func, slow) | met in both modes at every corner | - | 3,188 router markers, 1,343 shorts; LVS 75 shorts | core 1,839.8 x 1,837.1 um |
 | brno_rrx_place_12 | trial: register file and ring fenced beside the ring pads, spine strip at 40% in placement; status registers ahead of the mean at the tree | -2.265 (global route, before repair), -1.031 after (`status[4]`, 16 mA pad) | -10.4 | -0.363 (both corners; clk_half artifact) | 0 (demand 268,101 against 292,122) | see brno_rrx_route_10 | core 1,839.8 x 1,837.1 um |
+| brno_rrx_route_10 | detailed route of the brno_rrx_place_12 trial without a cap, 8 threads, 117 minutes | +0.580 (route stage, both corners, estimated) | 0.000 | -0.483 (both corners; clk_half artifact) | 0 | 0 router violations after pass 22; 47 antenna nets | core 1,839.8 x 1,837.1 um |
