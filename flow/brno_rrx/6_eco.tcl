@@ -8,7 +8,7 @@ source flow/brno_rrx/chip.tcl
 proc run_session {name values body} {
     set file [open $::build/$name.tcl w]
     puts $file "source flow/brno_rrx/chip.tcl\nset ::clock_tree_built 1\nset ::session $name"
-    foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed repair_setup} {
+    foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed} {
         puts $file [list proc $procedure [info args $procedure] [info body $procedure]]
     }
     dict for {key value} $values { puts $file [list set $key $value] }
@@ -143,24 +143,6 @@ proc route_changed {} {
     }
 }
 
-# Setup repair stops (RSZ-0074) on a net whose global route no longer reaches all its pins,
-# which the router's own wiring does not need: out_valid's net to its pad on the placement of
-# brno_rrx_place_12. Such a net is held as it is and the repair runs again.
-proc repair_setup {} {
-    for {set attempt 1} {$attempt <= 10} {incr attempt} {
-        if {![catch {repair_timing -setup -setup_margin $::setup_margin -max_utilization $::max_utilization \
-            -skip_buffer_removal} message]} return
-        set log [open $::build/$::session.log]
-        set text [read $log]
-        close $log
-        set stale [lindex [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text] end]
-        if {![string match *RSZ-0074* $message] || $stale eq ""} { error $message }
-        puts "ECO net $stale has no usable global route, held as it is"
-        set_dont_touch [get_nets $stale]
-    }
-    error "setup repair still stopped on stale global routes after 10 attempts"
-}
-
 # BEFORE
 extract 6_route
 foreach {mode sdc} [list func $chip_sdc shift constraints/brno_rrx_shift.sdc] {
@@ -186,7 +168,7 @@ run_session 6_eco_func {} {
     # global-route stage repairs slew and capacitance with margin. Without it, the setup
     # repair's buffer removal stopped with a segmentation fault (in stitchTrees, from
     # UnbufferMove), so buffers are not removed here.
-    repair_setup
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
     # Antenna diodes join this round's two router passes, since a round of its own in the
