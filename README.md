@@ -46,7 +46,7 @@ Closed:
 - `make handoff` writes each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode.
 
 Open (each stands in signoff/pending with its figure):
-- Routing: the detailed router still leaves violations, now along the strip of the spine in front of the bank column rather than at one channel mouth: 2,203 after pass 5 without overflow in global route (brno_rrx_route_9), 3,691 after the ECO's router rounds. The spine holds 50% to 110% of its rows' area in cells, so the next step is to take logic out of the spine. The router is capped (pass 5) so that the chip reaches sign-off; the target is a router that ends on its own with no violation. Sign-off's routing, DRC and LVS fail on these violations.
+- Routing: with the register file and ring fenced out of the spine, the router ends on its own with 0 violations (brno_rrx_route_10), and sign-off of that trial database finds routing, DRC and LVS clean (brno_rrx_signoff_4). That database is a trial, not yet rebuilt by the committed scripts; its ECO stage stopped on RSZ-0074 (out_valid's net), so it went to sign-off without the ECO, and 47 antenna nets, setup -1.702 ns, recovery -0.205 ns, status -0.476 ns and 145 slew pins are open there.
 - Chip timing at the slow corner: setup -0.411 ns on 20 endpoints (from lane 2's reset release flop, placed at the lane's pin, to the frame unit's queue), recovery -0.252 ns (the core reset's distribution carries hold delay cells in series), and `status[4]` output setup -0.495 ns (the register's clock-to-output into its pad and the 16 mA pad into 10 pF).
 - Electrical: 94 pins over the slew limit and 42 over the capacitance limit at the slow corner, on long wires that the repair at global route left.
 - The chip-wide clock check fails by 0.019 ns at the fast corner (lane 2).
@@ -56,7 +56,7 @@ Open (each stands in signoff/pending with its figure):
 - Two pieces of lane logic can never act, as the coverage note shows (the Costas loop's first limiter and one arm of the context port's bank prediction); they stay until the lane is rebuilt from RTL, as doc/plan/own_checks.rst says.
 - Mutant survivors, each with a better test tried or its reason: three in the chip and three in the lane (runs/chip_mutants_2.rst, runs/rrx_lane_mutants_1.rst).
 - The bench runs take about 150 s of CPU together, over the 40 s that the sign-off tool aims at.
-- Release 1.0 (a clean-checkout `make signoff` with both levels signed off) is not made yet.
+- Release 1.0 (a clean-checkout `make signoff`) is not made yet: the chip is not signed off, and a clean run with the uncapped router takes about four hours. The lane's sign-off must also be run again, since the pad table change touched rtl/chip/brno_rrx.v (sign-off's levels check).
 
 ## Building and testing
 

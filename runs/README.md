@@ -61,3 +61,5 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_signoff_3 | ECO without electrical repair, finish, whole sign-off run: equiv, rtl, sdc, crossings, clocks, antenna pass; routing, LVS, slack, electrical, DRC open | -0.411 (sign-off, slow; 20 endpoints) | -3.8 (func, slow) | met in both modes at every corner | - | 3,188 router markers, 1,343 shorts; LVS 75 shorts | core 1,839.8 x 1,837.1 um |
 | brno_rrx_place_12 | trial: register file and ring fenced beside the ring pads, spine strip at 40% in placement; status registers ahead of the mean at the tree | -2.265 (global route, before repair), -1.031 after (`status[4]`, 16 mA pad) | -10.4 | -0.363 (both corners; clk_half artifact) | 0 (demand 268,101 against 292,122) | see brno_rrx_route_10 | core 1,839.8 x 1,837.1 um |
 | brno_rrx_route_10 | detailed route of the brno_rrx_place_12 trial without a cap, 8 threads, 117 minutes | +0.580 (route stage, both corners, estimated) | 0.000 | -0.483 (both corners; clk_half artifact) | 0 | 0 router violations after pass 22; 47 antenna nets | core 1,839.8 x 1,837.1 um |
+| brno_rrx_place_13 | committed flow (03b9905) to global route on a clean clone | -0.741 (global route, before repair) | -5.6 | -0.911 (both corners; clk_half artifact) | 0 (demand 270,840) | not routed | core 1,839.8 x 1,837.1 um |
+| brno_rrx_signoff_4 | sign-off of brno_rrx_route_10 without ECO (the ECO stopped on RSZ-0074): routing, DRC and LVS clean | -1.702 (sign-off, slow) | -3.0 | -0.009 (typical) | - | 0 router markers; DRC and LVS clean; 47 antenna nets | core 1,839.8 x 1,837.1 um |
