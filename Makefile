@@ -22,15 +22,17 @@ bench:
 # which read the sign-off runs' netlists and parasitics. The lane's sign-off runs beside the
 # chip's flow, which needs only the lane's views. A failing level does not stop the rest,
 # and the target fails at the end if any step failed.
+# The chip's steps are given the lane's own views by name: LANE_VIEW is exported, and its value
+# from this make, read before the lane's views exist, would be the lane's abstract.
 signoff:
 	status=0; \
 	$(MAKE) lane-finish lane-views || status=1; \
 	$(MAKE) signoff-lane > build/signoff-lane.log 2>&1 & lane=$$!; \
-	$(MAKE) chip-finish || status=1; \
+	$(MAKE) chip-finish LANE_VIEW=build/rrx_lane/rrx_lane || status=1; \
 	wait $$lane || status=1; \
 	cat build/signoff-lane.log; \
-	$(MAKE) signoff-chip || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-chip LANE_VIEW=build/rrx_lane/rrx_lane || status=1; \
+	$(MAKE) -k own-checks LANE_VIEW=build/rrx_lane/rrx_lane || status=1; \
 	exit $$status
 
 signoff-lane:

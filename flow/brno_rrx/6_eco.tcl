@@ -8,7 +8,7 @@ source flow/brno_rrx/chip.tcl
 proc run_session {name values body} {
     set file [open $::build/$name.tcl w]
     puts $file "source flow/brno_rrx/chip.tcl\nset ::clock_tree_built 1\nset ::session $name"
-    foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed} {
+    foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed repair_setup_steiner} {
         puts $file [list proc $procedure [info args $procedure] [info body $procedure]]
     }
     dict for {key value} $values { puts $file [list set $key $value] }
@@ -124,12 +124,12 @@ proc eco_route {before} {
 }
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that repair never
-# touched. That net loses its wires too and the router runs again. The routed database still
-# holds the route stage's violations in the spine, which every pass of the router works on
-# again, so each round stops after pass 2.
+# touched. That net loses its wires too and the router runs again. Each round's router runs
+# until it ends on its own: the route stage now leaves no violation (brno_rrx_route_10), so
+# the passes work only where this round changed something.
 proc route_changed {} {
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::build/reports/eco_drc.rpt -droute_end_iter 2 -verbose 1} message]} break
+        if {![catch {detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1} message]} break
         if {$attempt == 3 || ![string match *DRT-1231* $message]} { error $message }
         set log [open $::build/$::session.log]
         set text [read $log]
@@ -141,6 +141,25 @@ proc route_changed {} {
             if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
     }
+}
+
+# SETUP REPAIR ON STEINER TREES
+# On a routed database repair_timing sets the parasitics source to detailed routing, and its
+# buffering then builds each net's tree from the net's global route. On out_valid's pad net that
+# route reaches one of its two loads, and the repair stops (RSZ-0074, brno_rrx_signoff_4); holding
+# the pad nets did not avoid it. Here the source stays at placement: nets that repair changes are
+# estimated on Steiner trees, every other net keeps its extracted parasitics, and the setup part
+# of repair_timing is called as repair_timing calls it in OpenROAD 26Q2, with the options
+# -setup_margin, -max_utilization and -skip_buffer_removal and every other at its default.
+proc repair_setup_steiner {} {
+    rsz::set_max_utilization [expr {$::max_utilization / 100.0}]
+    est::set_parasitics_src placement
+    est::check_parasitics
+    # margin, repair_tns 100%, max_passes, max_iterations, max_repairs_per_pass,
+    # match_cell_footprint, verbose, sequence, phases, skip_pin_swap, skip_gate_cloning,
+    # skip_size_down, skip_buffering, skip_buffer_removal, skip_last_gasp, skip_vt_swap,
+    # skip_crit_vt_swap
+    rsz::repair_setup [sta::time_ui_sta $::setup_margin] 1.0 10000 -1 1 0 0 {} {} 0 0 0 0 1 0 0 0
 }
 
 # BEFORE
@@ -155,24 +174,33 @@ foreach {mode sdc} [list func $chip_sdc shift constraints/brno_rrx_shift.sdc] {
 }
 
 # FUNC REPAIR
+# Every net first gets a Steiner estimate, which the extracted parasitics then replace, so that
+# the source is placement and a net that repair makes or changes has parasitics at once.
 run_session 6_eco_func {} {
     load_stage 6_route $chip_sdc
     set_propagated_clock [all_clocks]
     set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
+    estimate_parasitics -placement
     read_parasitics 6_route
+    report_eco 6_eco_func_start
     global_route -start_incremental
     set before [eco_snapshot]
-    # No electrical repair here: its new nets have no parasitics yet (EST-0027), so it put
-    # sg13g2_buf_1 fanout buffers on long wires, one of which drove 516 fF with a 3.2 ns slew,
-    # and took func setup at the slow corner from -0.44 to -3.33 ns (brno_rrx_eco_1). The
-    # global-route stage repairs slew and capacitance with margin. Without it, the setup
-    # repair's buffer removal stopped with a segmentation fault (in stitchTrees, from
-    # UnbufferMove), so buffers are not removed here.
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
+    # Electrical repair on the extracted wires. Without the Steiner estimates its new nets had
+    # no parasitics (EST-0027), so it put sg13g2_buf_1 fanout buffers on long wires, one of
+    # which drove 516 fF with a 3.2 ns slew (brno_rrx_eco_1); sg13g2_buf_1 is no longer used by
+    # the chip's repairs. The margins are smaller than at global route, since these wires are
+    # the extracted ones. scan_mode is constant under case analysis, so the case is lifted for
+    # this repair alone.
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
+    set_case_analysis 0 [get_ports scan_mode]
+    # Buffer removal stopped with a segmentation fault (in stitchTrees, from UnbufferMove), so
+    # buffers are not removed here.
+    repair_setup_steiner
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
-    # Antenna diodes join this round's two router passes, since a round of its own in the
-    # route stage reran the router's first pass over the whole spine (brno_rrx_route_9).
+    # Antenna diodes join this round's router passes, since a round of its own in the route
+    # stage reran the router's first pass over the whole spine (brno_rrx_route_9).
     puts "ANTENNA [check_antennas -report_file $build/reports/antenna_eco_before.rpt] nets over the ratio before the ECO"
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     eco_route $before
