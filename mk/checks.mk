@@ -1,6 +1,6 @@
 # OWN CHECKS
 # Targets that signoff does not measure. Each script fails when it cannot run.
-.PHONY: own-checks reset-xcheck context-read chip-utilization scan-shift scan-shift-lane scan-shift-chip scan-shift-final flat-timing clock-tree top-layer
+.PHONY: own-checks reset-xcheck context-read chip-utilization scan-shift scan-shift-lane scan-shift-chip scan-shift-final flat-timing clock-tree top-layer context-read-timing
 
 own-checks: reset-xcheck context-read chip-utilization scan-shift-final flat-timing clock-tree top-layer
 
@@ -40,3 +40,8 @@ clock-tree:
 # signal layers of the finished chip: routing on Metal1 to Metal5, port pins above only on bond pads
 top-layer:
 	python3 scripts/top_layer.py build/brno_rrx/7_finish.def
+
+# the read from bank 3 to lane 0, the farthest pair, stage by stage on the finished chip
+context-read-timing:
+	DB=build/brno_rrx/7_finish.odb SPEF=build/brno_rrx/7_finish.spef CORNER=slow \
+	  openroad -threads 2 -no_init -no_splash -exit scripts/context_read_timing.tcl
