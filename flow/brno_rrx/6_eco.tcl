@@ -183,7 +183,9 @@ run_session 6_eco_func {} {
     estimate_parasitics -placement
     read_parasitics 6_route
     report_eco 6_eco_func_start
-    global_route -start_incremental
+    # The global router's updates during repair may meet congested edges, where the shift
+    # round's hold repair once stopped (GRT-0232). The detailed router has the last word.
+    global_route -start_incremental -allow_congestion
     set before [eco_snapshot]
     # Electrical repair on the extracted wires. Without the Steiner estimates its new nets had
     # no parasitics (EST-0027), so it put sg13g2_buf_1 fanout buffers on long wires, one of
@@ -203,6 +205,22 @@ run_session 6_eco_func {} {
     # stage reran the router's first pass over the whole spine (brno_rrx_route_9).
     puts "ANTENNA [check_antennas -report_file $build/reports/antenna_eco_before.rpt] nets over the ratio before the ECO"
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+
+    # A diode on a clock net is taken out again, because the net would then be routed again
+    # without the tree's rules. In the first release build three trunk nets got diodes, one of
+    # them came back with twice its capacitance and 0.6 ns more delay to its branch, and shift
+    # hold fell to -0.544 ns on 229 endpoints. Those nets stay over the ratio.
+    set clock_diodes 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists [lindex $before 0] [$inst getName]]} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            puts "ANTENNA diode [$inst getName] on clock net [$net getName] taken out"
+            odb::dbInst_destroy $inst
+            incr clock_diodes
+        }
+    }
+    puts "ANTENNA $clock_diodes diodes on clock nets taken out"
     eco_route $before
     save_stage 6_eco
 }
@@ -214,7 +232,7 @@ run_session 6_eco_shift {} {
     set_propagated_clock [all_clocks]
     set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
     read_parasitics 6_eco
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     set before [eco_snapshot]
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
     eco_route $before
@@ -233,7 +251,7 @@ run_session 6_eco_check {} {
     set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
     read_parasitics 6_eco
     report_eco 6_eco_check
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     set before [eco_snapshot]
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
     eco_route $before
