@@ -237,6 +237,9 @@ The tree is built to target arrivals at the slow corner, counted against the mea
    * - output divider register
      - M less 0.25 ns
      - a tree point ahead of the mean, because ``scan_en`` makes it a port register
+   * - ``status`` registers
+     - M less 0.4 ns
+     - a ``sg13g2_buf_4`` of its own for each, fed from the point of the register tree nearest that arrival, because the board samples ``status`` at the next edge at the ``core_clk`` pin and the pad alone takes about 4.3 ns into 10 pF at slow
    * - ``clk_half`` registers and ``out_clk``
      - M plus the divider's own delay
      - ``out_clk`` leaves from the ``clk_half`` leaf nearest its pad
