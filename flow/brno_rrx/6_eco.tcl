@@ -124,14 +124,13 @@ proc eco_route {before} {
 }
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that repair never
-# touched. That net loses its wires too and the router runs again. It also stopped once in its
-# post-processing (DRT-0206, checkConnectivity) in the shift round, and then runs again as well. Each round's router runs
+# touched. That net loses its wires too and the router runs again. Each round's router runs
 # until it ends on its own: the route stage now leaves no violation (brno_rrx_route_10), so
 # the passes work only where this round changed something.
 proc route_changed {} {
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1} message]} break
-        if {$attempt == 3 || ![regexp {DRT-1231|DRT-0206} $message]} { error $message }
+        if {$attempt == 3 || ![string match *DRT-1231* $message]} { error $message }
         set log [open $::build/$::session.log]
         set text [read $log]
         close $log
@@ -236,7 +235,10 @@ run_session 6_eco_shift {} {
     global_route -start_incremental -allow_congestion
     set before [eco_snapshot]
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-    # A round whose routing still stops is dropped, and the func round's database stands.
+    # The router stopped in its post-processing in this round (DRT-0206, checkConnectivity), and
+    # when called again it left 32 spacing violations beside the clock trunks. The check round
+    # stopped the same way on clk_sample's trunk net. A round whose routing stops is therefore
+    # dropped, and the database of the round before stands.
     if {[catch {eco_route $before} message]} {
         puts "ECO shift round dropped, its routing stopped: $message"
     } else {
@@ -259,8 +261,11 @@ run_session 6_eco_check {} {
     global_route -start_incremental -allow_congestion
     set before [eco_snapshot]
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-    eco_route $before
-    save_stage 6_eco
+    if {[catch {eco_route $before} message]} {
+        puts "ECO check round dropped, its routing stopped: $message"
+    } else {
+        save_stage 6_eco
+    }
 }
 
 # AFTER
