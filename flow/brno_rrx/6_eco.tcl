@@ -99,11 +99,24 @@ proc eco_route {before} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
         }
     }
-    puts "ECO [dict size $changed] new or resized cells, [dict size $nets] nets to route again"
     if {![dict size $changed] && ![dict size $nets]} {
+        puts "ECO 0 new or resized cells, 0 nets to route again"
         global_route -end_incremental -allow_congestion
         return 0
     }
+    # Every net with a non-default rule (the clock tree's trunks) loses its wires too and is
+    # routed afresh. The router, started on a database that holds such a net's wires, rewrote
+    # the trunks near the changed cells, and those came back open at their pins: the release
+    # run's sign-off found 32 open clock nets after the func round, and the next round's
+    # router stopped on 24 of them (DRT-0206, pin not visited), though the func round's own
+    # check had passed. The route stage, which starts without wires, writes them clean.
+    set trunks 0
+    foreach net [[block] getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        incr trunks
+    }
+    puts "ECO [dict size $changed] new or resized cells, [dict size $nets] nets to route again, $trunks of them nets with a non-default rule"
 
     set locked {}
     foreach inst [[block] getInsts] {
