@@ -137,6 +137,49 @@ The farthest pair is lane 0 and bank 3. Lane 0's port corner lies at (927.6, 1,1
 
 Each long wire has a cycle of its own in the six-cycle read: the lane request stage at the port corner drives the bank request stage beside the bank's pin edge (edge 1 to 2), and the bank read register drives the lane read stage at the port corner after the bank select (edge 4 to 5). On the placement of the 1,795 um core at the slow corner, the slowest path out of bank 3's read registers reaches a lane read stage in 4.12 ns (3.68 ns of slack, through the bank select), and the read stages reach lane 0's ``ctx_rdata`` pins in under 1 ns, with 5.46 ns of slack against the lane's own view. Neither cycle is limited by its wire.
 
+As built in release 1.0, the read from bank 3 to lane 0 measures as below at the slow corner, on the finished chip's netlist with the parasitics that the finish stage extracted, clk_core propagated (``make context-read-timing``, one line per stage, worst path of each stage; the lane's side of edges 0 to 1 and 5 to 6 is timed through the lane's own slow Liberty view, not flat). The own check ``context-read`` counts 6 edges from request to lane register for all 96 reads, every lane against every bank, in the chip testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - stage
+     - worst path
+     - arrival (ns)
+     - slack (ns)
+   * - 0 to 1
+     - lane request
+     - lane 0's ``ctx_we`` pin to ``context_store.lane[0].port.request_write``
+     - 3.632
+     - 6.899
+   * - 1 to 2
+     - bank request
+     - ``lane[0].port.request_valid`` to ``bank[3].bank.bank_enable``
+     - 5.672
+     - 4.743
+   * - 2 to 3
+     - SRAM address
+     - ``bank[3].bank.bank_write`` to the SRAM's ``A_WEN``
+     - 3.106
+     - 6.815
+   * - 3 to 4
+     - bank read
+     - the SRAM's ``A_DOUT[41]`` to ``bank[3].bank.read_data[41]``
+     - 8.246
+     - 2.257
+   * - 4 to 5
+     - lane read
+     - ``bank[3].bank.read_data[31]`` to ``lane[0].port.ctx_rdata[31]``
+     - 6.714
+     - 3.808
+   * - 5 to 6
+     - lane input
+     - ``lane[0].port.ctx_rdata[48]`` to lane 0's ``ctx_rdata[48]`` pin
+     - 3.560
+     - 4.717
+
+The SRAM's own access is the tightest stage, with 2.257 ns to spare; neither long wire limits its cycle. These figures come from our own script on the release build's finished database, not from sign-off's timing reports, which list only each path group's worst paths and were not searched for this read.
+
 Routability
 -----------
 

@@ -4,68 +4,79 @@ Brno-RRX is the baseband chip of an orbiter's UHF relay transceiver, in IHP SG13
 
 ![brno_rrx routed](doc/pictures/brno_rrx_routed.png)
 
-The finished chip of run brno_rrx_route_9 with its ECO, drawn from its GDS (`make chip-layout-picture`): the pad ring with its bond pads and the seal ring, the three lanes (lanes 0 and 1 in the north row, lane 2 in the middle row), the four context banks in the east column, each with a channel of its own below it, and the three frame buffers along the south (yellow), with the fill over the core. The placed floorplan is drawn in doc/pictures/brno_rrx_placed.png, and the routed lane in doc/pictures/rrx_lane_routed.png.
+The released chip (release 1.0, commit ec52b28), drawn from its GDS (`make chip-layout-picture`): the pad ring with its bond pads and the seal ring, the three lanes (lanes 0 and 1 in the north row, lane 2 in the middle row), the four context banks in the east column, each with a channel of its own below it, and the three frame buffers along the south (yellow), with the fill over the core. The placed floorplan is drawn in doc/pictures/brno_rrx_placed.png, and the routed lane in doc/pictures/rrx_lane_routed.png.
+
+## Release 1.0
+
+Release 1.0 is commit ec52b28. Its figures come from `make signoff THREADS=11` in a fresh clone of that commit (runs/release_1_0.rst). That clone's build folder held the stages up to the detailed route from a clean run of commit f034afb, whose inputs are the same in both commits. The ECO, the finish stage, both sign-off runs and the own checks were built at ec52b28. No run of ec52b28 has started from an empty build folder; the clean run of f034afb (runs/brno_rrx_signoff_5.rst) took 2 hours 44 minutes.
+
+- **rrx_lane: signed off**, SIGNOFF PASS (27 checks).
+- **brno_rrx: not signed off.** The verdict is SIGNOFF FAIL: 24 checks pass, clocks fails (port skew at the status registers, which had no pending row when the run was made), and routing (only the `tool:` row top_layer), antenna, slack and electrical are open. Routing, DRC and LVS are clean. Two own checks fail: flat timing and the chip-wide clock check.
 
 ## Targets and results
 
-Figures are from the runs named. The chip's latest finished database comes from the scripts of commit 0818dd2 (brno_rrx_route_9 and the ECO run after it), and its whole sign-off run is brno_rrx_signoff_3; rows that still name brno_rrx_signoff_1 are from the previous floorplan (commit b3f48d8). The lane's figures come from the scripts of commit 8d0fc4b with the fill of commit 57e217a, signed off in rrx_lane_signoff_3 (SIGNOFF PASS). The chip level is not signed off: brno_rrx_signoff_3 leaves routing, LVS, slack, electrical and DRC open, each in signoff/pending.
+Every figure is from release 1.0 (commit ec52b28, runs/release_1_0.rst) unless its row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner, lane | 8.51 ns | +0.153 ns in sign-off, routed and extracted | rrx_lane_signoff_3 |
-| hold, lane, every corner | 0 ns or more | +0.023 ns (fast corner) in sign-off | rrx_lane_signoff_3 |
-| setup and hold, chip level | as for the lane | sign-off: setup -0.411 ns (func, slow; 20 of 6,626 endpoints), recovery -0.252 ns (21 endpoints), output setup -0.495 ns (`status[4]`); hold met in both modes at every corner | brno_rrx_signoff_3 |
-| swap, last freeze to last restore | at most 117 cycles | 72 cycles (`bench_swap_cycles`) | bench `test=workload` |
-| decoded rate of the slowest lane | at least 2,048 kb/s | 2,048 kb/s (`bench_lane_kbps`) | bench `test=workload` |
-| context read from the farthest bank | 6 cycles, no multicycle exception | 6 edges for all 96 reads, every lane against every bank | own check `context-read` |
-| starting utilization, chip-wide | 52% | 52.16% (core 1,839.84 x 1,837.08 um, die 2,541 um) | brno_rrx_outline |
+| setup, slow corner, lane | 8.51 ns | +0.153 ns in sign-off, routed and extracted | release_1_0 (lane) |
+| hold, lane, every corner | 0 ns or more | +0.023 ns (fast corner) in sign-off | release_1_0 (lane) |
+| setup and hold, chip level | as for the lane | **missed.** Sign-off: setup -0.625 ns (func, slow; 2 of 6,626 endpoints, lane 0's reset release into the lane's `rst_n`); hold -0.069 ns (fast, 1 endpoint, both modes); output hold -0.086 ns at `ring_dout` (fast); recovery met | release_1_0 |
+| swap, last freeze to last restore | at most 117 cycles | 72 cycles (`bench_swap_cycles`) | release_1_0 (bench) |
+| decoded rate of the slowest lane | at least 2,048 kb/s | 2,048 kb/s (`bench_lane_kbps`) | release_1_0 (bench) |
+| context read from the farthest bank | 6 cycles, no multicycle exception | 6 edges for all 96 reads; the slowest stage (SRAM access) has 2.257 ns of slack at slow | own checks `context-read`, `context-read-timing` |
+| starting utilization, chip-wide | 52% | 52.29% on the floorplan databases (core 1,839.84 x 1,837.08 um, die 2,541 um) | own check `chip-utilization` |
+| die area | at most 6,456,681 um2 | 6,456,681 um2 | release_1_0 (goals) |
 | cells, chip-wide, buffers and ties apart | about 31,000 | 35,663 at three lanes | first_synthesis |
-| static IR drop, lane | 1.5% (its share of 3%) | 0.081% | rrx_lane_signoff_3 |
-| static IR drop, chip level | 1.5% | 0.212% | brno_rrx_signoff_3 |
-| power, chip with its lanes | - | 56.32 mW (macros 28.42, that is the SRAMs and the lanes as their views give them; pads 9.57; clock 6.12) | brno_rrx_signoff_3 |
-| signal layers Metal1 to Metal5 | no signal above Metal5 | chip: every routed net on Metal1 to Metal5; the 34 signal ports on their bond pads (TopMetal2) | own check `top-layer` |
-| DRC and LVS | clean | lane clean; chip: 7 spacing rules break at the router's violations in the spine in front of the bank column (M2.b 346, M4.b 117 and five more), LVS finds 75 shorts there; density, fill and pSD.k pass | rrx_lane_signoff_3, brno_rrx_signoff_3 |
-| mutants caught, chip level | 85% of 30; 70% of 20 in control | 93.3%; 95.0% in control | brno_rrx_signoff_3 |
-| mutants caught, lane | as above | 28 of 30; 19 of 20 | rrx_lane_signoff_3 |
-| coverage | 90% of lines and of branches | chip 99.2% and 98.3%; lane 100% and 98.5% | brno_rrx_signoff_3, rrx_lane_signoff_3 |
+| static IR drop, lane | 1.5% (its share of 3%) | 0.081% | release_1_0 (lane) |
+| static IR drop, chip level | 1.5% | 0.209% | release_1_0 |
+| power, chip with its lanes | - | 56.24 mW (macros 28.42, that is the SRAMs and the lanes as their views give them; pads 9.58; clock 6.64) | release_1_0 |
+| signal layers Metal1 to Metal5 | no signal above Metal5 | every routed net on Metal1 to Metal5; the 34 signal ports on their bond pads (TopMetal2) | own check `top-layer` |
+| routing, DRC and LVS | clean | lane and chip clean (no router marker, open or short; DRC and LVS pass) | release_1_0 |
+| antennas | none over the ratio | lane none; **chip 22 nets**, three of them clock trunks | release_1_0 |
+| electrical | within Liberty and sign-off limits | lane within; **chip 84 slew and 18 capacitance pins** over at slow | release_1_0 |
+| chip clock port skew | at most 0.5 ns | **1.094 ns** at the status registers (slow) | release_1_0 |
+| mutants caught, chip level | 85% of 30; 70% of 20 in control | 93.3%; 95.0% in control | release_1_0 |
+| mutants caught, lane | as above | 28 of 30; 19 of 20 | release_1_0 (lane) |
+| coverage | 90% of lines and of branches | chip 99.2% and 98.3%; lane 100% and 98.5% | release_1_0 |
 | no unknown control output after reset | none | none, chip and lane (Icarus, four-state) | own check `reset-xcheck` |
-| scan shift through every chain | intact | lane 969 and 969 flops; chip chains of 4,373 flops (5 and 10 on the falling edge), 256 bits intact through each, on the finished netlists | own checks `scan-shift`, `scan-shift-final` |
-| chip-wide clock insertion, lanes against chip registers | each lane's mean within 0.25 ns of the chip's | finished chip: every lane within at the slow corner (chip registers 2.256 to 3.016 ns); lane 2 0.269 ns late at the fast corner | own check `clock-tree` on the chip of brno_rrx_signoff_3 |
+| scan shift through every chain | intact | lane 969 and 969 flops; chip chains of 4,374 and 4,373 flops (5 and 10 on the falling edge), 256 bits intact through each, on the finished netlists | own check `scan-shift-final` |
+| chip-wide clock insertion, lanes against chip registers | each lane's mean within 0.25 ns of the chip's | **missed:** lanes 0.357 to 0.375 ns early at slow (chip registers' mean 2.781 ns) | own check `clock-tree` |
+| flat timing across both levels | met | **missed:** func setup -1.051 ns (slow), hold -0.097 ns (fast) | own check `flat-timing` |
 | pad ring against the pad table | proved | 102 connectivity properties proved | brno_rrx_pads_proof |
 | swap protocol | no error or deadlock | 859,616 and 447,458 states, no error | `make model` |
 
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/plan.rst with its unit sections), the interface (doc/interface.rst, with each port's timing reference and the run that covers each reset), the review table (doc/design_review.rst, with the review of the floorplan with one context bank a channel) and the integration notes.
+- The specification (doc/plan.rst with its unit sections), the interface (doc/interface.rst, with each port's timing reference and the run that covers each reset), the review table (doc/design_review.rst) and the integration notes (doc/integration.rst, with the hand-off views of release 1.0).
 - Bit-accurate models of the lane front end, the decoder, the frame unit and the output port, the lander model, and the two Murphi models of the swap.
-- Full-size RTL of both levels, passing the chip testbench's eight runs under sign-off, with mutants and coverage over their bars. The RTL was frozen at commit df4a311 (doc/plan.rst, RTL freeze); after freeze it gained the scan links between the lanes, with its reason in commit 27f229a.
-- The lane: routed to GDS with its own fill and its views, and signed off (SIGNOFF PASS, run rrx_lane_signoff_3).
-- The chip's outline at 52% (runs/brno_rrx_outline.rst) and the locked limits of RTL freeze (die area and the chip's cell ceiling).
-- The chip through every stage to GDS from make: one context bank a channel, global route without overflow, repair at global route, an ECO stage, fill of every layer. In sign-off (brno_rrx_signoff_3) equivalence, rtl, crossings, clocks, sdc, constraints, exceptions, antenna, grid, power, IR drop, gatesim, bench, mutants and coverage pass, the die-area goal holds, and hold is met in both modes at every corner. The run's verdict is SIGNOFF FAIL only because the antenna row of the pending list had nothing under it any more; that row is gone.
-- `make handoff` writes each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode.
+- Full-size RTL of both levels, passing the chip testbench's runs under sign-off, with mutants and coverage over their bars. The RTL was frozen at commit df4a311 (doc/plan.rst, RTL freeze); after freeze it gained the scan links between the lanes, with its reason in commit 27f229a.
+- The lane: routed to GDS with its own fill and its views, and signed off (SIGNOFF PASS in release_1_0).
+- The chip through every stage to GDS from make: one context bank a channel, global route without overflow, a detailed router that ends on its own with 0 violations (19 passes, 57 minutes on 12 threads), an ECO stage on the routed database, fill of every layer. In release 1.0 the chip's routing, DRC, LVS, parasitics, equivalence, rtl, crossings, sdc, constraints, exceptions, grid, power, IR drop, gatesim, bench, mutants and coverage checks pass, and the die-area goal holds.
+- `make handoff` writes each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode (release 1.0's views: doc/integration.rst).
 
 Open (each stands in signoff/pending with its figure):
-- Routing: with the register file and ring fenced out of the spine, the router ends on its own with 0 violations (brno_rrx_route_10), and sign-off of that trial database finds routing, DRC and LVS clean (brno_rrx_signoff_4). That database is a trial, not yet rebuilt by the committed scripts; its ECO stage stopped on RSZ-0074 (out_valid's net), so it went to sign-off without the ECO, and 47 antenna nets, setup -1.702 ns, recovery -0.205 ns, status -0.476 ns and 145 slew pins are open there.
-- Chip timing at the slow corner: setup -0.411 ns on 20 endpoints (from lane 2's reset release flop, placed at the lane's pin, to the frame unit's queue), recovery -0.252 ns (the core reset's distribution carries hold delay cells in series), and `status[4]` output setup -0.495 ns (the register's clock-to-output into its pad and the 16 mA pad into 10 pF).
-- Electrical: 94 pins over the slew limit and 42 over the capacitance limit at the slow corner, on long wires that the repair at global route left.
-- The chip-wide clock check fails by 0.019 ns at the fast corner (lane 2).
-- Flat timing across both levels' netlists: func setup -0.586 ns at the slow corner and hold -0.007 ns at the fast corner (own check `flat-timing` on brno_rrx_signoff_3).
-- One row is a `tool:` row with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes).
-- pSD.k: the floorplan's pin-escape keep-outs leave one-site row stubs at each bank's east end; the finish stage leaves those rows without fill, and the keep-outs themselves are to be widened at the next floorplan run.
-- Two pieces of lane logic can never act, as the coverage note shows (the Costas loop's first limiter and one arm of the context port's bank prediction); they stay until the lane is rebuilt from RTL, as doc/plan/own_checks.rst says.
-- Mutant survivors, each with a better test tried or its reason: three in the chip and three in the lane (runs/chip_mutants_2.rst, runs/rrx_lane_mutants_1.rst).
-- The bench runs take about 150 s of CPU together, over the 40 s that the sign-off tool aims at.
-- Release 1.0 (a clean-checkout `make signoff`) is not made yet: the chip is not signed off, and a clean run with the uncapped router takes about four hours. The lane's sign-off must also be run again, since the pad table change touched rtl/chip/brno_rrx.v (sign-off's levels check).
+- **Clock trunks in the ECO.** This is the chip's limiting problem at release 1.0. The ECO's router, started on the clock trunks' wires, left 32 trunks open (brno_rrx_signoff_5). Routing the trunks afresh in the ECO (release 1.0) is clean, but the trunks are then 7% longer and the chip registers clock 0.58 ns later at slow, while the lanes, near the root, move 0.15 to 0.22 ns. From that come the chip-wide clock check's miss (lanes 0.36 to 0.38 ns early), the setup miss into lane 0's `rst_n` (-0.625 ns) and most of flat timing's -1.051 ns. Two attempts have missed; a third, which lets the router see the trunks without their rule during the ECO, was running when this README was written (runs/brno_rrx_eco_2.rst).
+- Port skew at the five status port registers: 1.094 ns at slow (limit 0.5 ns). The clock plan's lead for them was built at about 1.0 ns, where 0.35 to 0.43 ns was planned.
+- Hold -0.069 ns at the fast corner on one scan path, and output hold -0.086 ns at `ring_dout`. The ECO repairs hold in sessions that load both corners, where a divided clock's latency mixes the corners. Its repair stopped on endpoints that sign-off passes (the output port registers at -0.92 ns in the ECO's view).
+- Electrical: 84 slew and 18 capacitance pins over at slow, on long wires (the register file's readback registers, the sample FIFO's outputs, gates with 5.5 ns input slew).
+- Antennas: 22 nets over the ratio, three of them clock trunks whose ECO diodes are taken out.
+- Flat timing across both levels' netlists: func setup -1.051 ns at slow, hold -0.097 ns at fast (own check `flat-timing`).
+- One row is a `tool:` row with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes). It was tried again with signoff 1.6d in release 1.0 and fails the same way.
+- Two pieces of lane logic can never act, as the coverage note shows (the Costas loop's first limiter and one arm of the context port's bank prediction). They stay until the lane is rebuilt from RTL, as doc/plan/own_checks.rst says.
+- Mutant survivors, each with a better test tried or its reason: three in the chip (9, 22 and 98 in release 1.0) and three in the lane (runs/chip_mutants_2.rst, runs/rrx_lane_mutants_1.rst).
+- The bench runs take about 72 s of CPU together, over the 40 s that the sign-off tool aims at.
+- No run of release 1.0's commit has started from an empty build folder (see Release 1.0).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. It took 40 minutes with 3 parallel jobs on a clean clone of commit 8cd2d57 with an empty HOME, while the chip's router ran on 12 threads beside it (14 passed, 0 failed); with 6 jobs on an idle machine it took 20.6 minutes at commit 8d0fc4b.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On a clean clone of commit 7bd09e1 with an empty HOME and 3 parallel jobs (`CI_JOBS=3`), with the chip's router running beside it, it took 23.5 minutes (14 passed, 0 failed); with 6 jobs on an idle machine it took 20.6 minutes at commit 8d0fc4b.
 
 Other targets:
 - `make lane-place`, `make lane-finish`, `make lane-views` build the lane stage by stage into build/rrx_lane/; `make chip-place`, `make chip-groute` (global route and the repairs at it), `make chip-route` (detailed route until the router ends), `make chip-eco` (repair on the extracted routed database) and `make chip-finish` the chip level into build/brno_rrx/. Each stage is redone when a digest of what it reads changes.
 - `make handoff` writes the hand-off views of both levels into build/handoff/ (doc/integration.rst).
-- `make signoff` builds both levels to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. It takes hours.
+- `make signoff` builds both levels to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. From an empty build folder it took 2 hours 44 minutes with `THREADS=11` (brno_rrx_signoff_5).
 - `make own-checks` runs every own check (among them `scan-shift-final` on both levels' finished netlists and `top-layer` on the finished chip's DEF); `make model` the Murphi models (needs Debian's `rumur`); `make pictures` the floorplan pictures, and `make lane-layout-picture` and `make chip-layout-picture` the pictures of the finished layouts.
 
 Tools the project needs: the `signoff` command, which is the project's sign-off; Yosys, OpenROAD and OpenSTA, Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with NumPy, Tcl, and the IHP SG13G2 kit in `$PDK_ROOT`.

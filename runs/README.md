@@ -63,3 +63,6 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_route_10 | detailed route of the brno_rrx_place_12 trial without a cap, 8 threads, 117 minutes | +0.580 (route stage, both corners, estimated) | 0.000 | -0.483 (both corners; clk_half artifact) | 0 | 0 router violations after pass 22; 47 antenna nets | core 1,839.8 x 1,837.1 um |
 | brno_rrx_place_13 | committed flow (03b9905) to global route on a clean clone | -0.741 (global route, before repair) | -5.6 | -0.911 (both corners; clk_half artifact) | 0 (demand 270,840) | not routed | core 1,839.8 x 1,837.1 um |
 | brno_rrx_signoff_4 | sign-off of brno_rrx_route_10 without ECO (the ECO stopped on RSZ-0074): routing, DRC and LVS clean | -1.702 (sign-off, slow) | -3.0 | -0.009 (typical) | - | 0 router markers; DRC and LVS clean; 47 antenna nets | core 1,839.8 x 1,837.1 um |
+| brno_rrx_eco_2 | ECO stage made to run through: setup repair on Steiner trees (RSZ-0074 gone), electrical repair back, clock diodes taken out, and, at ec52b28, the clock trunks routed afresh in each round (DRT-0206 gone) | -0.547 (ECO's own session, both corners) | -3.3 | -0.720 (both corners; clk_half artifact) | - | 0 router violations in every round at ec52b28 | core 1,839.8 x 1,837.1 um |
+| brno_rrx_signoff_5 | clean `make signoff` of commit f034afb from an empty build folder, 2 h 44 min: lane SIGNOFF PASS; chip SIGNOFF FAIL with 32 clock trunks left open by the ECO's router | -0.081 (sign-off, slow) | -0.08 | -0.207 (typical) | 0 | 32 opens; LVS 32 opens; DRC min-area 64 | 353,880 um2 of cells |
+| release_1_0 | release 1.0 (ec52b28): ECO with fresh trunks, finish, `make signoff`: lane SIGNOFF PASS; chip SIGNOFF FAIL (clocks), routing, DRC and LVS clean; clock-tree and flat-timing own checks fail | -0.625 (sign-off, slow) | -0.64 | -0.086 (output hold, fast) | 0 | 0 router markers; DRC and LVS clean; 22 antenna nets | 354,452 um2 of cells, 73.6% with macros |
