@@ -48,6 +48,28 @@ On the routed database of the clean build of f034afb (the stages up to the detai
 
 Sign-off of this database is release_1_0.
 
+A third attempt: the trunks' wires kept, their rule hidden from the router
+------------------------------------------------------------------------
+
+Release 1.0 showed the price of routing the trunks afresh: every other net is routed by then, so the trunks came out 7% longer (29,102 against 27,268 um of wire), the root's net went from 313.5 to 422.7 fF, and the chip registers clock 0.58 ns later at slow while the lanes' clock pins moved 0.15 to 0.22 ns. The third attempt, run on a copy of the same routed database and not committed, kept the trunks' wires and took the ``clock_trunk`` rule off the 67 trunks for each round's detailed router, giving it back afterwards. Its sessions also loaded one corner each (setup and electrical repair at slow, hold at fast), since the two-corner sessions had stopped repair on endpoints that sign-off passes.
+
+::
+
+   ECO 6_eco_func_before slow setup 0.139 tns 0.000 hold 0.006 slew 69 cap 26 fanout 4   (one corner a session)
+   ECO 6_eco_func_before fast setup 3.870 tns 0.000 hold -0.083 slew 14 cap 27 fanout 4
+   func round:  57 electrical buffers; no setup endpoint to repair at slow; 110 new or resized cells,
+                154 nets routed again, 67 nets routed without their non-default rule; router ended
+                with 0 violations
+   shift round: 86 hold endpoints at fast, 7 hold buffers; router stopped with DRT-0206 on 13 trunk
+                nets (``pin not visited``), round dropped
+   check round: 79 hold endpoints, 7 hold buffers; router stopped with DRT-0206 on the same trunks,
+                round dropped
+   ECO 6_eco_func_after slow setup 0.082 tns 0.000 hold -0.358 slew 93 cap 28 fanout 1
+
+The func round's router again rewrote trunks that it found with wires, and the next round's router found 13 of them open. The rule is therefore not the cause: the router of an ECO round breaks a trunk that it started with wires, whatever rule the trunk carries while it routes. This attempt was not taken to sign-off and is not committed.
+
+Three attempts have now missed on the clock trunks in the ECO: keeping their wires with the rule (32 open trunks, brno_rrx_signoff_5), routing them afresh (clean, but 0.58 ns later at the chip registers, release_1_0), and keeping their wires without the rule (13 open trunks in the router's own check). The best figures are release 1.0's. The candidates not yet tried are to balance the tree again after the ECO's fresh trunks (the lanes' taps and the status registers' lead), and to keep the ECO's new cells away from the trunks so that the router has no reason to touch them.
+
 What is open
 ------------
 
