@@ -295,6 +295,29 @@ The tree is built to target arrivals at the slow corner, counted against the mea
 
 ``core_clk`` enters at the west pad, where a buffer drives the trunk to the root of the register tree at the middle of the chip's registers. Trunk nets, those two or more buffers above a leaf, are routed at double width and spacing, because the routed clock wiring moves the chip's mean against the lanes' fixed insertion delay. The smp_clk pad's falling delay is 1.41 ns at the slow corner with a 1 ns input transition, more than the plan assumed, so a shorter tree alone would not give the Q capture its hold, and each ``smp_data`` input passes two delay cells (6.1 ns of setup is left).
 
+As built, measured at the slow corner on the finished chip with its extracted parasitics (own check ``clock-tree`` and sign-off's port skew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - release 1.0 (ec52b28)
+     - brno_rrx_signoff_5 (f034afb)
+   * - ``clk_core`` registers
+     - 1.658 to 3.211 ns, mean 2.781 ns
+     - 1.153 to 2.671 ns, mean 2.197 ns
+   * - SRAM clock pins
+     - 2.279 to 3.107 ns
+     - 1.688 to 2.523 ns
+   * - lanes (clock pin plus the view's 1.536 ns)
+     - 2.405 to 2.424 ns, 0.357 to 0.375 ns ahead of M
+     - 2.190 to 2.276 ns, within 0.1 ns of M
+   * - ``status`` registers
+     - about 1.09 ns ahead (``status_core[3]`` at 1.648 ns against 2.741 ns)
+     - about 1.01 ns ahead (``status_core[1]`` at 1.130 ns against 2.143 ns)
+
+The lanes meet their target only where the trunks keep the route stage's wires (f034afb). In release 1.0 the ECO routes the trunks again after every other net, so the register tree below them arrives 0.58 ns later, while the lanes hang near the root. The ``status`` registers lead M by about 1.0 ns in both builds, not 0.4 ns as planned, which breaks sign-off's port skew limit of 0.5 ns. Both are open in signoff/pending.
+
 Scan chains
 -----------
 
