@@ -19,7 +19,7 @@ Verdicts
    SIGNOFF FAIL brno_rrx (not signed off): 24 passed; failed: clocks; open: routing, antenna, slack,
    electrical; not applicable: lock, frozen, rebuilt, faults, record
 
-The chip's ``clocks`` check failed because signoff/pending had no row for it when the run was made. The row has been added since, with the run's figure. The other open checks were under rows that still gave figures from brno_rrx_signoff_4, and those rows now give this run's figures.
+The chip's ``clocks`` check failed because signoff/pending had no row for it when the run was made. The row has been added since, with the run's figure. The other open checks were under rows that still gave figures from brno_rrx_signoff_4, and those rows now give this run's figures. A second chip sign-off of the same finished database, with the new pending list and without ``--record`` (commit 9016062's list, 00:45 to 01:16), ends ``SIGNOFF OPEN brno_rrx (not signed off): 25 passed; open: routing, antenna, slack, clocks, electrical``. Every pending row thus has something failing under it, and nothing fails outside the rows.
 
 The chip's sign-off, check by check
 -----------------------------------

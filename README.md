@@ -11,7 +11,7 @@ The released chip (release 1.0, commit ec52b28), drawn from its GDS (`make chip-
 Release 1.0 is commit ec52b28. Its figures come from `make signoff THREADS=11` in a fresh clone of that commit (runs/release_1_0.rst). That clone's build folder held the stages up to the detailed route from a clean run of commit f034afb, whose inputs are the same in both commits. The ECO, the finish stage, both sign-off runs and the own checks were built at ec52b28. No run of ec52b28 has started from an empty build folder; the clean run of f034afb (runs/brno_rrx_signoff_5.rst) took 2 hours 44 minutes.
 
 - **rrx_lane: signed off**, SIGNOFF PASS (27 checks).
-- **brno_rrx: not signed off.** The verdict is SIGNOFF FAIL: 24 checks pass, clocks fails (port skew at the status registers, which had no pending row when the run was made), and routing (only the `tool:` row top_layer), antenna, slack and electrical are open. Routing, DRC and LVS are clean. Two own checks fail: flat timing and the chip-wide clock check.
+- **brno_rrx: not signed off.** The verdict is SIGNOFF FAIL: 24 checks pass, clocks fails (port skew at the status registers, which had no pending row when the run was made), and routing (only the `tool:` row top_layer), antenna, slack and electrical are open. Routing, DRC and LVS are clean. Two own checks fail: flat timing and the chip-wide clock check. With the pending list as it now stands, a second sign-off of the same database ends SIGNOFF OPEN (25 passed; open: routing, antenna, slack, clocks, electrical).
 
 ## Targets and results
 
