@@ -47,7 +47,7 @@ Own checks: reset-xcheck, context-read (6 edges for all 96 reads), chip-utilizat
 Diagnosis
 ---------
 
-Every open net is a clock trunk with the tree's non-default rule. A probe on the func round's database (6_eco.odb) read their wires: the trunks that the next round's router named (24, ``pin not visited``) all carry the ``clock_trunk`` rule, and their wires differ from those in 6_route.odb although no pin of theirs changed. The func round's router read the route stage's database without a complaint, ended with 0 violations and passed its own connectivity check. The router of an ECO round, started on a database that holds a trunk's wires, therefore rewrote the trunks near the changed cells, and what it wrote back lost the pieces that join them to their pins. The global router was not the cause: in the same probe no clock net's guides changed between the start and the end of the incremental global route, and only one signal net outside the repaired ones got new guides.
+Every open net is a clock trunk with the tree's non-default rule. A probe on the func round's database (6_eco.odb) read their wires: the trunks that the next round's router named (24, ``pin not visited``) all carry the ``clock_trunk`` rule, and the wires of most of them differ from those in 6_route.odb although no pin of theirs changed (two had the same count of wire items up to their first via, the rest had different counts). The func round's router read the route stage's database without a complaint, ended with 0 violations and passed its own connectivity check. The router of an ECO round, started on a database that holds a trunk's wires, therefore rewrote the trunks near the changed cells, and what it wrote back lost the pieces that join them to their pins. The global router was not the cause: in a replay of the shift round on that database, no trunk's guides changed between the start and the end of the incremental global route, and only one net outside those that repair changed got new guides.
 
 The port skew is the clock plan's lead for the status registers (doc/plan/chip_floorplan.rst), built at about 1.0 ns ahead of the register mean where 0.35 to 0.43 ns was planned; sign-off's bar is 0.5 ns.
 
