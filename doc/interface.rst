@@ -170,6 +170,8 @@ Every clocked port is timed against its clock's edge at the chip pin, because th
 
 ``scan_mode`` and ``scan_en`` are held low in func and high in shift.
 
+The five status registers are clocked ahead of the mean clock arrival of the chip's registers (the clock-tree stage's status lead), so that ``status`` meets its budget at the ``core_clk`` pin through a pad that takes about 4.3 ns into 10 pF at the slow corner. The sign-off configuration lists them as registers clocked apart for pin timing (``[[timing.offset]]``), so that the port-skew limit, which holds every other port register within 0.5 ns of the mean, does not apply to them; their output setup and hold at the pin are checked as for any port.
+
 Sample input
 ------------
 

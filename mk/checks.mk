@@ -30,10 +30,15 @@ scan-shift-chip:
 flat-timing:
 	bash scripts/flat_timing.sh
 
-# chip-wide insertion delay and skew of clk_core on the finished chip, one corner a session
+# chip-wide insertion delay and skew of clk_core on the finished chip, one corner a session, with
+# sign-off's parasitics of that corner (capacitance scaled 1.12 at slow and 0.88 at fast); a
+# missing file fails the check
+SIGNOFF_SPEF_slow := build/signoff/brno_rrx/parasitics/slow_1p08V_125C.spef
 clock-tree:
 	for corner in slow fast; do \
-	  DB=build/brno_rrx/7_finish.odb SPEF=build/brno_rrx/7_finish.spef CORNER=$$corner \
+	  spef=build/signoff/brno_rrx/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef; \
+	  [ -f $$spef ] || { echo "CLOCK TREE FAIL: no $$spef (make signoff-chip writes it)"; exit 1; }; \
+	  DB=build/brno_rrx/7_finish.odb SPEF=$$spef CORNER=$$corner \
 	    openroad -no_init -no_splash -exit scripts/clock_tree.tcl || exit 1; \
 	done
 
@@ -41,7 +46,9 @@ clock-tree:
 top-layer:
 	python3 scripts/top_layer.py build/brno_rrx/7_finish.def
 
-# the read from bank 3 to lane 0, the farthest pair, stage by stage on the finished chip
+# the read from bank 3 to lane 0, the farthest pair, stage by stage on the finished chip, with
+# sign-off's slow parasitics
 context-read-timing:
-	DB=build/brno_rrx/7_finish.odb SPEF=build/brno_rrx/7_finish.spef CORNER=slow \
+	[ -f $(SIGNOFF_SPEF_slow) ] || { echo "CONTEXT READ TIMING FAIL: no $(SIGNOFF_SPEF_slow)"; exit 1; }
+	DB=build/brno_rrx/7_finish.odb SPEF=$(SIGNOFF_SPEF_slow) CORNER=slow \
 	  openroad -threads 2 -no_init -no_splash -exit scripts/context_read_timing.tcl

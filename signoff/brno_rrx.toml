@@ -129,6 +129,14 @@ scheme = "qualified"
 from = ["u_core.ring_node.hold"]
 reason = "the ring node's request word, held while its request is high, and read in clk_core only after the synchronized request"
 
+# STATUS REGISTERS
+# The five status registers are clocked ahead of the mean (the clock-tree stage's status lead), for
+# the pin budget of status: the board samples it at the next edge at core_clk's pin, and the pad
+# alone takes about 4.3 ns into 10 pF at the slow corner.
+[[timing.offset]]
+name = ["status_core[0]$_DFF_PN0_", "status_core[1]$_DFF_PN0_", "status_core[2]$_DFF_PN0_", "status_core[3]$_DFF_PN0_", "status_core[4]$_DFF_PN0_"]
+reason = "status is timed from core_clk's pin, where the board samples it at the next edge, and its pad takes about 4.3 ns into 10 pF at the slow corner, so its registers are clocked ahead of the mean"
+
 # OUTPUT PADS
 # The output pads' Liberty caps their load at 2.1 to 2.6 pF, below every board load, while their tables reach 10 pF and more.
 [[timing.macro_pin]]

@@ -7,8 +7,10 @@ source flow/brno_rrx/chip.tcl
 # below and the values it is given.
 proc run_session {name values body} {
     set file [open $::build/$name.tcl w]
-    puts $file "source flow/brno_rrx/chip.tcl\nset ::clock_tree_built 1\nset ::session $name"
-    foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed repair_setup_steiner} {
+    puts $file "source flow/brno_rrx/chip.tcl\nset ::clock_tree_built 1\nset ::session $name\nset ::eco_corners {slow fast}"
+    puts $file [list set ::rc_corner_scale $::rc_corner_scale]
+    foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed repair_setup_steiner
+            clock_register_mean balance_lane_clocks repair_long_nets} {
         puts $file [list proc $procedure [info args $procedure] [info body $procedure]]
     }
     dict for {key value} $values { puts $file [list set $key $value] }
@@ -18,7 +20,14 @@ proc run_session {name values body} {
         $::build/$name.tcl >@ stdout 2>@ stderr
 }
 
-# The platform's rules give one set of parasitics, read at every corner.
+# PARASITICS
+# The platform's rules give one set of nominal parasitics. The corners scale its capacitance
+# as sign-off's do (its timing help: slow with maximum RC, fast with minimum, about 11% from
+# nominal; its slow and fast SPEF files of release_1_0 carry *C_UNIT 1.12 PF and 0.88 PF over
+# the same values). With the nominal file read at both corners, the ECO saw lane 0's reset
+# release at -0.036 ns, where sign-off measured -0.625 ns, and repaired nothing there.
+set rc_corner_scale {slow 1.12 fast 0.88}
+
 proc extract {stage} {
     run_session ${stage}_extract [list stage $stage] {
         read_db $build/$stage.odb
@@ -26,10 +35,125 @@ proc extract {stage} {
         extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
         write_spef $build/$stage.spef
     }
+    set file [open $::build/$stage.spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} $::rc_corner_scale {
+        if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled]} {
+            error "no *C_UNIT 1 PF line in $stage.spef"
+        }
+        set file [open $::build/${stage}_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+    }
 }
 
 proc read_parasitics {stage} {
-    foreach corner {slow fast} { read_spef -corner $corner $::build/$stage.spef }
+    foreach corner $::eco_corners { read_spef -corner $corner $::build/${stage}_$corner.spef }
+}
+
+# LANE CLOCKS
+# Mean clock arrival at the chip's own clk_core registers, as the own check clock-tree counts it
+proc clock_register_mean {} {
+    set other [dict create]
+    foreach clock {clk_sample clk_ring clk_half} {
+        foreach register [all_registers -clock $clock -edge_triggered] { dict set other [get_full_name $register] 1 }
+    }
+    set sum 0.0
+    set count 0
+    foreach register [all_registers -rise_clock clk_core -edge_triggered] {
+        if {[dict exists $other [get_full_name $register]]} continue
+        set pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {![llength $pin]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# The tree built at the clock-tree stage hangs the lanes on its root net, and once routed and
+# extracted the chip's registers clock later than planned: at the slow corner each lane's
+# registers (clock pin plus the view's insertion) come 0.31 to 0.34 ns before the chip
+# registers' mean on the routed database with nominal parasitics, and 0.40 ns with the slow
+# corner's, outside the 0.25 ns that the port budgets allow, while at the fast corner they lie
+# within 0.1 ns. Each lane early by more than the tolerance gets sg13g2_buf_2 buffers in series
+# at its clock pin, one at a time, until it lies within it or has three.
+proc balance_lane_clocks {tolerance} {
+    set view_file [dict get $::lane_view lib slow]
+    set file [open $view_file]
+    set view [read $file]
+    close $file
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([0-9.]+)"\);} $view all rise fall]} {
+        error "no max_clock_tree_path arc in $view_file"
+    }
+    set insertion [expr {($rise + $fall) / 2}]
+    set mean [clock_register_mean]
+    set index 0
+    foreach lane [instances_of rrx_lane] {
+        set name [$lane getName]
+        set pin [get_pins $name/clk]
+        set arrival [get_property $pin arrival_max_rise]
+        set offset [expr {$arrival + $insertion - $mean}]
+        puts [format "LANE CLOCK %s: %.3f ns from the chip registers' mean of %.3f ns before balancing" $name $offset $mean]
+        lassign [[$lane findITerm clk] getAvgXY] found x y
+        set box [$lane getBBox]
+        # just outside the lane's edge nearest to its clock pin
+        set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+        set gap [dbu 6.0]
+        switch $side {
+            0 { set x [expr {[$box xMin] - $gap}] }
+            1 { set x [expr {[$box xMax] + $gap}] }
+            2 { set y [expr {[$box yMin] - $gap}] }
+            3 { set y [expr {[$box yMax] + $gap}] }
+        }
+        for {set count 0} {$offset < -$tolerance && $count < 3} {incr count} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+                -location [list [microns $x] [microns $y]] -buffer_name lane_clock_buffer_$index -net_name lane_clock_$index
+            incr index
+            # insert_buffer appends a number to the names, so the buffer is found as the pin's driver
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set buffer [get_full_name [get_cells -of_objects $driver]]
+            set added [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+            set offset [expr {$offset + $added}]
+            puts [format "LANE CLOCK %s: %s adds %.3f ns, %.3f ns from the mean" $name $buffer $added $offset]
+        }
+    }
+    return $index
+}
+
+# LONG NETS
+# Nets that the router took around the lanes and banks are up to three times their Steiner
+# length (u_core.registers.data_low[8]: 3,398 um routed against a half-perimeter of 1,051 um
+# in release_1_0, 681 fF of wire on an sg13g2_sdfrbpq_1), so electrical repair, which buffers
+# along the Steiner tree, finds them within limits and leaves them. Each net over its slew or
+# capacitance limit on the extracted wires (apart from the output pads' board pins) is buffered
+# again with a maximum wire length, every other net held meanwhile.
+proc repair_long_nets {length} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        # the pad ring's instances are named pad_SIDE_NN_PORT
+        if {[string match pad_* $pin]} continue
+        set pins [get_pins -quiet $pin]
+        if {![llength $pins]} continue
+        set net [get_nets -quiet -of_objects $pins]
+        if {![llength $net]} continue
+        dict set nets [get_full_name $net] $net
+    }
+    puts "LONG NETS [dict size $nets] nets over their slew or capacitance limit at the extracted wires"
+    if {![dict size $nets]} return
+    set held {}
+    foreach net [get_nets *] {
+        if {![dict exists $nets [get_full_name $net]]} { lappend held $net }
+    }
+    set_dont_touch $held
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -max_wire_length $length -slew_margin 10 -cap_margin 10 -max_utilization $::max_utilization
+    set_case_analysis 0 [get_ports scan_mode]
+    unset_dont_touch $held
 }
 
 # REPORTS
@@ -41,7 +165,7 @@ proc report_eco {name} {
     report_tns -digits 3 >> $file
     report_worst_slack -max -digits 3 >> $file
     report_worst_slack -min -digits 3 >> $file
-    foreach corner {slow fast} {
+    foreach corner $::eco_corners {
         set scene [sta::find_scene $corner]
         set counts {}
         foreach check {max_slew max_capacitance max_fanout} {
@@ -177,20 +301,29 @@ proc repair_setup_steiner {} {
 
 # BEFORE
 extract 6_route
+# Every session loads one corner, as sign-off times one corner at a time. With both corners in
+# one session a divided clock's latency mixed them: the ECO read func setup -0.522 ns and fast
+# hold -0.916 ns at the output port registers that clk_half launches, which sign-off passes, and
+# its setup and hold repair stopped on those endpoints while lane 0's reset release (-0.625 ns)
+# and a scan hold (-0.069 ns, fast) went to sign-off unrepaired (release_1_0).
 foreach {mode sdc} [list func $chip_sdc shift constraints/brno_rrx_shift.sdc] {
-    run_session 6_eco_${mode}_before [list sdc $sdc mode $mode] {
-        load_stage 6_route $sdc
-        set_propagated_clock [all_clocks]
-        read_parasitics 6_route
-        report_eco 6_eco_${mode}_before
+    foreach corner {slow fast} {
+        run_session 6_eco_${mode}_${corner}_before [list sdc $sdc mode $mode eco_corners $corner] {
+            load_stage 6_route $sdc $eco_corners
+            set_propagated_clock [all_clocks]
+            read_parasitics 6_route
+            report_eco 6_eco_${mode}_${corner}_before
+        }
     }
 }
 
 # FUNC REPAIR
 # Every net first gets a Steiner estimate, which the extracted parasitics then replace, so that
 # the source is placement and a net that repair makes or changes has parasitics at once.
-run_session 6_eco_func {} {
-    load_stage 6_route $chip_sdc
+# Electrical, setup and hold repair at the slow corner; hold is repaired at the fast corner in
+# the later rounds.
+run_session 6_eco_func {eco_corners slow} {
+    load_stage 6_route $chip_sdc $eco_corners
     set_propagated_clock [all_clocks]
     set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
     estimate_parasitics -placement
@@ -206,9 +339,11 @@ run_session 6_eco_func {} {
     # the chip's repairs. The margins are smaller than at global route, since these wires are
     # the extracted ones. scan_mode is constant under case analysis, so the case is lifted for
     # this repair alone.
+    puts "LANE CLOCK [balance_lane_clocks 0.1] buffers at the lanes' clock pins"
     unset_case_analysis [get_ports scan_mode]
     repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
     set_case_analysis 0 [get_ports scan_mode]
+    repair_long_nets 300
     # Buffer removal stopped with a segmentation fault (in stitchTrees, from UnbufferMove), so
     # buffers are not removed here.
     repair_setup_steiner
@@ -240,8 +375,8 @@ run_session 6_eco_func {} {
 
 # SHIFT HOLD
 extract 6_eco
-run_session 6_eco_shift {} {
-    load_stage 6_eco constraints/brno_rrx_shift.sdc
+run_session 6_eco_shift {eco_corners fast} {
+    load_stage 6_eco constraints/brno_rrx_shift.sdc $eco_corners
     set_propagated_clock [all_clocks]
     set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
     read_parasitics 6_eco
@@ -265,8 +400,8 @@ run_session 6_eco_shift {} {
 # an earlier round changed stopped on a net's old global route (RSZ-0074), and without the
 # incremental router it crashed in the router's callback.
 extract 6_eco
-run_session 6_eco_check {} {
-    load_stage 6_eco $chip_sdc
+run_session 6_eco_check {eco_corners fast} {
+    load_stage 6_eco $chip_sdc $eco_corners
     set_propagated_clock [all_clocks]
     set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
     read_parasitics 6_eco
@@ -284,14 +419,16 @@ run_session 6_eco_check {} {
 # AFTER
 extract 6_eco
 foreach {mode sdc} [list func $chip_sdc shift constraints/brno_rrx_shift.sdc] {
-    run_session 6_eco_${mode}_after [list sdc $sdc mode $mode] {
-        load_stage 6_eco $sdc
-        set_propagated_clock [all_clocks]
-        read_parasitics 6_eco
-        report_eco 6_eco_${mode}_after
-        if {$mode eq "func"} {
-            puts "ANTENNA [check_antennas -report_file $build/reports/antenna_eco.rpt] nets over the ratio after the ECO"
-            report_stage 6_eco
+    foreach corner {slow fast} {
+        run_session 6_eco_${mode}_${corner}_after [list sdc $sdc mode $mode eco_corners $corner] {
+            load_stage 6_eco $sdc $eco_corners
+            set_propagated_clock [all_clocks]
+            read_parasitics 6_eco
+            report_eco 6_eco_${mode}_${corner}_after
+            if {$mode eq "func" && $eco_corners eq "slow"} {
+                puts "ANTENNA [check_antennas -report_file $build/reports/antenna_eco.rpt] nets over the ratio after the ECO"
+                report_stage 6_eco
+            }
         }
     }
 }
