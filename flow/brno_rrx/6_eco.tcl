@@ -9,8 +9,10 @@ proc run_session {name values body} {
     set file [open $::build/$name.tcl w]
     puts $file "source flow/brno_rrx/chip.tcl\nset ::clock_tree_built 1\nset ::session $name\nset ::eco_corners {slow fast}"
     puts $file [list set ::rc_corner_scale $::rc_corner_scale]
+    puts $file [list set ::eco_setup_margin $::eco_setup_margin]
+    puts $file [list set ::eco_hold_margin $::eco_hold_margin]
     foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed repair_setup_steiner
-            clock_register_mean balance_lane_clocks repair_long_nets} {
+            clock_register_mean balance_lane_clocks over_limit_nets repair_long_nets mend_output_hold} {
         puts $file [list proc $procedure [info args $procedure] [info body $procedure]]
     }
     dict for {key value} $values { puts $file [list set $key $value] }
@@ -27,6 +29,13 @@ proc run_session {name values body} {
 # the same values). With the nominal file read at both corners, the ECO saw lane 0's reset
 # release at -0.036 ns, where sign-off measured -0.625 ns, and repaired nothing there.
 set rc_corner_scale {slow 1.12 fast 0.88}
+
+# Margins of the ECO's repairs. The routing of a round and the rounds after it moved slack by a
+# few tens of picoseconds: a lane frame unit's path repaired to +0.038 ns in the func round read
+# -0.038 ns after the hold rounds, and fast hold repaired at 0.03 ns left ring_dout and a scan
+# path short, so the ECO repairs setup to 0.1 ns and hold to 0.05 ns.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
 
 proc extract {stage} {
     run_session ${stage}_extract [list stage $stage] {
@@ -125,11 +134,13 @@ proc balance_lane_clocks {tolerance} {
 # LONG NETS
 # Nets that the router took around the lanes and banks are up to three times their Steiner
 # length (u_core.registers.data_low[8]: 3,398 um routed against a half-perimeter of 1,051 um
-# in release_1_0, 681 fF of wire on an sg13g2_sdfrbpq_1), so electrical repair, which buffers
-# along the Steiner tree, finds them within limits and leaves them. Each net over its slew or
-# capacitance limit on the extracted wires (apart from the output pads' board pins) is buffered
-# again with a maximum wire length, every other net held meanwhile.
-proc repair_long_nets {length} {
+# in release_1_0, 681 fF of wire on an sg13g2_sdfrbpq_1), so electrical repair, which
+# estimates each net it visits on its Steiner tree, finds them within limits and leaves them.
+# The nets over their slew or capacitance limit on the extracted wires (apart from the output
+# pads' board pins) are therefore listed before any repair replaces their parasitics: taken
+# after repair_design, the list held 5 of the 11 nets that the slow corner still found over
+# after the ECO. They are buffered again with a maximum wire length, every other net held.
+proc over_limit_nets {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
@@ -141,19 +152,53 @@ proc repair_long_nets {length} {
         if {![llength $pins]} continue
         set net [get_nets -quiet -of_objects $pins]
         if {![llength $net]} continue
-        dict set nets [get_full_name $net] $net
+        dict set nets [get_full_name $net] 1
     }
-    puts "LONG NETS [dict size $nets] nets over their slew or capacitance limit at the extracted wires"
-    if {![dict size $nets]} return
+    return [dict keys $nets]
+}
+
+proc repair_long_nets {names length} {
+    puts "LONG NETS [llength $names] nets over their slew or capacitance limit on the extracted wires"
+    if {![llength $names]} return
+    set listed [dict create]
+    foreach name $names { dict set listed $name 1 }
     set held {}
     foreach net [get_nets *] {
-        if {![dict exists $nets [get_full_name $net]]} { lappend held $net }
+        if {![dict exists $listed [get_full_name $net]]} { lappend held $net }
     }
     set_dont_touch $held
     unset_case_analysis [get_ports scan_mode]
     repair_design -max_wire_length $length -slew_margin 10 -cap_margin 10 -max_utilization $::max_utilization
     set_case_analysis 0 [get_ports scan_mode]
     unset_dont_touch $held
+}
+
+# OUTPUT HOLD
+# repair_timing -hold leaves an output port's hold miss where its pad input needs the delay
+# (ring_dout at the fast corner: -0.086 ns in release_1_0, -0.093 ns after this ECO's hold
+# rounds, RSZ-0064). An output port that still misses hold gets sg13g2_dlygate4sd1_1 cells in
+# series at its pad's input, one at a time, until it meets the margin or has three.
+proc mend_output_hold {margin} {
+    set count 0
+    foreach port [get_ports -filter "direction == output"] {
+        for {set cells 0} {$cells < 3} {incr cells} {
+            set path [find_timing_paths -path_delay min -to $port -group_path_count 1]
+            if {![llength $path] || [get_property $path slack] >= $margin} break
+            set slack [get_property $path slack]
+            set pad_net [get_nets [get_full_name $port]]
+            set pad_pins [get_pins -quiet -of_objects $pad_net -filter "direction == output"]
+            if {![llength $pad_pins]} break
+            set pad [get_cells -of_objects $pad_pins]
+            set input [lindex [get_pins -of_objects $pad -filter "direction == input"] 0]
+            set inst [[block] findInst [get_full_name $pad]]
+            lassign [[$inst findITerm [get_name $input]] getAvgXY] found x y
+            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $input \
+                -location [list [microns $x] [microns $y]] -buffer_name output_hold_$count -net_name output_hold_$count
+            incr count
+            puts [format "OUTPUT HOLD %s: %.3f ns, a delay cell at %s" [get_full_name $port] $slack [get_full_name $input]]
+        }
+    }
+    return $count
 }
 
 # REPORTS
@@ -296,7 +341,7 @@ proc repair_setup_steiner {} {
     # match_cell_footprint, verbose, sequence, phases, skip_pin_swap, skip_gate_cloning,
     # skip_size_down, skip_buffering, skip_buffer_removal, skip_last_gasp, skip_vt_swap,
     # skip_crit_vt_swap
-    rsz::repair_setup [sta::time_ui_sta $::setup_margin] 1.0 10000 -1 1 0 0 {} {} 0 0 0 0 1 0 0 0
+    rsz::repair_setup [sta::time_ui_sta $::eco_setup_margin] 1.0 10000 -1 1 0 0 {} {} 0 0 0 0 1 0 0 0
 }
 
 # BEFORE
@@ -312,7 +357,7 @@ foreach {mode sdc} [list func $chip_sdc shift constraints/brno_rrx_shift.sdc] {
             load_stage 6_route $sdc $eco_corners
             set_propagated_clock [all_clocks]
             read_parasitics 6_route
-            report_eco 6_eco_${mode}_${corner}_before
+            report_eco 6_eco_${mode}_${eco_corners}_before
         }
     }
 }
@@ -339,15 +384,16 @@ run_session 6_eco_func {eco_corners slow} {
     # the chip's repairs. The margins are smaller than at global route, since these wires are
     # the extracted ones. scan_mode is constant under case analysis, so the case is lifted for
     # this repair alone.
+    set long_nets [over_limit_nets]
     puts "LANE CLOCK [balance_lane_clocks 0.1] buffers at the lanes' clock pins"
     unset_case_analysis [get_ports scan_mode]
     repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
     set_case_analysis 0 [get_ports scan_mode]
-    repair_long_nets 300
+    repair_long_nets $long_nets 300
     # Buffer removal stopped with a segmentation fault (in stitchTrees, from UnbufferMove), so
     # buffers are not removed here.
     repair_setup_steiner
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
     # Antenna diodes join this round's router passes, since a round of its own in the route
     # stage reran the router's first pass over the whole spine (brno_rrx_route_9).
@@ -382,7 +428,7 @@ run_session 6_eco_shift {eco_corners fast} {
     read_parasitics 6_eco
     global_route -start_incremental -allow_congestion
     set before [eco_snapshot]
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
     # The router stopped in its post-processing in this round (DRT-0206, checkConnectivity), and
     # when called again it left 32 spacing violations beside the clock trunks. The check round
     # stopped the same way on clk_sample's trunk net. A round whose routing stops is therefore
@@ -408,7 +454,8 @@ run_session 6_eco_check {eco_corners fast} {
     report_eco 6_eco_check
     global_route -start_incremental -allow_congestion
     set before [eco_snapshot]
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+    puts "OUTPUT HOLD [mend_output_hold $eco_hold_margin] delay cells at output pads"
     if {[catch {eco_route $before} message]} {
         puts "ECO check round dropped, its routing stopped: $message"
     } else {
@@ -424,7 +471,7 @@ foreach {mode sdc} [list func $chip_sdc shift constraints/brno_rrx_shift.sdc] {
             load_stage 6_eco $sdc $eco_corners
             set_propagated_clock [all_clocks]
             read_parasitics 6_eco
-            report_eco 6_eco_${mode}_${corner}_after
+            report_eco 6_eco_${mode}_${eco_corners}_after
             if {$mode eq "func" && $eco_corners eq "slow"} {
                 puts "ANTENNA [check_antennas -report_file $build/reports/antenna_eco.rpt] nets over the ratio after the ECO"
                 report_stage 6_eco
