@@ -12,7 +12,7 @@ proc run_session {name values body} {
     puts $file [list set ::eco_setup_margin $::eco_setup_margin]
     puts $file [list set ::eco_hold_margin $::eco_hold_margin]
     foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed repair_setup_steiner
-            clock_register_mean balance_lane_clocks over_limit_nets repair_long_nets mend_output_hold} {
+            clock_register_mean balance_lane_clocks over_limit_nets repair_long_nets mend_hold} {
         puts $file [list proc $procedure [info args $procedure] [info body $procedure]]
     }
     dict for {key value} $values { puts $file [list set $key $value] }
@@ -173,29 +173,38 @@ proc repair_long_nets {names length} {
     unset_dont_touch $held
 }
 
-# OUTPUT HOLD
-# repair_timing -hold leaves an output port's hold miss where its pad input needs the delay
-# (ring_dout at the fast corner: -0.086 ns in release_1_0, -0.093 ns after this ECO's hold
-# rounds, RSZ-0064). An output port that still misses hold gets sg13g2_dlygate4sd1_1 cells in
-# series at its pad's input, one at a time, until it meets the margin or has three.
-proc mend_output_hold {margin} {
+# HOLD LEFT BY REPAIR
+# repair_timing -hold leaves a few endpoints short (RSZ-0064): an output port whose pad input
+# needs the delay (ring_dout at the fast corner: -0.086 ns in release_1_0, -0.093 ns after this
+# ECO's hold rounds) and a scan path between two context ports' request registers (-0.069 ns in
+# release_1_0, -0.107 ns in the trial of commit c44bc68). Each endpoint that still misses the
+# margin gets sg13g2_dlygate4sd1_1 cells in series at the pin, or for an output port at its
+# pad's input, one a pass, over up to three passes and 30 cells at most.
+proc mend_hold {margin} {
     set count 0
-    foreach port [get_ports -filter "direction == output"] {
-        for {set cells 0} {$cells < 3} {incr cells} {
-            set path [find_timing_paths -path_delay min -to $port -group_path_count 1]
-            if {![llength $path] || [get_property $path slack] >= $margin} break
+    for {set pass 0} {$pass < 3 && $count < 30} {incr pass} {
+        set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1]
+        if {![llength $paths]} break
+        foreach path $paths {
+            if {$count >= 30} break
             set slack [get_property $path slack]
-            set pad_net [get_nets [get_full_name $port]]
-            set pad_pins [get_pins -quiet -of_objects $pad_net -filter "direction == output"]
-            if {![llength $pad_pins]} break
-            set pad [get_cells -of_objects $pad_pins]
-            set input [lindex [get_pins -of_objects $pad -filter "direction == input"] 0]
-            set inst [[block] findInst [get_full_name $pad]]
-            lassign [[$inst findITerm [get_name $input]] getAvgXY] found x y
-            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $input \
-                -location [list [microns $x] [microns $y]] -buffer_name output_hold_$count -net_name output_hold_$count
+            # scan_en and scan_in are free in the flow's func constraints and held low in
+            # sign-off's, so their paths are left to the shift round
+            if {[string match scan_* [get_full_name [get_property $path startpoint]]]} continue
+            set endpoint [get_property $path endpoint]
+            set name [get_full_name $endpoint]
+            if {[llength [get_ports -quiet $name]]} {
+                set pad_pins [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+                if {![llength $pad_pins]} continue
+                set pin [lindex [get_pins -of_objects [get_cells -of_objects $pad_pins] -filter "direction == input"] 0]
+            } else {
+                set pin $endpoint
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+                -location [list [microns $x] [microns $y]] -buffer_name hold_mend_$count -net_name hold_mend_$count
             incr count
-            puts [format "OUTPUT HOLD %s: %.3f ns, a delay cell at %s" [get_full_name $port] $slack [get_full_name $input]]
+            puts [format "HOLD MEND %s: %.3f ns, a delay cell at %s" $name $slack [get_full_name $pin]]
         }
     }
     return $count
@@ -455,9 +464,35 @@ run_session 6_eco_check {eco_corners fast} {
     global_route -start_incremental -allow_congestion
     set before [eco_snapshot]
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
-    puts "OUTPUT HOLD [mend_output_hold $eco_hold_margin] delay cells at output pads"
+    puts "HOLD MEND [mend_hold $eco_hold_margin] delay cells where hold repair left endpoints short"
     if {[catch {eco_route $before} message]} {
         puts "ECO check round dropped, its routing stopped: $message"
+    } else {
+        save_stage 6_eco
+    }
+}
+
+# ELECTRICAL CHECK
+# The ECO's own rounds route again the nets that they touch, antenna diodes included, and in
+# this full database the global router takes some of them far around: after the trial of
+# commit c44bc68, u_core.registers.data_low[8], which got a diode (ANTENNA_205), was 3,836 um
+# long against a half-perimeter of 1,051 um, with a 5.2 ns slew at its far loads, though it
+# had been within its limits on the routed database. A last round at the slow corner buffers
+# each net over its slew or capacitance limit on the extracted wires with a maximum wire
+# length, and routes them again; it adds no antenna diode.
+extract 6_eco
+run_session 6_eco_electrical {eco_corners slow} {
+    load_stage 6_eco $chip_sdc $eco_corners
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
+    estimate_parasitics -placement
+    read_parasitics 6_eco
+    report_eco 6_eco_electrical
+    global_route -start_incremental -allow_congestion
+    set before [eco_snapshot]
+    repair_long_nets [over_limit_nets] 300
+    if {[catch {eco_route $before} message]} {
+        puts "ECO electrical round dropped, its routing stopped: $message"
     } else {
         save_stage 6_eco
     }
