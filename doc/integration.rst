@@ -59,23 +59,23 @@ Hand-off views
    * - GDS
      - ``rrx_lane.gds``; ``brno_rrx.gds`` with seal ring and fill
      - the finish stage of each level (``flow/rrx_lane/7_finish.tcl``, ``flow/brno_rrx/7_finish.tcl``), copied
-     - release_1_0 (both levels, commit ec52b28)
+     - release_1_1 (both levels, commit c44bc68)
    * - LEF
      - ``rrx_lane.lef``, ``brno_rrx.lef``
      - ``write_abstract_lef -bloat_occupied_layers``, in the slow session of ``flow/rrx_lane/views.tcl`` and ``flow/brno_rrx/views.tcl``
-     - release_1_0 (both levels, commit ec52b28)
+     - release_1_1 (both levels, commit c44bc68)
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model`` with the ``func`` constraints and propagated clocks, one corner a session, in the same scripts
-     - release_1_0 (both levels, commit ec52b28)
+     - release_1_1 (both levels, commit c44bc68)
    * - netlist
      - ``rrx_lane.v``, ``brno_rrx.v``
      - the finish stage's ``7_finish.v``, copied
-     - release_1_0 (both levels, commit ec52b28)
+     - release_1_1 (both levels, commit c44bc68)
    * - SPEF
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - ``extract_parasitics`` and ``adjust_rc`` in ``flow/common/handoff_spef.tcl``
-     - release_1_0 (both levels, commit ec52b28)
+     - release_1_1 (both levels, commit c44bc68)
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - ``constraints/``, copied
@@ -89,7 +89,7 @@ Note these limits of the views:
 - The chip's Liberty view has no arcs for ``out_valid`` and ``out_data``, because ``clk_half``, which launches them, is generated inside the chip, and the arcs of ``out_clk`` refer to ``out_clk`` itself. Their timing is the output-port row above, taken from the SDC.
 - Where an SDC file counts port delays from the mean clock arrival at the registers, it reads ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``. A reader without that file must put the arrival figures in their place.
 
-The hand-off of the release 1.0 databases took 31 s of wall time (with the layout picture after it) and wrote 165 MB for the chip and 55 MB for the lane.
+The hand-off of the release 1.1 databases (``make handoff`` after the release's ``make signoff``) took 30 s of wall time and wrote 166 MB for the chip and 55 MB for the lane.
 
 The lane in the chip
 --------------------
@@ -140,7 +140,7 @@ The lane's Liberty gives its clock insertion as ``min_clock_tree_path`` and ``ma
      - 0.532
      - 0.679 rising, 0.686 falling
 
-The chip's clock-tree stage takes the lane's insertion delay as the mean of the slow view's latest arcs (1.536 ns), and joins each lane's ``clk`` at the point of the ``clk_core`` tree that arrives that much ahead of the chip registers' mean arrival. On the finished chip of release 1.0 (own check ``clock-tree``, slow corner) the lanes' clock pins are reached at 0.878, 0.888 and 0.869 ns, which puts the lanes' register means at 2.414, 2.424 and 2.405 ns against the chip registers' 2.781 ns. Every lane is 0.357 to 0.375 ns early, outside the check's limit of 0.25 ns, because the release's ECO routes the clock trunks again after the tree was balanced (runs/release_1_0.rst). The check stops at its first failing corner, so the fast corner was not reported. On the chip of brno_rrx_signoff_5, whose trunks kept the route stage's wires, every lane was within 0.1 ns at both corners.
+The chip's clock-tree stage takes the lane's insertion delay as the mean of the slow view's latest arcs (1.536 ns), and joins each lane's ``clk`` at the point of the ``clk_core`` tree that arrives that much ahead of the chip registers' mean arrival. Since commit a430898 the ECO adds one ``sg13g2_buf_2`` at each lane's ``clk`` pin, chosen at slow against the chip registers' mean. On the finished chip of release 1.1 (own check ``clock-tree`` with sign-off's parasitics) lanes 0 and 1 lie +0.066 and +0.073 ns from the chip registers' mean of 2.780 ns at slow and +0.162 and +0.164 ns at fast, and lane 2 lies +0.295 and +0.317 ns, outside the check's 0.25 ns, because the ECO routed the root trunk again after its buffer was chosen (runs/release_1_1.rst). An integrator who moves a lane or its clock buffer changes these figures and must run the check again.
 
 An integrator must not change these:
 

@@ -55,6 +55,8 @@ The ECO of ec52b28 routes the 67 clock trunks, the nets with the ``clock_trunk``
 
 The previous ECO (f034afb) kept the trunks' wires, and then its router left 32 trunks open (brno_rrx_signoff_5). The trunks' routing in the ECO is therefore the chip's limiting problem at this release. Two attempts have missed so far: keeping the trunks' wires, which left them open, and routing them afresh, which made them late.
 
+Correction (runs/brno_rrx_eco_3.rst): the comparison above with brno_rrx_signoff_5 does not hold, because that build's ECO had left 32 trunks open, which drops wire from the tree. On the routed database before any ECO the own check's script already reads the lanes 0.313 to 0.344 ns early at slow (chip registers' mean 2.717 ns, nominal parasitics); the fresh trunk routing of the ECO adds about 0.06 ns. The setup miss into lane 0's ``rst_n`` came from the ECO reading nominal parasitics at the slow corner, where sign-off scales capacitance by 1.12 (the ECO's view read that path at -0.036 ns).
+
 Wall time
 ---------
 

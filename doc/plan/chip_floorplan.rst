@@ -137,7 +137,7 @@ The farthest pair is lane 0 and bank 3. Lane 0's port corner lies at (927.6, 1,1
 
 Each long wire has a cycle of its own in the six-cycle read: the lane request stage at the port corner drives the bank request stage beside the bank's pin edge (edge 1 to 2), and the bank read register drives the lane read stage at the port corner after the bank select (edge 4 to 5). On the placement of the 1,795 um core at the slow corner, the slowest path out of bank 3's read registers reaches a lane read stage in 4.12 ns (3.68 ns of slack, through the bank select), and the read stages reach lane 0's ``ctx_rdata`` pins in under 1 ns, with 5.46 ns of slack against the lane's own view. Neither cycle is limited by its wire.
 
-As built in release 1.0, the read from bank 3 to lane 0 measures as below at the slow corner, on the finished chip's netlist with the parasitics that the finish stage extracted, clk_core propagated (``make context-read-timing``, one line per stage, worst path of each stage; the lane's side of edges 0 to 1 and 5 to 6 is timed through the lane's own slow Liberty view, not flat). The own check ``context-read`` counts 6 edges from request to lane register for all 96 reads, every lane against every bank, in the chip testbench.
+As built in release 1.1, the read from bank 3 to lane 0 measures as below at the slow corner, on the finished chip's netlist with sign-off's slow parasitics, clk_core propagated (``make context-read-timing``, one line per stage, worst path of each stage; the lane's side of edges 0 to 1 and 5 to 6 is timed through the lane's own slow Liberty view, not flat). The own check ``context-read`` counts 6 edges from request to lane register for all 96 reads, every lane against every bank, in the chip testbench.
 
 .. list-table::
    :header-rows: 1
@@ -150,35 +150,35 @@ As built in release 1.0, the read from bank 3 to lane 0 measures as below at the
    * - 0 to 1
      - lane request
      - lane 0's ``ctx_we`` pin to ``context_store.lane[0].port.request_write``
-     - 3.632
-     - 6.899
+     - 4.074
+     - 6.468
    * - 1 to 2
      - bank request
      - ``lane[0].port.request_valid`` to ``bank[3].bank.bank_enable``
-     - 5.672
-     - 4.743
+     - 5.894
+     - 4.515
    * - 2 to 3
      - SRAM address
      - ``bank[3].bank.bank_write`` to the SRAM's ``A_WEN``
-     - 3.106
-     - 6.815
+     - 3.110
+     - 6.783
    * - 3 to 4
      - bank read
      - the SRAM's ``A_DOUT[41]`` to ``bank[3].bank.read_data[41]``
-     - 8.246
-     - 2.257
+     - 8.256
+     - 2.239
    * - 4 to 5
      - lane read
      - ``bank[3].bank.read_data[31]`` to ``lane[0].port.ctx_rdata[31]``
-     - 6.714
-     - 3.808
+     - 7.273
+     - 3.237
    * - 5 to 6
      - lane input
      - ``lane[0].port.ctx_rdata[48]`` to lane 0's ``ctx_rdata[48]`` pin
-     - 3.560
-     - 4.717
+     - 3.610
+     - 5.054
 
-The SRAM's own access is the tightest stage, with 2.257 ns to spare; neither long wire limits its cycle. These figures come from our own script on the release build's finished database, not from sign-off's timing reports, which list only each path group's worst paths and were not searched for this read.
+The SRAM's own access is the tightest stage, with 2.239 ns to spare; neither long wire limits its cycle. These figures come from our own script on release 1.1's finished database (run after the release's ``make signoff``), not from sign-off's timing reports, which list only each path group's worst paths and were not searched for this read.
 
 Routability
 -----------
@@ -295,28 +295,35 @@ The tree is built to target arrivals at the slow corner, counted against the mea
 
 ``core_clk`` enters at the west pad, where a buffer drives the trunk to the root of the register tree at the middle of the chip's registers. Trunk nets, those two or more buffers above a leaf, are routed at double width and spacing, because the routed clock wiring moves the chip's mean against the lanes' fixed insertion delay. The smp_clk pad's falling delay is 1.41 ns at the slow corner with a 1 ns input transition, more than the plan assumed, so a shorter tree alone would not give the Q capture its hold, and each ``smp_data`` input passes two delay cells (6.1 ns of setup is left).
 
-As built, measured at the slow corner on the finished chip with its extracted parasitics (own check ``clock-tree`` and sign-off's port skew):
+As built, measured at the slow corner on the finished chip (own check ``clock-tree`` and sign-off's port skew):
 
 .. list-table::
    :header-rows: 1
 
    * - sinks
+     - release 1.1 (c44bc68)
      - release 1.0 (ec52b28)
      - brno_rrx_signoff_5 (f034afb)
    * - ``clk_core`` registers
+     - 1.616 to 3.303 ns, mean 2.780 ns
      - 1.658 to 3.211 ns, mean 2.781 ns
      - 1.153 to 2.671 ns, mean 2.197 ns
    * - SRAM clock pins
+     - 2.270 to 3.156 ns
      - 2.279 to 3.107 ns
      - 1.688 to 2.523 ns
    * - lanes (clock pin plus the view's 1.536 ns)
+     - lanes 0 and 1 +0.066 and +0.073 ns from M, lane 2 +0.295 ns (fast: +0.162, +0.164, +0.317 ns)
      - 2.405 to 2.424 ns, 0.357 to 0.375 ns ahead of M
      - 2.190 to 2.276 ns, within 0.1 ns of M
    * - ``status`` registers
+     - ahead of M, listed as clocked apart (sign-off's port skew figure 0.830 ns)
      - about 1.09 ns ahead (``status_core[3]`` at 1.648 ns against 2.741 ns)
      - about 1.01 ns ahead (``status_core[1]`` at 1.130 ns against 2.143 ns)
 
-The lanes meet their target only where the trunks keep the route stage's wires (f034afb). In release 1.0 the ECO routes the trunks again after every other net, so the register tree below them arrives 0.58 ns later, while the lanes hang near the root. The ``status`` registers lead M by about 1.0 ns in both builds, not 0.4 ns as planned, which breaks sign-off's port skew limit of 0.5 ns. Both are open in signoff/pending.
+Release 1.1's column reads sign-off's parasitics of each corner (capacitance x1.12 at slow); the older columns read the finish stage's nominal extraction. The fast figures of release 1.1 come from the own check's script run again on the release database, since the check stops at its first failing corner. Lane 2 is late because its clock buffer was chosen on the root net's wires and the ECO then routed that trunk again: the rerouted root net reaches lane 2's buffer at 1.042 ns with 0.568 ns of slew, against 0.874 ns for lanes 0 and 1.
+
+The f034afb column is not a baseline: that build's ECO left 32 trunks open, which drops wire from the tree. On its routed database, before any ECO, the own check's script reads the chip registers at 1.625 to 2.994 ns (mean 2.717 ns) and the lanes 0.313 to 0.344 ns ahead of M at slow with nominal parasitics, and 0.40 ns ahead with the slow corner's (runs/brno_rrx_eco_3.rst). The lanes thus miss their target as the tree is built and routed, and the ECO's fresh trunk routing adds about 0.06 ns. Since commit a430898 the ECO balances them: one ``sg13g2_buf_2`` at each lane's clock pin, chosen at slow against M. The ``status`` registers lead M by about 1.0 ns. With that lead their output setup at the pin kept 0.48 ns at slow in a probe session on release 1.0's database (nominal parasitics, one corner), so the planned 0.4 ns would miss it; sign-off's configuration lists them as registers clocked apart for pin timing (doc/interface.rst).
 
 Scan chains
 -----------
