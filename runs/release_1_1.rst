@@ -68,13 +68,13 @@ Own checks
    CONTEXT READ PASS        6 to 6 edges over 96 reads
    CHIP UTILIZATION PASS    52.29%
    SCAN SHIFT PASS          lane 969 and 969 flops; chip 4,374 and 4,373, 256 bits intact through each
-   FLAT TIMING FAIL         func setup -0.262 ns (slow), hold -0.031 ns (typical), -0.107 ns (fast);
+   FLAT TIMING FAIL         func -0.262 ns (slow, recovery), hold -0.031 ns (typical), -0.107 ns (fast);
                             shift the same hold; 34 nets unannotated
    CLOCK TREE FAIL          slow: chip registers 1.616 to 3.303 ns, mean 2.780; lanes +0.066, +0.073
                             and +0.295 ns from it (limit 0.25)
    TOP LAYER PASS           16,433 routed nets, 34 port pins above Metal5, all on bond pads
 
-- Flat timing: the setup figure is a path from ``scan_en``, which the script times with the flow's func constraints, where ``scan_en`` is free; sign-off holds it low in func, so that path is the script's own. The hold figures are the scan path that sign-off also finds (-0.078 ns at fast there; the flat netlists of the lanes read it 0.03 ns worse).
+- Flat timing: the slow figure is the recovery path that sign-off finds (-0.212 ns there), from the core reset synchronizer into lane 0's context port. The hold figures are the scan path that sign-off also finds (-0.078 ns at fast there; the flat netlists of the lanes read it 0.03 ns worse). The script read func with the flow's constraints, in which ``scan_en`` is free; its setup figures at typical and fast (2.565 and 3.960 ns) include paths from ``scan_en``. Run again after the release with ``SIGNOFF_MODE`` set, as sign-off reads the constraints, they are 3.107 and 4.356 ns, and the other figures are the same.
 - Clock tree: the check stops at its first failing corner. Run again on the release database after the run, at fast: chip registers' mean 1.099 ns, lanes +0.162, +0.164 and +0.317 ns. Lane 2's clock buffer was chosen on the root net's wires before the ECO routed that trunk again; the rerouted root net reaches lane 2's buffer at 1.042 ns with 0.568 ns of slew, against 0.874 ns and 0.338 ns for lanes 0 and 1 (slow).
 
 After the run, on its build folder: ``make chip-layout-picture`` drew doc/pictures/brno_rrx_routed.png, ``make handoff`` wrote every view of both levels in 30 s (166 MB for the chip, 55 MB for the lane), and ``make context-read-timing`` measured the read from bank 3 to lane 0 with sign-off's slow parasitics: six stages, the SRAM access the tightest at 2.239 ns of slack (doc/plan/chip_floorplan.rst).

@@ -46,7 +46,9 @@ printf '%-6s %-16s %10s %10s %12s\n' mode corner "setup (ns)" "hold (ns)" "unann
 for mode in $modes; do
   for corner in $corners; do
     log=$out/${mode}_$corner.log
-    MODE=$mode CORNER=$corner LIBS="$(corner_libs "$corner")" SDC=constraints/brno_rrx_$mode.sdc \
+    # SIGNOFF_MODE gives the mode's constraints as sign-off reads them (in func, scan_en and
+    # scan_in held low), so that the flat figures compare with sign-off's
+    SIGNOFF_MODE=$mode MODE=$mode CORNER=$corner LIBS="$(corner_libs "$corner")" SDC=constraints/brno_rrx_$mode.sdc \
       CHIP_NETLIST=$chip_out/layout/final.v CHIP_SPEF=$chip_out/parasitics/$corner.spef \
       LANE_NETLIST=$lane_out/layout/final.v LANE_SPEF=$lane_out/parasitics/$corner.spef \
       timeout 3600 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1

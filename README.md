@@ -44,7 +44,7 @@ Every figure is from release 1.1 (commit c44bc68, runs/release_1_1.rst) unless i
 | no unknown control output after reset | none | none, chip and lane (Icarus, four-state) | own check `reset-xcheck` (release_1_1) |
 | scan shift through every chain | intact | lane 969 and 969 flops; chip chains of 4,374 and 4,373 flops (5 and 10 on the falling edge), 256 bits intact through each, on the finished netlists | own check `scan-shift-final` (release_1_1) |
 | chip-wide clock insertion, lanes against chip registers | each lane's mean within 0.25 ns of the chip's | **missed:** lane 2 +0.295 ns at slow and +0.317 ns at fast; lanes 0 and 1 within (+0.07 ns at slow, +0.16 ns at fast) | own check `clock-tree` (release_1_1) |
-| flat timing across both levels | met | **missed:** hold -0.107 ns (fast) and -0.031 ns (typical) on one scan path; setup -0.262 ns (slow) on a `scan_en` path that only the script times | own check `flat-timing` (release_1_1) |
+| flat timing across both levels | met | **missed:** recovery -0.262 ns (slow), hold -0.107 ns (fast) and -0.031 ns (typical) on one scan path | own check `flat-timing` (release_1_1) |
 | pad ring against the pad table | proved | 102 connectivity properties proved | brno_rrx_pads_proof |
 | swap protocol | no error or deadlock | 859,616 and 447,458 states, no error | `make model` |
 
@@ -64,7 +64,7 @@ Open (each stands in signoff/pending with its figure):
 - Hold -0.078 ns at the fast corner on one scan path between two context ports' request registers, which `repair_timing -hold` leaves (RSZ-0064); commit 84a6cd6 mends such endpoints with delay cells.
 - Antennas: 23 nets over the ratio after the ECO's antenna repair, among them three clock trunks whose ECO diodes are taken out so that the trunks keep their rule.
 - Chip-wide clock insertion (own check `clock-tree`): lane 2 is +0.295 ns late at slow and +0.317 ns at fast against the chip registers' mean (limit 0.25 ns); lanes 0 and 1 are within. The ECO's buffer at lane 2's clock pin was chosen before the ECO routed the root trunk again. Four attempts at the lanes' clock in the ECO have missed (the trunks' wires kept, routed afresh, kept with their rule hidden, and the lane clock buffers), so it stays pending with these figures (runs/brno_rrx_eco_3.rst).
-- Flat timing across both levels' netlists (own check `flat-timing`): hold -0.031 ns at typical and -0.107 ns at fast on the scan path that sign-off also finds; setup -0.262 ns at slow on a path from `scan_en`, which the script times with the flow's func constraints (`scan_en` free) where sign-off holds it low. The script should time func as sign-off does; it is not changed yet.
+- Flat timing across both levels' netlists (own check `flat-timing`): recovery -0.262 ns at slow on the path that sign-off finds at -0.212 ns, and hold -0.031 ns at typical and -0.107 ns at fast on the scan path that sign-off also finds. In release 1.1 the script read func with the flow's constraints, where `scan_en` is free; it now reads them as sign-off does (`SIGNOFF_MODE` set, `scan_en` low), which on the release's databases changes only the setup figures at typical and fast (2.565 to 3.107 ns and 3.960 to 4.356 ns).
 - The lane's timing views are written with its nominal parasitics at every corner, while sign-off scales capacitance by 1.12 at slow and 0.88 at fast. The views are thus a little fast at slow and a little slow at fast, which can hide a hold miss across the lanes' edges at the top. Found by reading the views' script against sign-off's SPEF files; not yet changed, since it changes the chip from its floorplan on.
 - One row is a `tool:` row with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes). It was tried again with signoff 1.6d in release 1.1 and fails the same way.
 - Two pieces of lane logic can never act, as the coverage note shows (the Costas loop's first limiter and one arm of the context port's bank prediction). They stay until the lane is rebuilt from RTL, as doc/plan/own_checks.rst says.
