@@ -64,7 +64,7 @@ The same database, 12 threads, 50 minutes (the func round's router 40 of them). 
 
 Read from its reports:
 
-- Setup: the five worst func paths at slow start at the ``scan_en`` port and end at scan enable pins (``context_store.bank[2].bank.read_data[*]/SCE``). The flow's func constraints leave ``scan_en`` free, timed from the mean register arrival, and the shift round's hold cells on its distribution (``hold2542``, 0.647 ns) lengthen them; sign-off holds ``scan_en`` low in func, so these paths are the flow's only.
+- Setup: the worst func figure at slow (-0.262 ns) is a recovery path, the core reset's distribution into lane 0's context port request registers (the asynchronous path group's five worst are -0.262 to -0.248 ns). Its fanout buffers (``sg13g2_buf_2``) drive up to 665 fF on nets that the ECO routed again. The ``clk_core`` group's worst paths (+0.261 ns) start at ``scan_en``, which the flow's func constraints leave free and sign-off holds low.
 - Hold: ``context_store.lane[0].port.request_data[7]`` to ``lane[1].port.request_data[25]/SCD`` at fast, the scan path of release 1.0, whose capture clock passes lane 1's write gate (0.429 ns at fast). ``repair_timing -hold`` leaves it (RSZ-0064).
 - Electrical: the nets over at slow are again register nets, and ``u_core.registers.data_low[8]`` is still driven by its ``sg13g2_sdfrbpq_1``: 3,836 um routed against a half-perimeter of 1,051 um, 5.2 ns of slew at its far ``sg13g2_mux4_1`` loads. On the routed database before the ECO it was not over (0.247 pF of wire at the slow corner's scale), so it was not on the list. It got an antenna diode in the func round (``ANTENNA_205``), which made it a changed net; its wire was destroyed and the global router, working around every other routed net, took it the long way. The ECO's own rerouting thus makes the long nets; release 1.0's list (``ANTENNA_205``, ``ANTENNA_126``, ``ANTENNA_88`` among the pins over) shows the same.
 

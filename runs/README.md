@@ -66,5 +66,5 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_eco_2 | ECO stage made to run through: setup repair on Steiner trees (RSZ-0074 gone), electrical repair back, clock diodes taken out, and, at ec52b28, the clock trunks routed afresh in each round (DRT-0206 gone) | -0.547 (ECO's own session, both corners) | -3.3 | -0.720 (both corners; clk_half artifact) | - | 0 router violations in every round at ec52b28 | core 1,839.8 x 1,837.1 um |
 | brno_rrx_signoff_5 | clean `make signoff` of commit f034afb from an empty build folder, 2 h 44 min: lane SIGNOFF PASS; chip SIGNOFF FAIL with 32 clock trunks left open by the ECO's router | -0.081 (sign-off, slow) | -0.08 | -0.207 (typical) | 0 | 32 opens; LVS 32 opens; DRC min-area 64 | 353,880 um2 of cells |
 | release_1_0 | release 1.0 (ec52b28): ECO with fresh trunks, finish, `make signoff`: lane SIGNOFF PASS; chip SIGNOFF FAIL (clocks), routing, DRC and LVS clean; clock-tree and flat-timing own checks fail | -0.625 (sign-off, slow) | -0.64 | -0.086 (output hold, fast) | 0 | 0 router markers; DRC and LVS clean; 22 antenna nets | 354,452 um2 of cells, 73.6% with macros |
-| brno_rrx_eco_3 | ECO with one corner a session and the corners' parasitics, lane clock buffers, long-net and output-hold repair (a430898, c44bc68), and after c44bc68 a hold mend and an electrical round, on the routed database of the clean f034afb build | +0.071 after the electrical round (ECO's own session, slow; -0.262 on scan_en paths that sign-off holds constant before it) | 0.000 | +0.028 (shift, fast) | - | 0 router violations in every round; 19 antenna nets; 21 slew and 17 capacitance pins at slow, 14 of them the output pads' board pins | core 1,839.8 x 1,837.1 um |
+| brno_rrx_eco_3 | ECO with one corner a session and the corners' parasitics, lane clock buffers, long-net and output-hold repair (a430898, c44bc68), and after c44bc68 a hold mend and an electrical round, on the routed database of the clean f034afb build | +0.071 after the electrical round (ECO's own session, slow; -0.262 before it, a recovery path) | 0.000 | +0.028 (shift, fast) | - | 0 router violations in every round; 19 antenna nets; 21 slew and 17 capacitance pins at slow, 14 of them the output pads' board pins | core 1,839.8 x 1,837.1 um |
 | release_1_1 | release 1.1 (c44bc68): clean `make signoff THREADS=11` from an empty build folder, 2 h 58 min: lane SIGNOFF PASS; chip SIGNOFF OPEN (25 passed; routing tool row, antenna, slack, electrical open), routing, DRC, LVS and clocks clean; clock-tree and flat-timing own checks fail | -0.212 (recovery, sign-off, slow; setup met) | -2.3 (recovery) | -0.078 (fast, one scan path) | 0 | 0 router markers; DRC and LVS clean; 23 antenna nets | 356,983 um2 of cells, 73.7% with macros |
