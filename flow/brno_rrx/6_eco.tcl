@@ -527,8 +527,10 @@ proc electrical_antenna_round {round} {
         puts "ECO electrical round $round: [llength $long_nets] nets over their limits, $antenna_nets nets over the antenna ratio"
         global_route -start_incremental -allow_congestion
         set before [eco_snapshot]
-        if {$antenna_nets} { repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 }
+        # Diodes go in after the buffers: repair_design after repair_antennas stopped with
+        # EST-0104 (inconsistent parasitics state).
         repair_long_nets $long_nets $long_net_length
+        if {$antenna_nets} { repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 }
         if {[catch {eco_route $before} message]} {
             puts "ECO electrical round $round dropped, its routing stopped: $message"
         } else {
