@@ -38,11 +38,11 @@ set rc_corner_scale {slow 1.12 fast 0.88}
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
-# Maximum wire length of the long-net repair, on the nets' Steiner trees. The nets that a round
-# routes again came out up to 3.6 times their half-perimeter (data_low[8] above), and a net
-# buffered at 300 um from a weak driver then broke the slew limit again, so the segments are
-# kept to 100 um, which at that detour stays well under the 300 fF limit.
-set long_net_length 100
+# Maximum wire length of the long-net repair, on the nets' Steiner trees. At 100 um the repair
+# warned that anything under 1,447 um adds wire delay (RSZ-0065) and put 159 buffers on 16 nets
+# in one round, whose routing had not converged after 55 minutes, so it stays at 300 um and the
+# second electrical round takes what the first one leaves.
+set long_net_length 300
 
 proc extract {stage} {
     run_session ${stage}_extract [list stage $stage] {
