@@ -13,7 +13,7 @@ proc run_session {name values body} {
     puts $file [list set ::eco_hold_margin $::eco_hold_margin]
     puts $file [list set ::long_net_length $::long_net_length]
     foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed repair_setup_steiner
-            clock_register_mean balance_lane_clocks over_limit_nets repair_long_nets mend_hold} {
+            clock_register_mean balance_lane_clocks isolate_far_clock_sinks over_limit_nets repair_long_nets mend_hold} {
         puts $file [list proc $procedure [info args $procedure] [info body $procedure]]
     }
     dict for {key value} $values { puts $file [list set $key $value] }
@@ -165,6 +165,47 @@ proc balance_lane_clocks {tolerance} {
         }
     }
     return $index
+}
+
+# FAR CLOCK SINKS
+# The tree hangs the five status registers' clock buffers, which stand beside the north pads,
+# on trunks near the root (clknet_1_0_0, clknet_1_1_0 and clknet_1_1_1 of core_clk_core_regs,
+# 1,200 to 1,600 um from their drivers), so each of those trunks carries half the chip's tree
+# behind a long wire. Every round routes the trunks afresh, and in the second trial of commit
+# c416ee3 clknet_1_1_0 came back with 0.576 pF (0.360 pF a round before): the branch behind it
+# arrived 1.0 ns later, and the core reset's recovery path fell to -1.676 ns at slow. On a
+# trunk that also has a near sink, the sinks farther than the limit get one sg13g2_buf_8 beside
+# the driver, whose net takes the trunk's rule, so that the long wire drives only them.
+proc isolate_far_clock_sinks {limit} {
+    set count 0
+    foreach net [[block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$net isSpecial]} continue
+        set driver {}
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+        }
+        if {$driver eq {} || [llength $sinks] < 2} continue
+        lassign [$driver getAvgXY] found x y
+        set far {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found sink_x sink_y
+            if {abs($sink_x - $x) + abs($sink_y - $y) > [dbu $limit]} { lappend far $iterm }
+        }
+        if {![llength $far] || [llength $far] == [llength $sinks]} continue
+        set pins {}
+        foreach iterm $far { lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+        set name [$net getName]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+            -location [list [microns $x] [microns [expr {$y + [dbu 6.0]}]]] -buffer_name far_clock_buffer_$count -net_name far_clock_$count
+        set branch [[lindex $far 0] getNet]
+        $branch setSigType CLOCK
+        $branch setNonDefaultRule $rule
+        puts "FAR CLOCK $name: [llength $far] of [llength $sinks] sinks beyond $limit um on [$branch getName]"
+        incr count
+    }
+    return $count
 }
 
 # LONG NETS
@@ -430,11 +471,14 @@ run_session 6_eco_func {eco_corners slow} {
     # the extracted ones. scan_mode is constant under case analysis, so the case is lifted for
     # this repair alone.
     set long_nets [over_limit_nets]
-    # At the fast corner the lanes came about 0.09 ns later against the chip registers than at
-    # the slow one (release_1_1), so a lane is balanced at slow to within 0.15 ns early, not to
-    # lie late: in a trial on the routed database, lane 0 at -0.111 ns after the first phase
-    # would have gone to +0.131 ns with a second buffer.
-    puts "LANE CLOCK [balance_lane_clocks 0.15] buffers at the lanes' clock pins"
+    # With the far status branches off the trunks, the chip registers' mean on the routed
+    # database comes to 2.618 ns at slow and the lanes to 0.178 to 0.208 ns early. A branch
+    # buffer would take them to 0.099 to 0.195 ns late, since it also moves the mean to 2.291 ns,
+    # and at fast the lanes come about 0.09 ns later against the chip registers than at slow
+    # (release_1_1). The lanes are therefore balanced only when more than the 0.25 ns of the
+    # port budgets early.
+    puts "FAR CLOCK [isolate_far_clock_sinks 1000.0] buffers on trunks with sinks beyond 1,000 um"
+    puts "LANE CLOCK [balance_lane_clocks 0.25] buffers at the lanes' clock pins"
     unset_case_analysis [get_ports scan_mode]
     repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
     set_case_analysis 0 [get_ports scan_mode]
