@@ -175,7 +175,9 @@ proc balance_lane_clocks {tolerance} {
 # c416ee3 clknet_1_1_0 came back with 0.576 pF (0.360 pF a round before): the branch behind it
 # arrived 1.0 ns later, and the core reset's recovery path fell to -1.676 ns at slow. On a
 # trunk that also has a near sink, the sinks farther than the limit get one sg13g2_buf_8 beside
-# the driver, whose net takes the trunk's rule, so that the long wire drives only them.
+# the driver, so that the long wire drives only them. The new net is a clock net without the
+# trunk's rule: with the rule, the func round's global router stopped in repair_antennas with
+# GRT-0183 (heap underflow during 3D maze routing) on another trunk.
 proc isolate_far_clock_sinks {limit} {
     set count 0
     foreach net [[block] getNets] {
@@ -201,7 +203,6 @@ proc isolate_far_clock_sinks {limit} {
             -location [list [microns $x] [microns [expr {$y + [dbu 6.0]}]]] -buffer_name far_clock_buffer_$count -net_name far_clock_$count
         set branch [[lindex $far 0] getNet]
         $branch setSigType CLOCK
-        $branch setNonDefaultRule $rule
         puts "FAR CLOCK $name: [llength $far] of [llength $sinks] sinks beyond $limit um on [$branch getName]"
         incr count
     }
