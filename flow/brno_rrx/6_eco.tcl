@@ -11,9 +11,8 @@ proc run_session {name values body} {
     puts $file [list set ::rc_corner_scale $::rc_corner_scale]
     puts $file [list set ::eco_setup_margin $::eco_setup_margin]
     puts $file [list set ::eco_hold_margin $::eco_hold_margin]
-    puts $file [list set ::long_net_length $::long_net_length]
     foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed repair_setup_steiner
-            clock_register_mean balance_lane_clocks isolate_far_clock_sinks over_limit_nets repair_long_nets mend_hold} {
+            clock_register_mean balance_lane_clocks over_limit_nets repair_long_nets mend_hold} {
         puts $file [list proc $procedure [info args $procedure] [info body $procedure]]
     }
     dict for {key value} $values { puts $file [list set $key $value] }
@@ -37,12 +36,6 @@ set rc_corner_scale {slow 1.12 fast 0.88}
 # path short, so the ECO repairs setup to 0.1 ns and hold to 0.05 ns.
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
-
-# Maximum wire length of the long-net repair, on the nets' Steiner trees. At 100 um the repair
-# warned that anything under 1,447 um adds wire delay (RSZ-0065) and put 159 buffers on 16 nets
-# in one round, whose routing had not converged after 55 minutes, so it stays at 300 um and the
-# second electrical round takes what the first one leaves.
-set long_net_length 300
 
 proc extract {stage} {
     run_session ${stage}_extract [list stage $stage] {
@@ -92,13 +85,8 @@ proc clock_register_mean {} {
 # registers (clock pin plus the view's insertion) come 0.31 to 0.34 ns before the chip
 # registers' mean on the routed database with nominal parasitics, and 0.40 ns with the slow
 # corner's, outside the 0.25 ns that the port budgets allow, while at the fast corner they lie
-# within 0.1 ns. Each lane early by more than the tolerance gets buffers in series at its clock
-# pin, in two phases, until it lies within it. In the first, an sg13g2_buf_8 beside the root
-# net's driver drives the lane's branch, which gets the root net's routing rule; in the second,
-# a lane still early gets an sg13g2_buf_2 just outside its edge nearest to its pin. With one
-# buffer beside each lane (release_1_1), the root net ran to each lane, and once the later
-# rounds had routed it again it brought lane 2's buffer its clock 0.17 ns later than lanes 0's
-# and 1's, with 0.568 ns of slew: lane 2 ended 0.295 ns late at the slow corner.
+# within 0.1 ns. Each lane early by more than the tolerance gets sg13g2_buf_2 buffers in series
+# at its clock pin, one at a time, until it lies within it or has three.
 proc balance_lane_clocks {tolerance} {
     set view_file [dict get $::lane_view lib slow]
     set file [open $view_file]
@@ -108,105 +96,39 @@ proc balance_lane_clocks {tolerance} {
         error "no max_clock_tree_path arc in $view_file"
     }
     set insertion [expr {($rise + $fall) / 2}]
-    set lanes [instances_of rrx_lane]
+    set mean [clock_register_mean]
     set index 0
-    # Phase 1: an sg13g2_buf_8 beside the root net's driver for each early lane. Taking the
-    # branches off the root net makes the chip registers earlier too, so the offsets are
-    # measured again after all of them. Phase 2: sg13g2_buf_2 at the pin of each lane still early.
-    for {set phase 1} {$phase <= 3} {incr phase} {
-        set mean [clock_register_mean]
-        set early {}
-        foreach lane $lanes {
-            set name [$lane getName]
-            set pin [get_pins $name/clk]
-            set offset [expr {[get_property $pin arrival_max_rise] + $insertion - $mean}]
-            puts [format "LANE CLOCK %s: %.3f ns from the chip registers' mean of %.3f ns, at %.3f ns with %.3f ns of slew at its pin, before phase %d" \
-                $name $offset $mean [get_property $pin arrival_max_rise] [get_property $pin slew_max] $phase]
-            if {$offset < -$tolerance} { lappend early $lane }
+    foreach lane [instances_of rrx_lane] {
+        set name [$lane getName]
+        set pin [get_pins $name/clk]
+        set arrival [get_property $pin arrival_max_rise]
+        set offset [expr {$arrival + $insertion - $mean}]
+        puts [format "LANE CLOCK %s: %.3f ns from the chip registers' mean of %.3f ns before balancing" $name $offset $mean]
+        lassign [[$lane findITerm clk] getAvgXY] found x y
+        set box [$lane getBBox]
+        # just outside the lane's edge nearest to its clock pin
+        set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+        set gap [dbu 6.0]
+        switch $side {
+            0 { set x [expr {[$box xMin] - $gap}] }
+            1 { set x [expr {[$box xMax] + $gap}] }
+            2 { set y [expr {[$box yMin] - $gap}] }
+            3 { set y [expr {[$box yMax] + $gap}] }
         }
-        if {$phase == 3 || ![llength $early]} break
-        foreach lane $early {
-            set name [$lane getName]
-            set pin [get_pins $name/clk]
-            set net [[$lane findITerm clk] getNet]
-            if {$phase == 1} {
-                set driver {}
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} { set driver $iterm }
-                }
-                if {$driver eq {}} { error "no driver on the clock net [$net getName] of $name" }
-                lassign [$driver getAvgXY] found x y
-                set y [expr {$y + [dbu 6.0]}]
-                set cell sg13g2_buf_8
-            } else {
-                # just outside the lane's edge nearest to its clock pin
-                lassign [[$lane findITerm clk] getAvgXY] found x y
-                set box [$lane getBBox]
-                set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-                set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
-                set gap [dbu 6.0]
-                switch $side {
-                    0 { set x [expr {[$box xMin] - $gap}] }
-                    1 { set x [expr {[$box xMax] + $gap}] }
-                    2 { set y [expr {[$box yMin] - $gap}] }
-                    3 { set y [expr {[$box yMax] + $gap}] }
-                }
-                set cell sg13g2_buf_2
-            }
-            insert_buffer -buffer_cell $cell -load_pins $pin \
+        for {set count 0} {$offset < -$tolerance && $count < 3} {incr count} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
                 -location [list [microns $x] [microns $y]] -buffer_name lane_clock_buffer_$index -net_name lane_clock_$index
             incr index
-            # The lane's new clock net gets the root net's routing rule, so that every round
-            # routes it afresh with the trunks.
-            set branch [[$lane findITerm clk] getNet]
-            $branch setSigType CLOCK
-            if {[$net getNonDefaultRule] ne "NULL"} { $branch setNonDefaultRule [$net getNonDefaultRule] }
-            puts "LANE CLOCK $name: $cell on [$branch getName] in phase $phase"
+            # insert_buffer appends a number to the names, so the buffer is found as the pin's driver
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set buffer [get_full_name [get_cells -of_objects $driver]]
+            set added [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+            set offset [expr {$offset + $added}]
+            puts [format "LANE CLOCK %s: %s adds %.3f ns, %.3f ns from the mean" $name $buffer $added $offset]
         }
     }
     return $index
-}
-
-# FAR CLOCK SINKS
-# The tree hangs the five status registers' clock buffers, which stand beside the north pads,
-# on trunks near the root (clknet_1_0_0, clknet_1_1_0 and clknet_1_1_1 of core_clk_core_regs,
-# 1,200 to 1,600 um from their drivers), so each of those trunks carries half the chip's tree
-# behind a long wire. Every round routes the trunks afresh, and in the second trial of commit
-# c416ee3 clknet_1_1_0 came back with 0.576 pF (0.360 pF a round before): the branch behind it
-# arrived 1.0 ns later, and the core reset's recovery path fell to -1.676 ns at slow. On a
-# trunk that also has a near sink, the sinks farther than the limit get one sg13g2_buf_8 beside
-# the driver, so that the long wire drives only them. The new net is a clock net without the
-# trunk's rule: with the rule, the func round's global router stopped in repair_antennas with
-# GRT-0183 (heap underflow during 3D maze routing) on another trunk.
-proc isolate_far_clock_sinks {limit} {
-    set count 0
-    foreach net [[block] getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL" || [$net isSpecial]} continue
-        set driver {}
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
-        }
-        if {$driver eq {} || [llength $sinks] < 2} continue
-        lassign [$driver getAvgXY] found x y
-        set far {}
-        foreach iterm $sinks {
-            lassign [$iterm getAvgXY] found sink_x sink_y
-            if {abs($sink_x - $x) + abs($sink_y - $y) > [dbu $limit]} { lappend far $iterm }
-        }
-        if {![llength $far] || [llength $far] == [llength $sinks]} continue
-        set pins {}
-        foreach iterm $far { lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
-        set name [$net getName]
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-            -location [list [microns $x] [microns [expr {$y + [dbu 6.0]}]]] -buffer_name far_clock_buffer_$count -net_name far_clock_$count
-        set branch [[lindex $far 0] getNet]
-        $branch setSigType CLOCK
-        puts "FAR CLOCK $name: [llength $far] of [llength $sinks] sinks beyond $limit um on [$branch getName]"
-        incr count
-    }
-    return $count
 }
 
 # LONG NETS
@@ -472,18 +394,11 @@ run_session 6_eco_func {eco_corners slow} {
     # the extracted ones. scan_mode is constant under case analysis, so the case is lifted for
     # this repair alone.
     set long_nets [over_limit_nets]
-    # With the far status branches off the trunks, the chip registers' mean on the routed
-    # database comes to 2.618 ns at slow and the lanes to 0.178 to 0.208 ns early. A branch
-    # buffer would take them to 0.099 to 0.195 ns late, since it also moves the mean to 2.291 ns,
-    # and at fast the lanes come about 0.09 ns later against the chip registers than at slow
-    # (release_1_1). The lanes are therefore balanced only when more than the 0.25 ns of the
-    # port budgets early.
-    puts "FAR CLOCK [isolate_far_clock_sinks 1000.0] buffers on trunks with sinks beyond 1,000 um"
-    puts "LANE CLOCK [balance_lane_clocks 0.25] buffers at the lanes' clock pins"
+    puts "LANE CLOCK [balance_lane_clocks 0.1] buffers at the lanes' clock pins"
     unset_case_analysis [get_ports scan_mode]
     repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
     set_case_analysis 0 [get_ports scan_mode]
-    repair_long_nets $long_nets $long_net_length
+    repair_long_nets $long_nets 300
     # Buffer removal stopped with a segmentation fault (in stitchTrees, from UnbufferMove), so
     # buffers are not removed here.
     repair_setup_steiner
@@ -494,11 +409,21 @@ run_session 6_eco_func {eco_corners slow} {
     puts "ANTENNA [check_antennas -report_file $build/reports/antenna_eco_before.rpt] nets over the ratio before the ECO"
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
 
-    # Diodes on clock nets stay. Until release 1.1 each new diode on a clock net was taken out
-    # again, because in the first release build three trunk nets with diodes had been routed
-    # again without the tree's rules (runs/brno_rrx_eco_2.rst); since then every round routes
-    # each net with a non-default rule afresh with its rule, while the trunks whose diodes were
-    # taken out, and the sample clock's net, were left over the ratio (release_1_1).
+    # A diode on a clock net is taken out again, because the net would then be routed again
+    # without the tree's rules. In the first release build three trunk nets got diodes, one of
+    # them came back with twice its capacitance and 0.6 ns more delay to its branch, and shift
+    # hold fell to -0.544 ns on 229 endpoints. Those nets stay over the ratio.
+    set clock_diodes 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists [lindex $before 0] [$inst getName]]} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            puts "ANTENNA diode [$inst getName] on clock net [$net getName] taken out"
+            odb::dbInst_destroy $inst
+            incr clock_diodes
+        }
+    }
+    puts "ANTENNA $clock_diodes diodes on clock nets taken out"
     eco_route $before
     save_stage 6_eco
 }
@@ -547,45 +472,30 @@ run_session 6_eco_check {eco_corners fast} {
     }
 }
 
-# ELECTRICAL AND ANTENNA ROUNDS
+# ELECTRICAL CHECK
 # The ECO's own rounds route again the nets that they touch, antenna diodes included, and in
 # this full database the global router takes some of them far around: after the trial of
 # commit c44bc68, u_core.registers.data_low[8], which got a diode (ANTENNA_205), was 3,836 um
 # long against a half-perimeter of 1,051 um, with a 5.2 ns slew at its far loads, though it
-# had been within its limits on the routed database. Two last rounds at the slow corner buffer
-# each net over its slew or capacitance limit on the extracted wires with a maximum wire length,
-# and put diodes on the nets that break an antenna rule on the routed wires, and route them
-# again. In the trial of commit 84a6cd6 a single such round without diodes left 7 slew and 3
-# capacitance misses, each on the net from a weak driver to a buffer that the round had put
-# about 250 um away (an sg13g2_o21ai_1 with a 4.9 ns slew at its sg13g2_buf_8), and 19 nets over
-# the antenna ratio, three of them clock trunks whose diodes the func round had taken out.
-proc electrical_antenna_round {round} {
-    run_session 6_eco_electrical_$round [list round $round eco_corners slow] {
-        load_stage 6_eco $chip_sdc $eco_corners
-        set_propagated_clock [all_clocks]
-        set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
-        estimate_parasitics -placement
-        read_parasitics 6_eco
-        report_eco 6_eco_electrical_$round
-        set long_nets [over_limit_nets]
-        set antenna_nets [check_antennas -report_file $build/reports/antenna_eco_electrical_$round.rpt]
-        puts "ECO electrical round $round: [llength $long_nets] nets over their limits, $antenna_nets nets over the antenna ratio"
-        global_route -start_incremental -allow_congestion
-        set before [eco_snapshot]
-        # Diodes go in after the buffers: repair_design after repair_antennas stopped with
-        # EST-0104 (inconsistent parasitics state).
-        repair_long_nets $long_nets $long_net_length
-        if {$antenna_nets} { repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 }
-        if {[catch {eco_route $before} message]} {
-            puts "ECO electrical round $round dropped, its routing stopped: $message"
-        } else {
-            save_stage 6_eco
-        }
+# had been within its limits on the routed database. A last round at the slow corner buffers
+# each net over its slew or capacitance limit on the extracted wires with a maximum wire
+# length, and routes them again; it adds no antenna diode.
+extract 6_eco
+run_session 6_eco_electrical {eco_corners slow} {
+    load_stage 6_eco $chip_sdc $eco_corners
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
+    estimate_parasitics -placement
+    read_parasitics 6_eco
+    report_eco 6_eco_electrical
+    global_route -start_incremental -allow_congestion
+    set before [eco_snapshot]
+    repair_long_nets [over_limit_nets] 300
+    if {[catch {eco_route $before} message]} {
+        puts "ECO electrical round dropped, its routing stopped: $message"
+    } else {
+        save_stage 6_eco
     }
-}
-foreach round {1 2} {
-    extract 6_eco
-    electrical_antenna_round $round
 }
 
 # AFTER
