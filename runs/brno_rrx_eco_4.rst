@@ -1,7 +1,7 @@
 Chip: lane clock branches, diodes on clock nets, electrical and antenna rounds
 =============================================================================
 
-This record covers commits bc55637, 42acf9f and c416ee3, which change the ECO stage (flow/brno_rrx/6_eco.tcl). Each trial ran the ECO through make on 12 threads, on a copy of release 1.1's build up to the detailed route. The stages up to the detailed route read the same files in these commits as in release 1.1, so their databases are the ones that a clean build makes (release_1_1). The figures are the ECO's own, in openroad sessions with one corner loaded and the corners' scaled parasitics, unless a line names sign-off.
+This record covers commits bc55637, 42acf9f, c416ee3, 98a6d1e and 3e83666, which change the ECO stage (flow/brno_rrx/6_eco.tcl), and 237e18f, which sets it back. Each trial ran the ECO through make on 12 threads, on a copy of release 1.1's build up to the detailed route. The first trial's electrical round was run again on its own, by a script that reads the stage's procedures and runs its last rounds. The stages up to the detailed route read the same files in these commits as in release 1.1, so their databases are the ones that a clean build makes (release_1_1). The figures are the ECO's own, in openroad sessions with one corner loaded and the corners' scaled parasitics, unless a line names sign-off.
 
 Lane clock branches
 -------------------
@@ -41,12 +41,12 @@ At the start of the first electrical round::
 
 The slew count includes the 14 output pads' board pins. The worst path is the recovery path of release 1.1, from ``core_sync.stage2`` through a hold delay cell (0.721 ns) and a chain of ``sg13g2_buf_2`` fanout buffers into lane 0's context port, where three of the buffers drive 0.402, 0.471 and 0.628 pF, so the round's list holds those nets.
 
-The round stopped at once: ``repair_antennas`` came before ``repair_design``, which then ended with ``[ERROR EST-0104] inconsistent parasitics state``. Commit 42acf9f puts the diodes in after the buffers, as the func round does. Run again from the check round's database, the round warned ``RSZ-0065 max wire length less than 1447u increases wire delays``, put 159 buffers on 16 nets and 67 diodes in, and changed 227 cells. Its router went from 12,825 violations to 1,875 in eight passes, the last two of about 15 minutes each on one busy thread, and was stopped after 55 minutes. Commit c416ee3 sets the length back to 300 um.
+The round stopped at once: ``repair_antennas`` came before ``repair_design``, which then ended with ``[ERROR EST-0104] inconsistent parasitics state``. Commit 42acf9f puts the diodes in after the buffers, as the func round does. Run again from the check round's database, the round warned ``RSZ-0065 max wire length less than 1447u increases wire delays``, put 159 buffers on 16 nets and 67 diodes in, and changed 227 cells. Its router went from 12,825 violations to 1,875 in eight passes, the later ones of 10 to 15 minutes each with the machine's load near one thread, and was stopped after 55 minutes. Commit c416ee3 sets the length back to 300 um.
 
 The second trial (commit c416ee3)
 ---------------------------------
 
-With the length back at 300 um, the func round put the 40 long-net buffers of release 1.1 in again, with 82 from ``repair_design``, 2 from setup repair, 1 hold buffer and 57 diodes. It changed 185 cells, routed 328 nets again and took 42 minutes. The shift round then found 293 endpoints with hold violations (87 in the first trial), changed 357 cells and routed 736 nets again, and the check round mended ``ring_dout`` with two delay cells. At the start of the first electrical round::
+With the length back at 300 um, the func round put the 40 long-net buffers of release 1.1 in again, with 82 from ``repair_design``, 2 from setup repair, 1 hold buffer and 57 diodes. It changed 185 cells, routed 328 nets again and took about 45 minutes. The shift round then found 293 endpoints with hold violations (87 in the first trial), changed 357 cells and routed 736 nets again, and the check round mended ``ring_dout`` with two delay cells. At the start of the first electrical round::
 
    ECO 6_eco_electrical_1 slow setup -1.676 tns -98.236 hold 0.143 slew 80 cap 27 fanout 1
    ECO electrical round 1: 15 nets over their limits, 51 nets over the antenna ratio
@@ -78,9 +78,9 @@ Outcome
 
 No trial of these commits ran the ECO through, so the stage was set back to the rounds of commit 84a6cd6, whose trial is in brno_rrx_eco_3 and whose last full run is release 1.1's. The figures of release 1.1 stand. What the trials found:
 
-- The status registers' clock buffers hang 1.2 to 1.6 mm from trunk drivers near the root. Each round routes those trunks afresh, and one came back 0.216 pF heavier and moved half the chip's tree by 1.0 ns. The same kind of change on the root net made lane 2 late in release 1.1. Taking the far sinks off the trunks moves the chip registers' mean by 0.21 ns at slow, and the lanes then need no buffer. That fix needs the global router to get past GRT-0183 first, or the tree to be built with the status buffers off the upper trunks at the clock-tree stage.
+- The status registers' clock buffers hang 1.2 to 1.6 mm from trunk drivers near the root. Each round routes those trunks afresh, and one came back 0.216 pF heavier and moved half the chip's tree by 1.0 ns in the second trial. The same kind of change on the root net made lane 2 late in release 1.1. Taking the far sinks off the trunks moves the chip registers' mean by 0.21 ns at slow, and the lanes then need no buffer. That fix needs the global router to get past GRT-0183 first, or the tree to be built with the status buffers off the upper trunks at the clock-tree stage.
 - Diodes kept on clock nets did not stop any round in the two trials that got past the func round. The second trial's heavier trunk did have a diode, and whether the diode caused its detour was not settled.
 - The electrical and antenna rounds never routed to the end. Diodes must go in after ``repair_design`` (EST-0104), and a 100 um wire limit costs more than it gains (RSZ-0065, a router that had not converged after 55 minutes).
-- With a func round of about 185 cells the router takes about 42 minutes on 12 threads. The shift and check rounds take 2 to 10 minutes, and a round with 227 new cells near the spine, 67 of them diodes, started from 12,825 violations.
+- With a func round of about 185 cells the router takes about 45 minutes on 12 threads. The shift and check rounds take 2 to 7 minutes, and a round with 227 new cells near the spine, 67 of them diodes, started from 12,825 violations.
 
 Not checked: no sign-off ran on any of these databases, and the own checks ``clock-tree`` and ``flat-timing`` were not run on them.

@@ -13,7 +13,7 @@ Release 1.1 is commit c44bc68. Its figures come from `make signoff THREADS=11` i
 - **rrx_lane: signed off**, SIGNOFF PASS (27 checks).
 - **brno_rrx: not signed off.** The verdict is SIGNOFF OPEN: 25 checks pass, and routing (only the `tool:` row top_layer), antenna, slack and electrical are open, each under its pending row. Routing, DRC, LVS and clocks are clean. Two own checks fail: flat timing and the chip-wide clock check; the other five pass.
 
-Since the release, commit 84a6cd6 has changed the ECO again (a hold mend and an electrical round after the hold rounds). On the ECO database that this release's ECO also made, run by hand, a partial sign-off of its result met slack at every mode and corner and left 7 slew and 3 capacitance pins and 19 antenna nets (runs/brno_rrx_eco_3.rst). No whole run of that commit has been made, so the figures below are release 1.1's.
+Since the release, commit 84a6cd6 has changed the ECO again (a hold mend and an electrical round after the hold rounds). On the ECO database that this release's ECO also made, run by hand, a partial sign-off of its result met slack at every mode and corner and left 7 slew and 3 capacitance pins and 19 antenna nets (runs/brno_rrx_eco_3.rst). Four later trials of the ECO (commits bc55637 to 3e83666: lane clock branches beside the root, diodes kept on clock nets, electrical and antenna rounds at the end, the status registers' far clock branches off the trunks) did not run the stage through, and commit 237e18f sets it back to 84a6cd6's rounds (runs/brno_rrx_eco_4.rst). No whole run of the chip after release 1.1 has been made, so the chip's figures below are release 1.1's. The lane was built again from an empty build folder at commit 42acf9f, whose lane inputs equal release 1.1's, and its sign-off passed with the same figures (SIGNOFF PASS, 27 checks, setup +0.153 ns, hold +0.023 ns).
 
 ## Targets and results
 
@@ -63,17 +63,17 @@ Open (each stands in signoff/pending with its figure):
 - **Nets that the ECO routes again.** The chip's remaining sign-off misses come from one cause: the ECO's rounds route again every net they touch, antenna diodes included, and in the full database the global router takes some of them far around (`u_core.registers.data_low[8]`: 3,836 um against a half-perimeter of 1,051 um). From it come the 91 slew and 16 capacitance pins over at slow and the recovery miss (-0.212 ns, the core reset's distribution buffers driving up to 665 fF). Commit 84a6cd6 adds an electrical round after the hold rounds for these nets; it is not yet in a release (runs/brno_rrx_eco_3.rst).
 - Hold -0.078 ns at the fast corner on one scan path between two context ports' request registers, which `repair_timing -hold` leaves (RSZ-0064); commit 84a6cd6 mends such endpoints with delay cells.
 - Antennas: 23 nets over the ratio after the ECO's antenna repair, among them three clock trunks whose ECO diodes are taken out so that the trunks keep their rule.
-- Chip-wide clock insertion (own check `clock-tree`): lane 2 is +0.295 ns late at slow and +0.317 ns at fast against the chip registers' mean (limit 0.25 ns); lanes 0 and 1 are within. The ECO's buffer at lane 2's clock pin was chosen before the ECO routed the root trunk again. Four attempts at the lanes' clock in the ECO have missed (the trunks' wires kept, routed afresh, kept with their rule hidden, and the lane clock buffers), so it stays pending with these figures (runs/brno_rrx_eco_3.rst).
+- Chip-wide clock insertion (own check `clock-tree`): lane 2 is +0.295 ns late at slow and +0.317 ns at fast against the chip registers' mean (limit 0.25 ns); lanes 0 and 1 are within. The ECO's buffer at lane 2's clock pin was chosen before the ECO routed the root trunk again. Four attempts at the lanes' clock in the ECO have missed (the trunks' wires kept, routed afresh, kept with their rule hidden, and the lane clock buffers), so it stays pending with these figures (runs/brno_rrx_eco_3.rst). Two more did not reach a finished chip (runs/brno_rrx_eco_4.rst). They found a cause above the lanes: the tree hangs the five status registers' clock buffers 1.2 to 1.6 mm from trunk drivers near the root, and the ECO routes those trunks afresh in every round, so one came back 0.216 pF heavier and moved half the tree by 1.0 ns. With those branches off the trunks the lanes were 0.18 to 0.21 ns early on estimates and needed no buffer, but the func round's global router then stopped with GRT-0183.
 - Flat timing across both levels' netlists (own check `flat-timing`): recovery -0.262 ns at slow on the path that sign-off finds at -0.212 ns, and hold -0.031 ns at typical and -0.107 ns at fast on the scan path that sign-off also finds. In release 1.1 the script read func with the flow's constraints, where `scan_en` is free; it now reads them as sign-off does (`SIGNOFF_MODE` set, `scan_en` low), which on the release's databases changes only the setup figures at typical and fast (2.565 to 3.107 ns and 3.960 to 4.356 ns).
 - The lane's timing views are written with its nominal parasitics at every corner, while sign-off scales capacitance by 1.12 at slow and 0.88 at fast. The views are thus a little fast at slow and a little slow at fast, which can hide a hold miss across the lanes' edges at the top. Found by reading the views' script against sign-off's SPEF files; not yet changed, since it changes the chip from its floorplan on.
-- One row is a `tool:` row with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes). It was tried again with signoff 1.6d in release 1.1 and fails the same way.
+- One row is a `tool:` row with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes). It was tried again with signoff 1.6d in release 1.1, and once more on release 1.1's build after it (`--only routing`), and fails the same way.
 - Two pieces of lane logic can never act, as the coverage note shows (the Costas loop's first limiter and one arm of the context port's bank prediction). They stay until the lane is rebuilt from RTL, as doc/plan/own_checks.rst says.
 - Mutant survivors of sign-off's draw: three in the chip (9, 22 and 98 in release 1.1) and three in the lane (19, 23 and 99) (runs/chip_mutants_2.rst, runs/rrx_lane_mutants_1.rst). Our own miters (`make mutant-proofs`, runs/mutant_proofs_1.rst) prove 22 and 23 equivalent, and 99 only under three assumptions on the decoder's timing that are not proved. They show that 19 changes the filter's output, through a select past the end of the taps that the two-state bench cannot see, and 9 and 98 stay undecided at the chip's ports.
 - The bench runs take 63 s of simulation at the chip and 72 s at the lane in release 1.1, over the 40 s that the sign-off tool aims at.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On a clean clone of commit 84a6cd6 with an empty HOME and 3 parallel jobs (`CI_JOBS=3`), with the release run's chip sign-off beside it, it took 22.7 minutes (14 passed, 0 failed); with 6 jobs on an idle machine it took 20.6 minutes at commit 8d0fc4b.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On a clean clone of commit c416ee3 with an empty HOME and 3 parallel jobs (`CI_JOBS=3`), with a 12-thread ECO trial beside it, it took 21.1 minutes (15 passed, 0 failed); at commit 84a6cd6, with 14 steps, it took 22.7 minutes.
 
 Other targets:
 - `make lane-place`, `make lane-finish`, `make lane-views` build the lane stage by stage into build/rrx_lane/; `make chip-place`, `make chip-groute` (global route and the repairs at it), `make chip-route` (detailed route until the router ends), `make chip-eco` (repair on the extracted routed database) and `make chip-finish` the chip level into build/brno_rrx/. Each stage is redone when a digest of what it reads changes.
