@@ -503,13 +503,25 @@ estimate_parasitics -placement
 # The board samples status at the next edge at core_clk's pin, and the pad alone takes about
 # 4.3 ns into 10 pF at slow, so each status register is clocked status_lead ahead of the mean,
 # inside the port skew limit of 0.5 ns. Its own buffer beside it is fed from the tree point
-# that measures closest to that, and no more than 0.05 ns earlier, among the eight nearest
+# that measures closest to that, and no more than 0.05 ns earlier, among the sixteen nearest
 # with an early enough arrival. The register sits at the north edge, 600 um or more from
 # any tree net, so the wire's delay decides and is measured for each candidate. The mean
 # counts every clk_core register, the gated ones too, and is taken after every other move
 # of the tree. Against the ungated registers' mean earlier in the stage, the registers ended
 # anywhere from 0.19 to 0.55 ns ahead (brno_rrx_place_12).
+# The long wire to the register gets a branch of its own: a buffer beside the tree point's
+# driver drives it, so that the tree net keeps only its near sinks. Hung straight on
+# the tree nets, the five buffers sat 1,200 to 1,600 um from the drivers of three trunks near
+# the root, each of which carries half the tree behind that wire; the ECO routes those trunks
+# afresh in every round, and one came back 0.216 pF heavier and moved half the tree's
+# registers 1.0 ns later (brno_rrx_eco_4). The branch buffer is moved with each candidate,
+# so its delay is in the arrival that is measured. Through the branch, the tree's levels near
+# the root lie about 0.27 ns apart at the status registers (this stage on release_1_1's
+# placement), so the branch buffer is tried at two sizes at each tree point, and the sixteen
+# nearest points are tried: with sg13g2_buf_8 alone and eight points, the registers came 0.02
+# to 0.11 ns after the target, and with both sizes and sixteen within 0.05 ns of it.
 set status_lead 0.4
+set status_branch_masters {sg13g2_buf_8 sg13g2_buf_4}
 set status_registers 0
 set core_arrivals {}
 foreach pin [all_registers -clock_pins -clock clk_core] {
@@ -532,7 +544,13 @@ foreach pad [[block] getInsts] {
     $tap setSigType CLOCK
     $buffer setLocation {*}[$register getLocation]
     $buffer setPlacementStatus PLACED
-    set feed [$buffer findITerm A]
+    set branch_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_status_branch_$status_registers]
+    set branch [odb::dbNet_create [block] clkbuf_status_branch_${status_registers}_net]
+    $branch setSigType CLOCK
+    [$branch_buffer findITerm X] connect $branch
+    [$buffer findITerm A] connect $branch
+    $branch_buffer setPlacementStatus PLACED
+    set feed [$branch_buffer findITerm A]
     $feed connect [$clock getNet]
     $clock disconnect
     $clock connect $tap
@@ -550,19 +568,30 @@ foreach pad [[block] getInsts] {
         lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
     }
     set best {}
-    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 7] {
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 15] {
         set net [lindex $candidate 1]
         $feed disconnect
         $feed connect $net
-        estimate_parasitics -placement
-        set arrival [pin_arrival $clock]
-        if {$arrival < $target - 0.05} continue
-        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { set best [list $net $arrival] }
+        lassign [inst_center [net_driver $net]] driver_x driver_y
+        $branch_buffer setLocation $driver_x [expr {$driver_y + [dbu 6.0]}]
+        foreach branch_master $status_branch_masters {
+            $branch_buffer swapMaster [[ord::get_db] findMaster $branch_master]
+            estimate_parasitics -placement
+            set arrival [pin_arrival $clock]
+            if {$arrival < $target - 0.05} continue
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+                set best [list $net $arrival $driver_x [expr {$driver_y + [dbu 6.0]}] $branch_master]
+            }
+        }
     }
     if {$best eq ""} { error "no tree point early enough for [$register getName]" }
+    lassign $best net arrival branch_x branch_y branch_master
     $feed disconnect
-    $feed connect [lindex $best 0]
-    puts [format "STATUS %s at %.2f ns, target %.2f ns" [$register getName] [lindex $best 1] $target]
+    $feed connect $net
+    $branch_buffer setLocation $branch_x $branch_y
+    $branch_buffer swapMaster [[ord::get_db] findMaster $branch_master]
+    puts [format "STATUS %s at %.2f ns, target %.2f ns, on a branch of %s %.0f um long from %s" [$register getName] \
+        $arrival $target $branch_master [microns [expr {abs($branch_x - $x) + abs($branch_y - $y)}]] [$net getName]]
     incr status_registers
 }
 if {$status_registers != 5} { error "found $status_registers status registers, expected 5" }
