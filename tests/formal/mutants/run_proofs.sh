@@ -10,7 +10,11 @@ here=tests/formal/mutants
 # A PASS row must end in a proof. A FAIL row is a bad input that must give a counterexample
 # from the base case, so an induction failure, a time-out or an error never matches it.
 # lane_outputs is a Yosys script of selection asserts on the core, and its bad input must
-# fail one of them.
+# fail one of them. frontend_bench is the lane front end's own four-state bench in Icarus
+# (tests/unit/lane_frontend), which compares every soft symbol and saved word with the model:
+# run on the original it must pass, and on mutant 19's copy it must fail on that comparison,
+# not on a build error, since Icarus gives the x of a select past the end of the taps that the
+# sign-off bench's two-state simulator does not.
 proofs=(
   "mutant_9 free FAIL"
   "mutant_9 drawn PASS"
@@ -18,6 +22,8 @@ proofs=(
   "mutant_19 self PASS"
   "mutant_19 drawn FAIL"
   "mutant_19 ports FAIL"
+  "frontend_bench original PASS"
+  "frontend_bench 19 FAIL"
   "mutant_22 drawn PASS"
   "mutant_22 stuck_zero FAIL"
   "mutant_23 drawn PASS"
@@ -50,7 +56,7 @@ if [ $# -gt 0 ]; then
 fi
 
 # TOOLS
-for tool in sby yosys yosys-smtbmc yosys-abc yices-smt2 z3 patch; do
+for tool in sby yosys yosys-smtbmc yosys-abc yices-smt2 z3 patch iverilog vvp python3; do
   if ! command -v $tool > /dev/null; then
     echo "MUTANT PROOFS FAIL: $tool not found"
     exit 1
@@ -94,6 +100,19 @@ for row in "${proofs[@]}"; do
     fi
     (cd $work && timeout 150 yosys -q -l logfile.txt $root/$here/lane_outputs.ys) > $out/${proof}_$task.log 2>&1
     rc=$?
+  elif [ $proof = frontend_bench ]; then
+    rm -rf $work
+    mkdir -p $work/repo/tests/unit
+    if [ $task = original ]; then
+      cp -r rtl $work/repo/
+    else
+      cp -r $out/copies/$task/rtl $work/repo/
+    fi
+    cp -r model $work/repo/
+    cp -r tests/unit/lane_frontend $work/repo/tests/unit/
+    timeout 600 python3 $work/repo/tests/unit/lane_frontend/run.py > $work/logfile.txt 2>&1
+    rc=$?
+    cp $work/logfile.txt $out/${proof}_$task.log
   else
     (cd $here && timeout 150 sby -j 1 -f -d ../../../$work $proof.sby $task) > $out/${proof}_$task.log 2>&1
   fi
@@ -102,7 +121,18 @@ for row in "${proofs[@]}"; do
   seconds=$(( tenths / 10 )).$(( tenths % 10 ))
 
   verdict=ok
-  if [ $proof = lane_outputs ]; then
+  if [ $proof = frontend_bench ]; then
+    got=FAIL
+    [ $rc -eq 0 ] && [ "$(tail -1 $work/logfile.txt)" = PASS ] && got=PASS
+    result=$(grep -h -o -E "^case .*: FAIL" $work/logfile.txt | head -1)
+    [ -n "$result" ] || result=$(tail -1 $work/logfile.txt)
+    if [ "$got" != "$expected" ]; then
+      verdict=MISMATCH
+    elif [ "$expected" = FAIL ] && { grep -q "FAIL build\|Traceback" $work/logfile.txt || \
+        ! grep -q "symbols compared" $work/logfile.txt || ! grep -q "^case .*: FAIL" $work/logfile.txt; }; then
+      verdict=MISMATCH
+    fi
+  elif [ $proof = lane_outputs ]; then
     got=PASS
     [ $rc -eq 0 ] || got=FAIL
     result=$(grep -h -o -E "ERROR: .*|[0-9]+ objects\." $work/logfile.txt 2>/dev/null | head -1)

@@ -69,4 +69,5 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_eco_3 | ECO with one corner a session and the corners' parasitics, lane clock buffers, long-net and output-hold repair (a430898, c44bc68), and after c44bc68 a hold mend and an electrical round, on the routed database of the clean f034afb build | +0.071 after the electrical round (ECO's own session, slow; -0.262 before it, a recovery path) | 0.000 | +0.028 (shift, fast) | - | 0 router violations in every round; 19 antenna nets; 21 slew and 17 capacitance pins at slow, 14 of them the output pads' board pins | core 1,839.8 x 1,837.1 um |
 | release_1_1 | release 1.1 (c44bc68): clean `make signoff THREADS=11` from an empty build folder, 2 h 58 min: lane SIGNOFF PASS; chip SIGNOFF OPEN (25 passed; routing tool row, antenna, slack, electrical open), routing, DRC, LVS and clocks clean; clock-tree and flat-timing own checks fail | -0.212 (recovery, sign-off, slow; setup met) | -2.3 (recovery) | -0.078 (fast, one scan path) | 0 | 0 router markers; DRC and LVS clean; 23 antenna nets | 356,983 um2 of cells, 73.7% with macros |
 | mutant_proofs_1 | own SymbiYosys miters of the six mutant survivors (`make mutant-proofs`, 20 runs, about 2.5 minutes on one thread): 22 and 23 proved equivalent, 99 proved under three decoder assumptions, 19 shown to change the filter's output through an out-of-range select, 9 and 98 undecided at the chip's ports | - | - | - | - | - | - |
+| mutant_proofs_2 | `make mutant-proofs` with two more runs (22 in all, 2 min 38 s on one thread): the lane front end's four-state Icarus bench passes on the original and fails on mutant 19 (every case, no symbol reaches the model's comparison); mutant 19 stays a survivor of sign-off's two-state bench | - | - | - | - | - | - |
 | brno_rrx_eco_4 | four ECO trials (bc55637 to 3e83666) on release 1.1's routed database, none through the stage: EST-0104 in the first electrical round, a 100 um long-net repair whose routing did not converge, a rerouted trunk that moved half the tree by 1.0 ns (recovery -1.676 ns), then GRT-0183 in the func round with the status branches off the trunks; ECO set back to 84a6cd6 (237e18f) | -1.676 (recovery, ECO's own session, slow, second trial) | -98.2 | +0.143 (func, slow) | - | not routed to the end | core 1,839.8 x 1,837.1 um |
