@@ -394,7 +394,13 @@ run_session 6_eco_func {eco_corners slow} {
     # the extracted ones. scan_mode is constant under case analysis, so the case is lifted for
     # this repair alone.
     set long_nets [over_limit_nets]
-    puts "LANE CLOCK [balance_lane_clocks 0.1] buffers at the lanes' clock pins"
+    # With the status registers on branches of their own (clock-tree stage), the lanes came
+    # 0.202 to 0.211 ns early at slow on the routed database, and an sg13g2_buf_2 at each clock
+    # pin added 0.381 to 0.428 ns, which would leave them 0.173 to 0.218 ns late at slow, and
+    # later still at fast, where the lanes come about 0.09 ns later against the chip registers
+    # than at slow (release_1_1). A lane is therefore buffered only when it is more than the
+    # 0.25 ns of the port budgets early.
+    puts "LANE CLOCK [balance_lane_clocks 0.25] buffers at the lanes' clock pins"
     unset_case_analysis [get_ports scan_mode]
     repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
     set_case_analysis 0 [get_ports scan_mode]
