@@ -15,7 +15,7 @@ LANE_VIEW ?= $(if $(wildcard build/rrx_lane/rrx_lane.lef),build/rrx_lane/rrx_lan
 CHIP_LANE_ABSTRACT := $(filter $(CHIP_BUILD)/%,$(LANE_VIEW:=.lef))
 export LANE_VIEW
 
-.PHONY: chip-pads pads-proof chip-synth chip-floorplan chip-pdn chip-place chip-cts chip-groute chip-route chip-eco chip-finish
+.PHONY: chip-pads pads-proof chip-synth chip-floorplan chip-pdn chip-place chip-cts chip-groute chip-route chip-eco chip-setup chip-finish
 
 # PAD RING
 chip-pads:
@@ -59,7 +59,9 @@ $(CHIP_BUILD)/6_groute.inputs: $(CHIP_BUILD)/5_cts.odb $(CHIP_FLOW)/6_groute.tcl
 $(CHIP_BUILD)/6_route.inputs: $(CHIP_BUILD)/6_groute.odb $(CHIP_FLOW)/6_route.tcl $(CHIP_COMMON) $(CHIP_SDC)
 $(CHIP_BUILD)/6_eco.inputs: $(CHIP_BUILD)/6_route.odb $(CHIP_FLOW)/6_eco.tcl $(CHIP_COMMON) $(CHIP_SDC) \
     constraints/brno_rrx_shift.sdc
-$(CHIP_BUILD)/7_finish.inputs: $(CHIP_BUILD)/6_eco.odb $(CHIP_FLOW)/7_finish.tcl $(CHIP_COMMON) $(CHIP_SDC) \
+$(CHIP_BUILD)/6_setup.inputs: $(CHIP_BUILD)/6_eco.odb $(CHIP_FLOW)/6_setup.tcl $(CHIP_FLOW)/6_eco.tcl $(CHIP_COMMON) $(CHIP_SDC) \
+    constraints/brno_rrx_shift.sdc
+$(CHIP_BUILD)/7_finish.inputs: $(CHIP_BUILD)/6_setup.odb $(CHIP_FLOW)/7_finish.tcl $(CHIP_COMMON) $(CHIP_SDC) \
     flow/common/fill.py $(wildcard $(LANE_VIEW).gds)
 
 # SYNTHESIS
@@ -81,13 +83,15 @@ chip-cts: $(CHIP_BUILD)/5_cts.odb
 chip-groute: $(CHIP_BUILD)/6_groute.odb
 chip-route: $(CHIP_BUILD)/6_route.odb
 chip-eco: $(CHIP_BUILD)/6_eco.odb
+chip-setup: $(CHIP_BUILD)/6_setup.odb
 chip-finish: $(CHIP_BUILD)/brno_rrx.gds
 
 $(CHIP_BUILD)/%.odb: $(CHIP_BUILD)/%.inputs
 	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/$*.log $(CHIP_FLOW)/$*.tcl
 
 # The detailed router and the ECO, whose sessions route again, run on 12 threads, the other
-# stages on 4. Each count is fixed, so that a rebuild repeats the same result.
+# stages on 4, the setup round after the ECO too (as in its trial in brno_rrx_signoff_6). Each
+# count is fixed, so that a rebuild repeats the same result.
 $(CHIP_BUILD)/6_route.odb: $(CHIP_BUILD)/6_route.inputs
 	$(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) -log $(CHIP_BUILD)/6_route.log $(CHIP_FLOW)/6_route.tcl
 

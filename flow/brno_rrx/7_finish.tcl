@@ -1,6 +1,6 @@
 source flow/brno_rrx/chip.tcl
 set ::clock_tree_built 1
-load_stage 6_eco $chip_sdc
+load_stage 6_setup $chip_sdc
 set_propagated_clock [all_clocks]
 
 # FILL
