@@ -4,7 +4,7 @@ Brno-RRX is the baseband chip of an orbiter's UHF relay transceiver, in IHP SG13
 
 ![brno_rrx routed](doc/pictures/brno_rrx_routed.png)
 
-The released chip (release 1.1, commit c44bc68), drawn from its GDS (`make chip-layout-picture`): the pad ring with its bond pads and the seal ring, the three lanes (lanes 0 and 1 in the north row, lane 2 in the middle row), the four context banks in the east column, each with a channel of its own below it, and the three frame buffers along the south (yellow), with the fill over the core. The placed floorplan is drawn in doc/pictures/brno_rrx_placed.png, and the routed lane in doc/pictures/rrx_lane_routed.png.
+The chip of run brno_rrx_signoff_6 (commit 1ac5ebc), drawn from its GDS (`make chip-layout-picture`): the pad ring with its bond pads and the seal ring, the three lanes (lanes 0 and 1 in the north row, lane 2 in the middle row), the four context banks in the east column, each with a channel of its own below it, and the three frame buffers along the south (yellow), with the fill over the core. The placed floorplan is drawn in doc/pictures/brno_rrx_placed.png, and the routed lane in doc/pictures/rrx_lane_routed.png.
 
 ## Release 1.1
 
@@ -13,17 +13,17 @@ Release 1.1 is commit c44bc68. Its figures come from `make signoff THREADS=11` i
 - **rrx_lane: signed off**, SIGNOFF PASS (27 checks).
 - **brno_rrx: not signed off.** The verdict is SIGNOFF OPEN: 25 checks pass, and routing (only the `tool:` row top_layer), antenna, slack and electrical are open, each under its pending row. Routing, DRC, LVS and clocks are clean. Two own checks fail: flat timing and the chip-wide clock check; the other five pass.
 
-Since the release, commit 84a6cd6 has changed the ECO again (a hold mend and an electrical round after the hold rounds). On the ECO database that this release's ECO also made, run by hand, a partial sign-off of its result met slack at every mode and corner and left 7 slew and 3 capacitance pins and 19 antenna nets (runs/brno_rrx_eco_3.rst). Four later trials of the ECO (commits bc55637 to 3e83666: lane clock branches beside the root, diodes kept on clock nets, electrical and antenna rounds at the end, the status registers' far clock branches off the trunks) did not run the stage through, and commit 237e18f sets it back to 84a6cd6's rounds (runs/brno_rrx_eco_4.rst). No whole run of the chip after release 1.1 has been made, so the chip's figures below are release 1.1's. The lane was built again from an empty build folder at commit 42acf9f, whose lane inputs equal release 1.1's, and its sign-off passed with the same figures (SIGNOFF PASS, 27 checks, setup +0.153 ns, hold +0.023 ns).
+Since the release, the clock-tree stage gives each status register's long clock wire a branch buffer of its own (commit 359592b), so that the trunks near the root no longer carry those wires; the ECO buffers a lane's clock only when the lane is more than 0.25 ns early (commit 2a58e77); and a setup round on the ECO's extracted database follows the ECO as a stage of its own (commit 1ac5ebc). Built from the clock tree on at commit 1ac5ebc, with release 1.1's lane and placement databases reused through make's digests, the chip meets setup, recovery and hold in both modes at every corner, has no electrical miss, and passes the own clock-tree check. Its sign-off verdict is SIGNOFF OPEN (27 checks pass): only antennas (31 nets) and the routing `tool:` row are open (runs/brno_rrx_signoff_6.rst). This build is not a release, because it did not start from an empty build folder. Figures below name the run they come from.
 
 ## Targets and results
 
-Every figure is from release 1.1 (commit c44bc68, runs/release_1_1.rst) unless its row names another run.
+Figures come from release 1.1 (commit c44bc68, runs/release_1_1.rst) unless the row names another run; brno_rrx_signoff_6 is the build of commit 1ac5ebc, with the pending list of 5ce081d (runs/brno_rrx_signoff_6.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, slow corner, lane | 8.51 ns | +0.153 ns in sign-off, routed and extracted | release_1_1 (lane) |
 | hold, lane, every corner | 0 ns or more | +0.023 ns (fast corner) in sign-off | release_1_1 (lane) |
-| setup and hold, chip level | as for the lane | **missed.** Sign-off: setup met in both modes at every corner; recovery -0.212 ns (func, slow; 18 of 2,574 endpoints, the core reset's distribution into lane 0's context port); hold -0.078 ns (fast, 1 endpoint, both modes, a scan path between two context ports); output hold met | release_1_1 |
+| setup and hold, chip level | as for the lane | met in sign-off in both modes at every corner: setup +0.256 ns (func, slow, lane 0's `rst_n`), recovery +0.205 ns, output setup +0.371 ns, hold +0.070 ns (fast). Release 1.1: recovery -0.212 ns, hold -0.078 ns | brno_rrx_signoff_6 |
 | swap, last freeze to last restore | at most 117 cycles | 72 cycles (`bench_swap_cycles`) | release_1_1 (bench) |
 | decoded rate of the slowest lane | at least 2,048 kb/s | 2,048 kb/s (`bench_lane_kbps`) | release_1_1 (bench) |
 | context read from the farthest bank | 6 cycles, no multicycle exception | 6 edges for all 96 reads; the slowest stage (SRAM access) has 2.239 ns of slack at slow | own checks `context-read`, `context-read-timing` (release_1_1) |
@@ -32,19 +32,19 @@ Every figure is from release 1.1 (commit c44bc68, runs/release_1_1.rst) unless i
 | cells, chip-wide, buffers and ties apart | about 31,000 | 35,663 at three lanes; 35,755 cells of both levels in release 1.1's sign-off | first_synthesis, release_1_1 |
 | static IR drop, lane | 1.5% (its share of 3%) | 0.081% | release_1_1 (lane) |
 | static IR drop, chip level | 1.5% | 0.210% | release_1_1 |
-| power, chip with its lanes | - | 56.31 mW (macros 28.42, that is the SRAMs and the lanes as their views give them; pads 9.58; clock 6.68) | release_1_1 |
+| power, chip with its lanes | - | 56.27 mW (56.31 mW in release 1.1, with macros 28.42, that is the SRAMs and the lanes as their views give them; pads 9.58; clock 6.68) | brno_rrx_signoff_6 |
 | signal layers Metal1 to Metal5 | no signal above Metal5 | every routed net on Metal1 to Metal5 (16,433 nets); the 34 signal ports on their bond pads (TopMetal2) | own check `top-layer` (release_1_1) |
 | routing, DRC and LVS | clean | lane and chip clean (no router marker, open or short; DRC and LVS pass) | release_1_1 |
-| antennas | none over the ratio | lane none; **chip 23 nets** | release_1_1 |
-| electrical | within Liberty and sign-off limits | lane within; **chip 91 slew and 16 capacitance pins** over at slow | release_1_1 |
+| antennas | none over the ratio | lane none; **chip 31 nets** (23 in release 1.1), none of them a clock trunk | brno_rrx_signoff_6 |
+| electrical | within Liberty and sign-off limits | lane and chip within (0 pins over at every mode and corner; release 1.1 had 91 slew and 16 capacitance pins over) | brno_rrx_signoff_6 |
 | chip clock port skew | at most 0.5 ns | met: every port register within the limit; the five `status` registers, clocked ahead for their pin budget, are listed as clocked apart (`[[timing.offset]]`) | release_1_1 |
 | mutants caught, chip level | 85% of 30; 70% of 20 in control | 93.3%; 95.0% in control | release_1_1 |
 | mutants caught, lane | as above | 28 of 30; 19 of 20 | release_1_1 (lane) |
 | coverage | 90% of lines and of branches | chip 99.2% and 98.3%; lane 100% and 98.5% | release_1_1 |
 | no unknown control output after reset | none | none, chip and lane (Icarus, four-state) | own check `reset-xcheck` (release_1_1) |
 | scan shift through every chain | intact | lane 969 and 969 flops; chip chains of 4,374 and 4,373 flops (5 and 10 on the falling edge), 256 bits intact through each, on the finished netlists | own check `scan-shift-final` (release_1_1) |
-| chip-wide clock insertion, lanes against chip registers | each lane's mean within 0.25 ns of the chip's | **missed:** lane 2 +0.295 ns at slow and +0.317 ns at fast; lanes 0 and 1 within (+0.07 ns at slow, +0.16 ns at fast) | own check `clock-tree` (release_1_1) |
-| flat timing across both levels | met | **missed:** recovery -0.262 ns (slow), hold -0.107 ns (fast) and -0.031 ns (typical) on one scan path | own check `flat-timing` (release_1_1) |
+| chip-wide clock insertion, lanes against chip registers | each lane's mean within 0.25 ns of the chip's | met: lanes -0.197 to -0.207 ns at slow and +0.006 to +0.016 ns at fast (release 1.1: lane 2 +0.295 and +0.317 ns) | own check `clock-tree` (brno_rrx_signoff_6) |
+| flat timing across both levels | met | **missed:** func recovery -0.115 ns at slow (lane 0's reset into its Viterbi metric registers, inside the lane); hold met at every corner (+0.005 ns at fast) | own check `flat-timing` (brno_rrx_signoff_6) |
 | pad ring against the pad table | proved | 102 connectivity properties proved | brno_rrx_pads_proof |
 | swap protocol | no error or deadlock | 859,616 and 447,458 states, no error | `make model` |
 
@@ -57,26 +57,25 @@ Closed:
 - The lane: routed to GDS with its own fill and its views, and signed off (SIGNOFF PASS in release_1_1).
 - The chip through every stage to GDS from make, from an empty build folder: one context bank a channel, global route without overflow, a detailed router that ends on its own with 0 violations (64 minutes on 12 threads in release_1_1), an ECO stage on the routed database whose every round routes to 0 violations, fill of every layer. In release 1.1 the chip's routing, DRC, LVS, clocks, parasitics, equivalence, rtl, crossings, sdc, constraints, exceptions, grid, power, IR drop, gatesim, bench, mutants and coverage checks pass, and the die-area goal holds.
 - Port skew: the five `status` registers are clocked ahead of the mean for their budget at the `core_clk` pin and are listed as registers clocked apart for pin timing; every other port register is within 0.5 ns.
+- Chip timing, electrical limits and clock insertion in brno_rrx_signoff_6 (commit 1ac5ebc, not yet a release): sign-off's slack and electrical checks pass at every mode and corner, and the own clock-tree check passes (lanes -0.20 to -0.21 ns at slow and +0.01 to +0.02 ns at fast against the chip registers' mean).
 - `make handoff` writes each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode (doc/integration.rst).
 
 Open (each stands in signoff/pending with its figure):
-- **Nets that the ECO routes again.** The chip's remaining sign-off misses come from one cause: the ECO's rounds route again every net they touch, antenna diodes included, and in the full database the global router takes some of them far around (`u_core.registers.data_low[8]`: 3,836 um against a half-perimeter of 1,051 um). From it come the 91 slew and 16 capacitance pins over at slow and the recovery miss (-0.212 ns, the core reset's distribution buffers driving up to 665 fF). Commit 84a6cd6 adds an electrical round after the hold rounds for these nets; it is not yet in a release (runs/brno_rrx_eco_3.rst).
-- Hold -0.078 ns at the fast corner on one scan path between two context ports' request registers, which `repair_timing -hold` leaves (RSZ-0064); commit 84a6cd6 mends such endpoints with delay cells.
-- Antennas: 23 nets over the ratio after the ECO's antenna repair, among them three clock trunks whose ECO diodes are taken out so that the trunks keep their rule.
-- Chip-wide clock insertion (own check `clock-tree`): lane 2 is +0.295 ns late at slow and +0.317 ns at fast against the chip registers' mean (limit 0.25 ns); lanes 0 and 1 are within. The ECO's buffer at lane 2's clock pin was chosen before the ECO routed the root trunk again. Four attempts at the lanes' clock in the ECO have missed (the trunks' wires kept, routed afresh, kept with their rule hidden, and the lane clock buffers), so it stays pending with these figures (runs/brno_rrx_eco_3.rst). Two more did not reach a finished chip (runs/brno_rrx_eco_4.rst). They found a cause above the lanes: the tree hangs the five status registers' clock buffers 1.2 to 1.6 mm from trunk drivers near the root, and the ECO routes those trunks afresh in every round, so one came back 0.216 pF heavier and moved half the tree by 1.0 ns. With those branches off the trunks the lanes were 0.18 to 0.21 ns early on estimates and needed no buffer, but the func round's global router then stopped with GRT-0183.
-- Flat timing across both levels' netlists (own check `flat-timing`): recovery -0.262 ns at slow on the path that sign-off finds at -0.212 ns, and hold -0.031 ns at typical and -0.107 ns at fast on the scan path that sign-off also finds. In release 1.1 the script read func with the flow's constraints, where `scan_en` is free; it now reads them as sign-off does (`SIGNOFF_MODE` set, `scan_en` low), which on the release's databases changes only the setup figures at typical and fast (2.565 to 3.107 ns and 3.960 to 4.356 ns).
-- The lane's timing views are written with its nominal parasitics at every corner, while sign-off scales capacitance by 1.12 at slow and 0.88 at fast. The views are thus a little fast at slow and a little slow at fast, which can hide a hold miss across the lanes' edges at the top. Found by reading the views' script against sign-off's SPEF files; not yet changed, since it changes the chip from its floorplan on.
-- One row is a `tool:` row with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes). It was tried again with signoff 1.6d in release 1.1, and once more on release 1.1's build after it (`--only routing`), and fails the same way.
+- **Nets that the ECO routes again.** The ECO's rounds route again every net they touch, and in the full database the global router takes some of them far around. After the ECO alone, sign-off missed setup by 0.068 ns at the lanes' `rst_n` on such nets, which the setup round now mends (brno_rrx_signoff_6). The antenna misses remain: only the ECO's func round repairs antennas, and the rounds after it, which route nets again and add buffers, add no diodes.
+- Antennas: 31 nets over the ratio after the ECO's antenna repair in brno_rrx_signoff_6 (23 in release 1.1), none of them a clock trunk: 17 are nets of buffers that the ECO added, the rest the sample clock, one sample data net, lane 1's reset synchronizer net, the fifth status register's clock branch and 11 logic nets.
+- Flat timing across both levels' netlists (own check `flat-timing`, brno_rrx_signoff_6): func recovery -0.115 ns at slow from lane 0's reset synchronizer into the lane's Viterbi metric registers, inside the lane, on the reset that sign-off meets at lane 0's `rst_n` with +0.256 ns through the lane's view; hold is met at every corner (+0.005 ns at fast). In release 1.1 it failed on recovery (-0.262 ns) and hold (-0.107 ns at fast).
+- The lane's timing views are written with its nominal parasitics at every corner, while sign-off scales capacitance by 1.12 at slow and 0.88 at fast. The views are thus a little fast at slow and a little slow at fast, which can hide a hold miss across the lanes' edges at the top. Found by reading the views' script against sign-off's SPEF files; not yet changed, since it changes the chip from its floorplan on. It may account for part of the 0.371 ns by which flat timing reads lane 0's reset path worse than sign-off does at the lane's pin; that share was not measured.
+- One row is a `tool:` row with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes). It was tried again with signoff 1.6d in release 1.1, once more on release 1.1's build after it (`--only routing`), and in brno_rrx_signoff_6, and fails the same way.
 - Two pieces of lane logic can never act, as the coverage note shows (the Costas loop's first limiter and one arm of the context port's bank prediction). They stay until the lane is rebuilt from RTL, as doc/plan/own_checks.rst says.
 - Mutant survivors of sign-off's draw: three in the chip (9, 22 and 98 in release 1.1) and three in the lane (19, 23 and 99) (runs/chip_mutants_2.rst, runs/rrx_lane_mutants_1.rst). Our own miters (`make mutant-proofs`, runs/mutant_proofs_1.rst) prove 22 and 23 equivalent, and 99 only under three assumptions on the decoder's timing that are not proved. They show that 19 changes the filter's output, through a select past the end of the taps that the two-state bench cannot see, and the lane front end's own four-state bench in Icarus fails on it in every case while it passes on the original (runs/mutant_proofs_2.rst); it still survives sign-off's two-state bench. 9 and 98 stay undecided at the chip's ports.
 - The bench runs take 63 s of simulation at the chip and 72 s at the lane in release 1.1, over the 40 s that the sign-off tool aims at.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On a clean clone of commit c416ee3 with an empty HOME and 3 parallel jobs (`CI_JOBS=3`), with a 12-thread ECO trial beside it, it took 21.1 minutes (15 passed, 0 failed); at commit 84a6cd6, with 14 steps, it took 22.7 minutes.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On a clean clone of commit 2a58e77 with an empty HOME and 3 parallel jobs (`CI_JOBS=3`), with the 12-thread ECO of brno_rrx_signoff_6 beside it, it took 22.9 minutes (15 passed, 0 failed); at commit c416ee3 it took 21.1 minutes.
 
 Other targets:
-- `make lane-place`, `make lane-finish`, `make lane-views` build the lane stage by stage into build/rrx_lane/; `make chip-place`, `make chip-groute` (global route and the repairs at it), `make chip-route` (detailed route until the router ends), `make chip-eco` (repair on the extracted routed database) and `make chip-finish` the chip level into build/brno_rrx/. Each stage is redone when a digest of what it reads changes.
+- `make lane-place`, `make lane-finish`, `make lane-views` build the lane stage by stage into build/rrx_lane/; `make chip-place`, `make chip-groute` (global route and the repairs at it), `make chip-route` (detailed route until the router ends), `make chip-eco` (repair on the extracted routed database), `make chip-setup` (one more setup round on the ECO's extracted database) and `make chip-finish` the chip level into build/brno_rrx/. Each stage is redone when a digest of what it reads changes.
 - `make handoff` writes the hand-off views of both levels into build/handoff/ (doc/integration.rst).
 - `make signoff` builds both levels to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. From an empty build folder it took 2 hours 58 minutes with `THREADS=11` (release_1_1).
 - `make mutant-proofs` runs our own SymbiYosys miters of the six mutant survivors into build/mutant_proofs/, each with a bad input on which its harness must fail, and the lane front end's four-state bench on the original and on mutant 19 (22 runs, about 2.6 minutes on one thread, runs/mutant_proofs_2.rst); CI runs it too.

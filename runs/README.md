@@ -71,3 +71,4 @@ One row for each run that decided something, with its record of the same name be
 | mutant_proofs_1 | own SymbiYosys miters of the six mutant survivors (`make mutant-proofs`, 20 runs, about 2.5 minutes on one thread): 22 and 23 proved equivalent, 99 proved under three decoder assumptions, 19 shown to change the filter's output through an out-of-range select, 9 and 98 undecided at the chip's ports | - | - | - | - | - | - |
 | mutant_proofs_2 | `make mutant-proofs` with two more runs (22 in all, 2 min 38 s on one thread): the lane front end's four-state Icarus bench passes on the original and fails on mutant 19 (every case, no symbol reaches the model's comparison); mutant 19 stays a survivor of sign-off's two-state bench | - | - | - | - | - | - |
 | brno_rrx_eco_4 | four ECO trials (bc55637 to 3e83666) on release 1.1's routed database, none through the stage: EST-0104 in the first electrical round, a 100 um long-net repair whose routing did not converge, a rerouted trunk that moved half the tree by 1.0 ns (recovery -1.676 ns), then GRT-0183 in the func round with the status branches off the trunks; ECO set back to 84a6cd6 (237e18f) | -1.676 (recovery, ECO's own session, slow, second trial) | -98.2 | +0.143 (func, slow) | - | not routed to the end | core 1,839.8 x 1,837.1 um |
+| brno_rrx_signoff_6 | the status registers' clock branches (359592b), lane clock buffers only past 0.25 ns (2a58e77) and a setup round after the ECO (1ac5ebc), built from the clock tree on over release 1.1's lane and placement databases, to GDS and sign-off: chip SIGNOFF OPEN, 27 passed (antenna and the routing tool row open; slack and electrical pass; after the ECO alone setup was -0.068 ns); own clock-tree passes, flat-timing fails (-0.115 ns) | +0.205 (recovery, sign-off, slow; setup +0.256) | 0 | +0.070 (fast) | 0 | 0 router markers; DRC and LVS clean; 31 antenna nets | 356,090 um2 of cells |
