@@ -20,12 +20,13 @@ set data_inputs [get_ports {rst_n scan_en scan_in[*] smp_valid smp_i[*] smp_q[*]
     ctx_slot[*] ctx_save ctx_restore ctx_new ctx_rvalid ctx_rword[*] ctx_rdata[*]}]
 set data_outputs [get_ports {scan_out[*] frozen ctx_req ctx_we ctx_word[*] ctx_wdata[*] ctx_done
     bit_valid bit_data bit_end}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 set_load 0.02 $data_outputs
 
 # The timing views are written without a driver on the clock port, because
-# write_timing_model would add its delay to every arc of the view.
+# write_timing_model would add its delay to every arc of the view, and their script gives
+# the data inputs the slew at which each view is characterised.
 if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
 }
 
