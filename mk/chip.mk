@@ -89,14 +89,17 @@ chip-finish: $(CHIP_BUILD)/brno_rrx.gds
 $(CHIP_BUILD)/%.odb: $(CHIP_BUILD)/%.inputs
 	$(CHIP_OPENROAD) -log $(CHIP_BUILD)/$*.log $(CHIP_FLOW)/$*.tcl
 
-# The detailed router and the ECO, whose sessions route again, run on 12 threads, the other
-# stages on 4, the setup round after the ECO too (as in its trial in brno_rrx_signoff_6). Each
-# count is fixed, so that a rebuild repeats the same result.
+# The detailed router, the ECO and the setup and antenna rounds after it, whose sessions route
+# again, run on 12 threads, the other stages on 4. Each count is fixed, so that a rebuild
+# repeats the same result.
 $(CHIP_BUILD)/6_route.odb: $(CHIP_BUILD)/6_route.inputs
 	$(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) -log $(CHIP_BUILD)/6_route.log $(CHIP_FLOW)/6_route.tcl
 
 $(CHIP_BUILD)/6_eco.odb: $(CHIP_BUILD)/6_eco.inputs
 	$(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) -log $(CHIP_BUILD)/6_eco.log $(CHIP_FLOW)/6_eco.tcl
+
+$(CHIP_BUILD)/6_setup.odb: $(CHIP_BUILD)/6_setup.inputs
+	$(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) -log $(CHIP_BUILD)/6_setup.log $(CHIP_FLOW)/6_setup.tcl
 
 # 7_finish.odb and the GDS come from one run.
 $(CHIP_BUILD)/brno_rrx.gds: $(CHIP_BUILD)/7_finish.odb

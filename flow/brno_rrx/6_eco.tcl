@@ -12,7 +12,8 @@ proc run_session {name values body} {
     puts $file [list set ::eco_setup_margin $::eco_setup_margin]
     puts $file [list set ::eco_hold_margin $::eco_hold_margin]
     foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed repair_setup_steiner
-            clock_register_mean balance_lane_clocks over_limit_nets repair_long_nets mend_hold} {
+            clock_register_mean balance_lane_clocks over_limit_nets repair_long_nets mend_hold
+            remove_clock_diodes} {
         puts $file [list proc $procedure [info args $procedure] [info body $procedure]]
     }
     dict for {key value} $values { puts $file [list set $key $value] }
@@ -353,6 +354,48 @@ proc repair_setup_steiner {} {
     rsz::repair_setup [sta::time_ui_sta $::eco_setup_margin] 1.0 10000 -1 1 0 0 {} {} 0 0 0 0 1 0 0 0
 }
 
+# ANTENNA DIODES ON CLOCK NETS
+# A diode that repair_antennas puts on a clock net is taken out again, because the net would
+# then be routed again without the tree's rules. In the first release build three trunk nets
+# got diodes, one of them came back with twice its capacitance and 0.6 ns more delay to its
+# branch, and shift hold fell to -0.544 ns on 229 endpoints. Those nets stay over the ratio.
+proc remove_clock_diodes {before} {
+    set clock_diodes 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists [lindex $before 0] [$inst getName]]} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            puts "ANTENNA diode [$inst getName] on clock net [$net getName] taken out"
+            odb::dbInst_destroy $inst
+            incr clock_diodes
+        }
+    }
+    puts "ANTENNA $clock_diodes diodes on clock nets taken out"
+    return $clock_diodes
+}
+
+# AFTER-REPORTS
+# Slack and electrical violators of a stage's database in every mode and corner, one session
+# each, on the parasitics extracted from it; the func session at slow also counts the antenna
+# violations and writes the stage report.
+proc report_after {stage} {
+    extract $stage
+    foreach {mode sdc} [list func $::chip_sdc shift constraints/brno_rrx_shift.sdc] {
+        foreach corner {slow fast} {
+            run_session ${stage}_${mode}_${corner}_after [list sdc $sdc mode $mode eco_corners $corner stage $stage] {
+                load_stage $stage $sdc $eco_corners
+                set_propagated_clock [all_clocks]
+                read_parasitics $stage
+                report_eco ${stage}_${mode}_${eco_corners}_after
+                if {$mode eq "func" && $eco_corners eq "slow"} {
+                    puts "ANTENNA [check_antennas -report_file $build/reports/antenna_$stage.rpt] nets over the ratio after $stage"
+                    report_stage $stage
+                }
+            }
+        }
+    }
+}
+
 # BEFORE
 extract 6_route
 # Every session loads one corner, as sign-off times one corner at a time. With both corners in
@@ -415,21 +458,7 @@ run_session 6_eco_func {eco_corners slow} {
     puts "ANTENNA [check_antennas -report_file $build/reports/antenna_eco_before.rpt] nets over the ratio before the ECO"
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
 
-    # A diode on a clock net is taken out again, because the net would then be routed again
-    # without the tree's rules. In the first release build three trunk nets got diodes, one of
-    # them came back with twice its capacitance and 0.6 ns more delay to its branch, and shift
-    # hold fell to -0.544 ns on 229 endpoints. Those nets stay over the ratio.
-    set clock_diodes 0
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists [lindex $before 0] [$inst getName]]} continue
-        set net [[$inst findITerm A] getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            puts "ANTENNA diode [$inst getName] on clock net [$net getName] taken out"
-            odb::dbInst_destroy $inst
-            incr clock_diodes
-        }
-    }
-    puts "ANTENNA $clock_diodes diodes on clock nets taken out"
+    remove_clock_diodes $before
     eco_route $before
     save_stage 6_eco
 }
@@ -505,18 +534,4 @@ run_session 6_eco_electrical {eco_corners slow} {
 }
 
 # AFTER
-extract 6_eco
-foreach {mode sdc} [list func $chip_sdc shift constraints/brno_rrx_shift.sdc] {
-    foreach corner {slow fast} {
-        run_session 6_eco_${mode}_${corner}_after [list sdc $sdc mode $mode eco_corners $corner] {
-            load_stage 6_eco $sdc $eco_corners
-            set_propagated_clock [all_clocks]
-            read_parasitics 6_eco
-            report_eco 6_eco_${mode}_${eco_corners}_after
-            if {$mode eq "func" && $eco_corners eq "slow"} {
-                puts "ANTENNA [check_antennas -report_file $build/reports/antenna_eco.rpt] nets over the ratio after the ECO"
-                report_stage 6_eco
-            }
-        }
-    }
-}
+report_after 6_eco

@@ -26,7 +26,8 @@ foreach line [split $text \n] {
         set command ""
     }
 }
-foreach needed {run_session extract read_parasitics report_eco eco_snapshot eco_route repair_setup_steiner} {
+foreach needed {run_session extract read_parasitics report_eco eco_snapshot eco_route repair_setup_steiner
+        remove_clock_diodes report_after} {
     if {[info procs $needed] eq ""} { error "procedure $needed not found in flow/brno_rrx/6_eco.tcl" }
 }
 puts "SETUP ROUND $procedures procedures read from the ECO's script"
@@ -46,19 +47,40 @@ run_session 6_setup_round {eco_corners slow} {
     save_stage 6_setup
 }
 
-# AFTER
-extract 6_setup
-foreach {mode sdc} [list func $chip_sdc shift constraints/brno_rrx_shift.sdc] {
-    foreach corner {slow fast} {
-        run_session 6_setup_${mode}_${corner}_after [list sdc $sdc mode $mode eco_corners $corner] {
-            load_stage 6_setup $sdc $eco_corners
-            set_propagated_clock [all_clocks]
-            read_parasitics 6_setup
-            report_eco 6_setup_${mode}_${eco_corners}_after
-            if {$mode eq "func" && $eco_corners eq "slow"} {
-                puts "ANTENNA [check_antennas -report_file $build/reports/antenna_setup.rpt] nets over the ratio after the setup round"
-                report_stage 6_setup
-            }
-        }
+# ANTENNA ROUNDS
+# Only the ECO's func round repairs antennas, and its later rounds (shift hold, func hold, long
+# nets) and the setup round route again the nets that they change without a check: in
+# brno_rrx_signoff_6, 31 nets were over the ratio after the ECO (44 before its func round),
+# 17 of them nets of buffers that the ECO had added. Up to two rounds here put diodes on the
+# nets over the ratio on the routed database, diodes on clock nets taken out as in the ECO,
+# and route the changed nets again; a round ends the loop once nothing is over, or once the
+# clock nets alone remain. Diodes add only their junction's capacitance, and the after-reports
+# below give the slack that results.
+for {set round 1} {$round <= 2} {incr round} {
+    run_session 6_setup_antenna_$round {eco_corners slow} {
+        load_stage 6_setup $chip_sdc $eco_corners
+        set_propagated_clock [all_clocks]
+        set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
+        estimate_parasitics -placement
+        set over [check_antennas -report_file $build/reports/antenna_setup_round.rpt]
+        puts "ANTENNA $over nets over the ratio before this round"
+        global_route -start_incremental -allow_congestion
+        set before [eco_snapshot]
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        set clock_diodes [remove_clock_diodes $before]
+        set added [expr {[llength [[block] getInsts]] - [dict size [lindex $before 0]]}]
+        puts "ANTENNA $added diodes kept"
+        set file [open $build/6_setup_antenna.count w]
+        puts $file $added
+        close $file
+        eco_route $before
+        if {$added > 0} { save_stage 6_setup }
     }
+    set file [open $build/6_setup_antenna.count]
+    set added [string trim [read $file]]
+    close $file
+    if {$added == 0} break
 }
+
+# AFTER
+report_after 6_setup
