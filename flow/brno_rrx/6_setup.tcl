@@ -55,9 +55,12 @@ run_session 6_setup_round {eco_corners slow} {
 # nets over the ratio on the routed database, diodes on clock nets taken out as in the ECO,
 # and route the changed nets again; a round ends the loop once nothing is over, or once the
 # clock nets alone remain. Diodes add only their junction's capacitance, and the after-reports
-# below give the slack that results.
+# below give the slack that results. On that build's database the first round left 3 of the 31
+# nets over (one of them a clock net), and the second round's repair_antennas stopped with a
+# segmentation fault (in RepairAntennas::setDiodeLoc); a round that stops is dropped, and the
+# database of the round before stands.
 for {set round 1} {$round <= 2} {incr round} {
-    run_session 6_setup_antenna_$round {eco_corners slow} {
+    set stopped [catch {run_session 6_setup_antenna_$round {eco_corners slow} {
         load_stage 6_setup $chip_sdc $eco_corners
         set_propagated_clock [all_clocks]
         set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
@@ -75,6 +78,10 @@ for {set round 1} {$round <= 2} {incr round} {
         close $file
         eco_route $before
         if {$added > 0} { save_stage 6_setup }
+    }} message]
+    if {$stopped} {
+        puts "ANTENNA round $round dropped, its session stopped: $message"
+        break
     }
     set file [open $build/6_setup_antenna.count]
     set added [string trim [read $file]]
