@@ -354,23 +354,28 @@ proc repair_setup_steiner {} {
     rsz::repair_setup [sta::time_ui_sta $::eco_setup_margin] 1.0 10000 -1 1 0 0 {} {} 0 0 0 0 1 0 0 0
 }
 
-# ANTENNA DIODES ON CLOCK NETS
-# A diode that repair_antennas puts on a clock net is taken out again, because the net would
-# then be routed again without the tree's rules. In the first release build three trunk nets
-# got diodes, one of them came back with twice its capacitance and 0.6 ns more delay to its
-# branch, and shift hold fell to -0.544 ns on 229 endpoints. Those nets stay over the ratio.
+# ANTENNA DIODES ON CLOCK TRUNKS
+# A diode that repair_antennas puts on a clock net with a non-default rule (a trunk of the
+# tree) is taken out again, because the net would then be routed again without the tree's
+# rules. In the first release build three trunk nets got diodes, one of them came back with
+# twice its capacitance and 0.6 ns more delay to its branch, and shift hold fell to -0.544 ns
+# on 229 endpoints. Those nets stay over the ratio. A clock net without a rule keeps its diode,
+# since it is routed as a signal net either way: in brno_rrx_signoff_6, two of the 31 nets over
+# the ratio were such nets (smp_clk_core and clkbuf_status_branch_4_net), and in the trial of
+# the antenna rounds on its database, with their diodes taken out, the second was still over
+# (205.07 against 200).
 proc remove_clock_diodes {before} {
     set clock_diodes 0
     foreach inst [[block] getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists [lindex $before 0] [$inst getName]]} continue
         set net [[$inst findITerm A] getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            puts "ANTENNA diode [$inst getName] on clock net [$net getName] taken out"
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+            puts "ANTENNA diode [$inst getName] on clock trunk [$net getName] taken out"
             odb::dbInst_destroy $inst
             incr clock_diodes
         }
     }
-    puts "ANTENNA $clock_diodes diodes on clock nets taken out"
+    puts "ANTENNA $clock_diodes diodes on clock trunks taken out"
     return $clock_diodes
 }
 

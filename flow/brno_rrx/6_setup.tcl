@@ -52,15 +52,44 @@ run_session 6_setup_round {eco_corners slow} {
 # nets) and the setup round route again the nets that they change without a check: in
 # brno_rrx_signoff_6, 31 nets were over the ratio after the ECO (44 before its func round),
 # 17 of them nets of buffers that the ECO had added. Up to two rounds here put diodes on the
-# nets over the ratio on the routed database, diodes on clock nets taken out as in the ECO,
-# and route the changed nets again; a round ends the loop once nothing is over, or once the
-# clock nets alone remain. Diodes add only their junction's capacitance, and the after-reports
+# nets over the ratio on the routed database, diodes on clock trunks taken out as in the ECO,
+# and route the changed nets again; a round that keeps no diode ends the loop. Diodes add only their junction's capacitance, and the after-reports
 # below give the slack that results. On that build's database the first round left 3 of the 31
-# nets over (one of them a clock net), and the second round's repair_antennas stopped with a
-# segmentation fault (in RepairAntennas::setDiodeLoc); a round that stops is dropped, and the
-# database of the round before stands.
+# nets over (one of them a clock net whose diode had been taken out), and on the database that
+# it saved repair_antennas stopped with a segmentation fault (in RepairAntennas::setDiodeLoc)
+# every time, with -diode_only too, while -jumper_only changed nothing. The second round
+# therefore places the diodes itself: one sg13g2_antennanp at each pin that the check lists,
+# put at the pin's cell and legalized with the other new cells. A round whose session stops
+# is dropped, and the database of the round before stands.
 for {set round 1} {$round <= 2} {incr round} {
-    set stopped [catch {run_session 6_setup_antenna_$round {eco_corners slow} {
+    set stopped [catch {run_session 6_setup_antenna_$round [list eco_corners slow round $round] {
+        # one diode at each pin in a check_antennas report whose net carries no non-default rule
+        proc place_pin_diodes {report} {
+            set master [[ord::get_db] findMaster sg13g2_antennanp]
+            set file [open $report]
+            set text [read $file]
+            close $file
+            set placed 0
+            set net NULL
+            foreach line [split $text \n] {
+                if {[regexp {^Net: (\S+)} $line -> name]} {
+                    set net [[block] findNet $name]
+                    if {$net eq "NULL"} { error "net $name of $report not found" }
+                    continue
+                }
+                if {![regexp {^  Pin:\s+(\S+)/(\S+) \(} $line -> inst_name pin_name]} continue
+                if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+                set gate [[block] findInst $inst_name]
+                if {$gate eq "NULL"} { error "cell $inst_name of $report not found" }
+                set diode [odb::dbInst_create [block] $master ANTENNA_SETUP_[incr placed]]
+                $diode setLocation {*}[$gate getLocation]
+                $diode setPlacementStatus PLACED
+                [$diode findITerm A] connect $net
+                puts "ANTENNA diode [$diode getName] at $inst_name/$pin_name on [$net getName]"
+            }
+            if {$placed == 0 && [regexp {Net: } $text]} { puts "ANTENNA no diode placed: every net left has a non-default rule" }
+            return $placed
+        }
         load_stage 6_setup $chip_sdc $eco_corners
         set_propagated_clock [all_clocks]
         set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
@@ -69,7 +98,11 @@ for {set round 1} {$round <= 2} {incr round} {
         puts "ANTENNA $over nets over the ratio before this round"
         global_route -start_incremental -allow_congestion
         set before [eco_snapshot]
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        if {$round == 1} {
+            repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        } else {
+            place_pin_diodes $build/reports/antenna_setup_round.rpt
+        }
         set clock_diodes [remove_clock_diodes $before]
         set added [expr {[llength [[block] getInsts]] - [dict size [lindex $before 0]]}]
         puts "ANTENNA $added diodes kept"
