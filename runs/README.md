@@ -21,6 +21,7 @@ One row for each run that decided something, with its record of the same name be
 | rrx_lane_signoff_1 | whole sign-off run of the routed lane: 27 checks pass, gatesim and record fail | +0.153 (sign-off) | 0 | +0.023 (sign-off) | 0 | 0 | 230,933 um2 of cells, 68.3% |
 | rrx_lane_signoff_2 | whole sign-off run of the same lane with the bench's start-up reset changed: SIGNOFF PASS, 28 checks | +0.153 (sign-off) | 0 | +0.023 (sign-off) | 0 | 0 | 230,933 um2 of cells, 68.3% |
 | rrx_lane_signoff_3 | whole sign-off run of the lane with its own fill in the GDS: SIGNOFF PASS, 28 checks | +0.153 (sign-off) | 0 | +0.023 (sign-off) | 0 | 0 | 230,933 um2 of cells, 68.3% |
+| rrx_lane_views_1 | timing views of the finished lane (98df5eb): each corner's view at that corner's scaled parasitics, the slow view at a 0.6 ns input slew with that slew as max_transition on every data input; rst_n's slow setup constraint 1.507 -> 1.736 ns | - | - | - | - | - | - |
 
 ## Chip (brno_rrx)
 
@@ -72,3 +73,4 @@ One row for each run that decided something, with its record of the same name be
 | mutant_proofs_2 | `make mutant-proofs` with two more runs (22 in all, 2 min 38 s on one thread): the lane front end's four-state Icarus bench passes on the original and fails on mutant 19 (every case, no symbol reaches the model's comparison); mutant 19 stays a survivor of sign-off's two-state bench | - | - | - | - | - | - |
 | brno_rrx_eco_4 | four ECO trials (bc55637 to 3e83666) on release 1.1's routed database, none through the stage: EST-0104 in the first electrical round, a 100 um long-net repair whose routing did not converge, a rerouted trunk that moved half the tree by 1.0 ns (recovery -1.676 ns), then GRT-0183 in the func round with the status branches off the trunks; ECO set back to 84a6cd6 (237e18f) | -1.676 (recovery, ECO's own session, slow, second trial) | -98.2 | +0.143 (func, slow) | - | not routed to the end | core 1,839.8 x 1,837.1 um |
 | brno_rrx_signoff_6 | the status registers' clock branches (359592b), lane clock buffers only past 0.25 ns (2a58e77) and a setup round after the ECO (1ac5ebc), built from the clock tree on over release 1.1's lane and placement databases, to GDS and sign-off: chip SIGNOFF OPEN, 27 passed (antenna and the routing tool row open; slack and electrical pass; after the ECO alone setup was -0.068 ns); own clock-tree passes, flat-timing fails (-0.115 ns) | +0.205 (recovery, sign-off, slow; setup +0.256) | 0 | +0.070 (fast) | 0 | 0 router markers; DRC and LVS clean; 31 antenna nets | 356,090 um2 of cells |
+| brno_rrx_antenna_1 | antenna rounds after the setup round (f43a0b6, 2bb57ae, 6d70044), trial on brno_rrx_signoff_6's ECO database at 4 threads, finish and partial sign-off: repair_antennas round 31 -> 3 nets; own diode placement at the listed pins (repair_antennas stopped in setDiodeLoc) 3 -> 0; slack, electrical, clocks pass | +0.180 (recovery, sign-off, slow; setup +0.429) | 0 | +0.069 (fast) | - | 0 router violations; 0 antenna nets | - |
