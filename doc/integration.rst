@@ -84,7 +84,8 @@ Hand-off views
 Note these limits of the views:
 
 - The platform has one extraction model (``IHP_rcx_patterns.rules``, nominal). The typical SPEF is that extraction, and the slow and fast SPEFs scale every capacitance by 1.12 and 0.88, the spread at which sign-off times the corners. Resistance is the same in all three. The kit also carries minimum, nominal and maximum OpenRCX rules made with open tools, but on the lane they give 220, 249 and 277 pF of net capacitance against 94 pF from the platform's model, so we do not use them.
-- The lane's three Liberty views were written from its nominal SPEF. The chip's use the SPEF of their own corner.
+- Since commit 98df5eb each of the lane's Liberty views reads the lane's extraction with its own corner's capacitance (x1.12 at slow, x0.88 at fast); the views of releases 1.0 and 1.1 read the nominal SPEF at every corner. The chip's use the SPEF of their own corner.
+- ``write_timing_model`` gives each input a scalar setup and hold constraint, taken at one input slew. The lane's slow view is characterised at 0.6 ns on every data input and gives each data input pin ``max_transition : 0.6``, so a chip that uses it must deliver each lane input with a slew of 0.6 ns or less at slow. Its typical and fast views are characterised with an ``sg13g2_buf_4`` driving the pin, at which a hold constraint is largest; setup read through them at a slower edge is optimistic (runs/rrx_lane_views_1.rst). The clock pin has no driver in any view.
 - The chip's SPEF covers its own nets. A flat analysis reads each lane's SPEF as well, once for each lane instance with ``read_spef -path``.
 - The chip's Liberty view has no arcs for ``out_valid`` and ``out_data``, because ``clk_half``, which launches them, is generated inside the chip, and the arcs of ``out_clk`` refer to ``out_clk`` itself. Their timing is the output-port row above, taken from the SDC.
 - Where an SDC file counts port delays from the mean clock arrival at the registers, it reads ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``. A reader without that file must put the arrival figures in their place.
