@@ -12,8 +12,7 @@ proc run_session {name values body} {
     puts $file [list set ::eco_setup_margin $::eco_setup_margin]
     puts $file [list set ::eco_hold_margin $::eco_hold_margin]
     foreach procedure {read_parasitics report_eco eco_snapshot eco_route route_changed repair_setup_steiner
-            clock_register_mean balance_lane_clocks over_limit_nets repair_long_nets mend_hold
-            remove_clock_diodes} {
+            clock_register_mean balance_lane_clocks over_limit_nets repair_long_nets mend_hold} {
         puts $file [list proc $procedure [info args $procedure] [info body $procedure]]
     }
     dict for {key value} $values { puts $file [list set $key $value] }
@@ -354,31 +353,6 @@ proc repair_setup_steiner {} {
     rsz::repair_setup [sta::time_ui_sta $::eco_setup_margin] 1.0 10000 -1 1 0 0 {} {} 0 0 0 0 1 0 0 0
 }
 
-# ANTENNA DIODES ON CLOCK TRUNKS
-# A diode that repair_antennas puts on a clock net with a non-default rule (a trunk of the
-# tree) is taken out again, because the net would then be routed again without the tree's
-# rules. In the first release build three trunk nets got diodes, one of them came back with
-# twice its capacitance and 0.6 ns more delay to its branch, and shift hold fell to -0.544 ns
-# on 229 endpoints. Those nets stay over the ratio. A clock net without a rule keeps its diode,
-# since it is routed as a signal net either way: in brno_rrx_signoff_6, two of the 31 nets over
-# the ratio were such nets (smp_clk_core and clkbuf_status_branch_4_net), and in the trial of
-# the antenna rounds on its database, with their diodes taken out, the second was still over
-# (205.07 against 200).
-proc remove_clock_diodes {before} {
-    set clock_diodes 0
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists [lindex $before 0] [$inst getName]]} continue
-        set net [[$inst findITerm A] getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-            puts "ANTENNA diode [$inst getName] on clock trunk [$net getName] taken out"
-            odb::dbInst_destroy $inst
-            incr clock_diodes
-        }
-    }
-    puts "ANTENNA $clock_diodes diodes on clock trunks taken out"
-    return $clock_diodes
-}
-
 # AFTER-REPORTS
 # Slack and electrical violators of a stage's database in every mode and corner, one session
 # each, on the parasitics extracted from it; the func session at slow also counts the antenna
@@ -458,12 +432,11 @@ run_session 6_eco_func {eco_corners slow} {
     repair_setup_steiner
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
-    # Antenna diodes join this round's router passes, since a round of its own in the route
-    # stage reran the router's first pass over the whole spine (brno_rrx_route_9).
+    # Antennas are repaired after the setup round (6_setup), on the database that the last
+    # routing leaves. repair_antennas here, in a clean build of commit 6d70044, stopped the stage with
+    # GRT-0183 (heap underflow during 3D maze routing, on a net that this round's repair had
+    # made), after disabling the rules of two clock trunks to reduce congestion.
     puts "ANTENNA [check_antennas -report_file $build/reports/antenna_eco_before.rpt] nets over the ratio before the ECO"
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-
-    remove_clock_diodes $before
     eco_route $before
     save_stage 6_eco
 }

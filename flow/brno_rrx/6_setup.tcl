@@ -27,7 +27,7 @@ foreach line [split $text \n] {
     }
 }
 foreach needed {run_session extract read_parasitics report_eco eco_snapshot eco_route repair_setup_steiner
-        remove_clock_diodes report_after} {
+        report_after} {
     if {[info procs $needed] eq ""} { error "procedure $needed not found in flow/brno_rrx/6_eco.tcl" }
 }
 puts "SETUP ROUND $procedures procedures read from the ECO's script"
@@ -48,20 +48,27 @@ run_session 6_setup_round {eco_corners slow} {
 }
 
 # ANTENNA ROUNDS
-# Only the ECO's func round repairs antennas, and its later rounds (shift hold, func hold, long
-# nets) and the setup round route again the nets that they change without a check: in
-# brno_rrx_signoff_6, 31 nets were over the ratio after the ECO (44 before its func round),
-# 17 of them nets of buffers that the ECO had added. Up to two rounds here put diodes on the
-# nets over the ratio on the routed database, diodes on clock trunks taken out as in the ECO,
-# and route the changed nets again; a round that keeps no diode ends the loop. Diodes add only their junction's capacitance, and the after-reports
-# below give the slack that results. On that build's database the first round left 3 of the 31
-# nets over (one of them a clock net whose diode had been taken out), and on the database that
-# it saved repair_antennas stopped with a segmentation fault (in RepairAntennas::setDiodeLoc)
-# every time, with -diode_only too, while -jumper_only changed nothing. The second round
-# therefore places the diodes itself: one sg13g2_antennanp at each pin that the check lists,
-# put at the pin's cell and legalized with the other new cells. A round whose session stops
-# is dropped, and the database of the round before stands.
-for {set round 1} {$round <= 2} {incr round} {
+# Antennas are repaired here, on the database that the ECO's rounds and the setup round leave,
+# since those rounds route again the nets that they change without a check: in
+# brno_rrx_signoff_6, 31 nets were over the ratio at sign-off, 17 of them nets of buffers that
+# the ECO had added after its own antenna repair. Each round checks the routed database and
+# puts one sg13g2_antennanp at each gate pin that check_antennas lists, at the pin's cell,
+# legalized with the other new cells by the ECO's routing procedure, which routes the changed
+# nets again. A round that places no diode ends the loop, and a round whose session stops is
+# dropped, so that the database of the round before stands.
+#
+# repair_antennas is not used. On brno_rrx_signoff_6's ECO database it took the nets over from
+# 31 to 3, and on the database that it saved it stopped with a segmentation fault (in
+# RepairAntennas::setDiodeLoc) every time, with -diode_only too, while -jumper_only changed
+# nothing (brno_rrx_antenna_1). In the ECO's func round of a clean build of commit 6d70044 it
+# stopped the stage with GRT-0183.
+#
+# A clock net with a non-default rule (a trunk of the tree) gets no diode, because the net would
+# be routed again without the tree's rules: in the first release build three trunk nets got
+# diodes, one of them came back with twice its capacitance and 0.6 ns more delay to its branch,
+# and shift hold fell to -0.544 ns on 229 endpoints. A clock net without a rule gets its diode,
+# since it is routed as a signal net either way.
+for {set round 1} {$round <= 3} {incr round} {
     set stopped [catch {run_session 6_setup_antenna_$round [list eco_corners slow round $round] {
         # one diode at each pin in a check_antennas report whose net carries no non-default rule
         proc place_pin_diodes {report} {
@@ -78,16 +85,19 @@ for {set round 1} {$round <= 2} {incr round} {
                     continue
                 }
                 if {![regexp {^  Pin:\s+(\S+)/(\S+) \(} $line -> inst_name pin_name]} continue
-                if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+                if {$net eq "NULL"} { error "pin $inst_name/$pin_name of $report before any net" }
+                if {[$net getNonDefaultRule] ne "NULL"} {
+                    puts "ANTENNA no diode on [$net getName], a net with a non-default rule"
+                    continue
+                }
                 set gate [[block] findInst $inst_name]
                 if {$gate eq "NULL"} { error "cell $inst_name of $report not found" }
-                set diode [odb::dbInst_create [block] $master ANTENNA_SETUP_[incr placed]]
+                set diode [odb::dbInst_create [block] $master ANTENNA_SETUP_${::round}_[incr placed]]
                 $diode setLocation {*}[$gate getLocation]
                 $diode setPlacementStatus PLACED
                 [$diode findITerm A] connect $net
                 puts "ANTENNA diode [$diode getName] at $inst_name/$pin_name on [$net getName]"
             }
-            if {$placed == 0 && [regexp {Net: } $text]} { puts "ANTENNA no diode placed: every net left has a non-default rule" }
             return $placed
         }
         load_stage 6_setup $chip_sdc $eco_corners
@@ -95,17 +105,11 @@ for {set round 1} {$round <= 2} {incr round} {
         set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
         estimate_parasitics -placement
         set over [check_antennas -report_file $build/reports/antenna_setup_round.rpt]
-        puts "ANTENNA $over nets over the ratio before this round"
+        puts "ANTENNA $over nets over the ratio before round $round"
         global_route -start_incremental -allow_congestion
         set before [eco_snapshot]
-        if {$round == 1} {
-            repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-        } else {
-            place_pin_diodes $build/reports/antenna_setup_round.rpt
-        }
-        set clock_diodes [remove_clock_diodes $before]
-        set added [expr {[llength [[block] getInsts]] - [dict size [lindex $before 0]]}]
-        puts "ANTENNA $added diodes kept"
+        set added [place_pin_diodes $build/reports/antenna_setup_round.rpt]
+        puts "ANTENNA $added diodes placed"
         set file [open $build/6_setup_antenna.count w]
         puts $file $added
         close $file
