@@ -27,13 +27,52 @@ foreach line [split $text \n] {
     }
 }
 foreach needed {run_session extract read_parasitics report_eco eco_snapshot eco_route repair_setup_steiner
-        report_after} {
+        over_limit_nets report_after} {
     if {[info procs $needed] eq ""} { error "procedure $needed not found in flow/brno_rrx/6_eco.tcl" }
 }
 puts "SETUP ROUND $procedures procedures read from the ECO's script"
 
+# DRIVER BUFFERS
+# The ECO's electrical round buffers a net over its slew or capacitance limit with a maximum
+# wire length, on its Steiner tree. Where the router has taken such a net far around, that
+# can leave the net's driver with the long wire: in the clean build of commit 6cbb2f2,
+# _08074_ (sg13g2_o21ai_1) drove 0.483 pF to its one load, the buffer wire5092, with a 7.18 ns
+# slew, and u_core.registers.data_low[7] missed setup by 2.000 ns through it. Before the
+# setup repair, each net that is still over a limit on the extracted wires (the output pads'
+# board pins aside) gets an sg13g2_buf_8 at its driver's cell, which then drives only that
+# buffer, and the buffer takes the net's loads and its long wire.
 extract 6_eco
 run_session 6_setup_round {eco_corners slow} {
+    proc buffer_drivers {names} {
+        set master [[ord::get_db] findMaster sg13g2_buf_8]
+        set count 0
+        foreach name $names {
+            set net [[block] findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            set driver NULL
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+            }
+            if {$driver eq "NULL" || [llength [$net getBTerms]] || ![llength $loads]} {
+                puts "DRIVER BUFFER none on $name: no cell driver, a port or no load"
+                continue
+            }
+            incr count
+            set buffer [odb::dbInst_create [block] $master driverbuf_$count]
+            $buffer setLocation {*}[[$driver getInst] getLocation]
+            $buffer setPlacementStatus PLACED
+            set driven [odb::dbNet_create [block] driverbuf_${count}_net]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $driven
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $driven
+            puts "DRIVER BUFFER [$buffer getName] after [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) on $name, [llength $loads] loads"
+        }
+        return $count
+    }
     load_stage 6_eco $chip_sdc $eco_corners
     set_propagated_clock [all_clocks]
     set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
@@ -42,6 +81,9 @@ run_session 6_setup_round {eco_corners slow} {
     report_eco 6_setup_start
     global_route -start_incremental -allow_congestion
     set before [eco_snapshot]
+    set long_nets [over_limit_nets]
+    puts "DRIVER BUFFER [llength $long_nets] nets over their slew or capacitance limit on the extracted wires"
+    puts "DRIVER BUFFER [buffer_drivers $long_nets] buffers placed"
     repair_setup_steiner
     eco_route $before
     save_stage 6_setup
