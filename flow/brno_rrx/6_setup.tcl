@@ -39,37 +39,38 @@ puts "SETUP ROUND $procedures procedures read from the ECO's script"
 # _08074_ (sg13g2_o21ai_1) drove 0.483 pF to its one load, the buffer wire5092, with a 7.18 ns
 # slew, and u_core.registers.data_low[7] missed setup by 2.000 ns through it. Before the
 # setup repair, each net that is still over a limit on the extracted wires (the output pads'
-# board pins aside) gets an sg13g2_buf_8 at its driver's cell, which then drives only that
-# buffer, and the buffer takes the net's loads and its long wire.
+# board pins aside) gets an sg13g2_buf_8 at its driver's cell (insert_buffer), which then
+# drives only that buffer, and the buffer takes the net's loads and its long wire.
 extract 6_eco
 run_session 6_setup_round {eco_corners slow} {
     proc buffer_drivers {names} {
-        set master [[ord::get_db] findMaster sg13g2_buf_8]
         set count 0
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
         foreach name $names {
             set net [[block] findNet $name]
             if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
             set driver NULL
-            set loads {}
+            set loads 0
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+                if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
             }
-            if {$driver eq "NULL" || [llength [$net getBTerms]] || ![llength $loads]} {
+            if {$driver eq "NULL" || [llength [$net getBTerms]] || !$loads} {
                 puts "DRIVER BUFFER none on $name: no cell driver, a port or no load"
                 continue
             }
-            incr count
-            set buffer [odb::dbInst_create [block] $master driverbuf_$count]
-            $buffer setLocation {*}[[$driver getInst] getLocation]
-            $buffer setPlacementStatus PLACED
-            set driven [odb::dbNet_create [block] driverbuf_${count}_net]
-            foreach iterm $loads {
-                $iterm disconnect
-                $iterm connect $driven
+            set sta_net [get_nets -quiet $name]
+            if {![llength $sta_net]} {
+                puts "DRIVER BUFFER none on $name: the timer does not find the net"
+                continue
             }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $driven
-            puts "DRIVER BUFFER [$buffer getName] after [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) on $name, [llength $loads] loads"
+            incr count
+            lassign [[$driver getInst] getLocation] x y
+            # the resizer's own command, so that its parasitics stay consistent (an odb edit
+            # ahead of repair_timing stopped it with EST-0104)
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name driverbuf_$count -net_name driverbuf_${count}_net
+            puts "DRIVER BUFFER driverbuf_$count after [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) on $name, $loads loads"
         }
         return $count
     }
