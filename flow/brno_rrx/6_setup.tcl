@@ -95,7 +95,7 @@ run_session 6_setup_round {eco_corners slow} {
 # since those rounds route again the nets that they change without a check: in
 # brno_rrx_signoff_6, 31 nets were over the ratio at sign-off, 17 of them nets of buffers that
 # the ECO had added after its own antenna repair. Each round checks the routed database and
-# puts one sg13g2_antennanp at each gate pin that check_antennas lists, at the pin's cell,
+# puts one sg13g2_antennanp at each gate pin that check_antennas marks as over, at the pin's cell,
 # legalized with the other new cells by the ECO's routing procedure, which routes the changed
 # nets again. A round that places no diode ends the loop, and a round whose session stops is
 # dropped, so that the database of the round before stands.
@@ -113,33 +113,53 @@ run_session 6_setup_round {eco_corners slow} {
 # since it is routed as a signal net either way.
 for {set round 1} {$round <= 3} {incr round} {
     set stopped [catch {run_session 6_setup_antenna_$round [list eco_corners slow round $round] {
-        # one diode at each pin in a check_antennas report whose net carries no non-default rule
+        # The pins of a check_antennas report that break a rule, as {net pin} pairs. The report
+        # lists every gate pin of a net that it finds over, and marks the layers over the ratio
+        # (VIOLATED) under each pin that breaks it: in brno_rrx_signoff_7, 60 of the 184 pins
+        # listed for 55 nets.
+        proc violating_pins {text} {
+            set pins {}
+            set net ""
+            set pin ""
+            foreach line [split $text \n] {
+                if {[regexp {^Net: (\S+)} $line -> net]} {
+                    set pin ""
+                    continue
+                }
+                if {[regexp {^  Pin:\s+(\S+) \(} $line -> pin]} {
+                    if {$net eq ""} { error "pin $pin before any net in the antenna report" }
+                    continue
+                }
+                if {$pin ne "" && [string match *(VIOLATED)* $line]} {
+                    lappend pins [list $net $pin]
+                    set pin ""
+                }
+            }
+            return $pins
+        }
+        # one diode at each violating pin of a net that carries no non-default rule
         proc place_pin_diodes {report} {
             set master [[ord::get_db] findMaster sg13g2_antennanp]
             set file [open $report]
             set text [read $file]
             close $file
             set placed 0
-            set net NULL
-            foreach line [split $text \n] {
-                if {[regexp {^Net: (\S+)} $line -> name]} {
-                    set net [[block] findNet $name]
-                    if {$net eq "NULL"} { error "net $name of $report not found" }
-                    continue
-                }
-                if {![regexp {^  Pin:\s+(\S+)/(\S+) \(} $line -> inst_name pin_name]} continue
-                if {$net eq "NULL"} { error "pin $inst_name/$pin_name of $report before any net" }
+            foreach pair [violating_pins $text] {
+                lassign $pair name pin
+                set net [[block] findNet $name]
+                if {$net eq "NULL"} { error "net $name of $report not found" }
                 if {[$net getNonDefaultRule] ne "NULL"} {
-                    puts "ANTENNA no diode on [$net getName], a net with a non-default rule"
+                    puts "ANTENNA no diode on $name at $pin, a net with a non-default rule"
                     continue
                 }
+                if {![regexp {^(\S+)/([^/]+)$} $pin -> inst_name pin_name]} { error "pin $pin of $report not read" }
                 set gate [[block] findInst $inst_name]
                 if {$gate eq "NULL"} { error "cell $inst_name of $report not found" }
                 set diode [odb::dbInst_create [block] $master ANTENNA_SETUP_${::round}_[incr placed]]
                 $diode setLocation {*}[$gate getLocation]
                 $diode setPlacementStatus PLACED
                 [$diode findITerm A] connect $net
-                puts "ANTENNA diode [$diode getName] at $inst_name/$pin_name on [$net getName]"
+                puts "ANTENNA diode [$diode getName] at $pin on $name"
             }
             return $placed
         }
