@@ -74,3 +74,4 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_eco_4 | four ECO trials (bc55637 to 3e83666) on release 1.1's routed database, none through the stage: EST-0104 in the first electrical round, a 100 um long-net repair whose routing did not converge, a rerouted trunk that moved half the tree by 1.0 ns (recovery -1.676 ns), then GRT-0183 in the func round with the status branches off the trunks; ECO set back to 84a6cd6 (237e18f) | -1.676 (recovery, ECO's own session, slow, second trial) | -98.2 | +0.143 (func, slow) | - | not routed to the end | core 1,839.8 x 1,837.1 um |
 | brno_rrx_signoff_6 | the status registers' clock branches (359592b), lane clock buffers only past 0.25 ns (2a58e77) and a setup round after the ECO (1ac5ebc), built from the clock tree on over release 1.1's lane and placement databases, to GDS and sign-off: chip SIGNOFF OPEN, 27 passed (antenna and the routing tool row open; slack and electrical pass; after the ECO alone setup was -0.068 ns); own clock-tree passes, flat-timing fails (-0.115 ns) | +0.205 (recovery, sign-off, slow; setup +0.256) | 0 | +0.070 (fast) | 0 | 0 router markers; DRC and LVS clean; 31 antenna nets | 356,090 um2 of cells |
 | brno_rrx_antenna_1 | antenna rounds after the setup round (f43a0b6, 2bb57ae, 6d70044), trial on brno_rrx_signoff_6's ECO database at 4 threads, finish and partial sign-off: repair_antennas round 31 -> 3 nets; own diode placement at the listed pins (repair_antennas stopped in setDiodeLoc) 3 -> 0; slack, electrical, clocks pass | +0.180 (recovery, sign-off, slow; setup +0.429) | 0 | +0.069 (fast) | - | 0 router violations; 0 antenna nets | - |
+| brno_rrx_signoff_7 | clean build of the new lane views (98df5eb), antenna rounds with own diodes and driver buffers (commits f43a0b6 to 1e7a051), resumed twice after a stage stopped (GRT-0183 in the ECO, EST-0104 in the setup stage), to GDS and sign-off: chip SIGNOFF FAIL, 25 passed (slack passes; antenna 2 trunk nets; electrical 11 slew pins from surplus diodes and 2 capacitance pins; clock slew 152.87 ps at typical); own checks pass but flat timing (-0.130 ns, a chip path that sign-off reads at +0.136 ns) | +0.136 (sign-off, slow; recovery +0.145) | 0 | +0.068 (fast) | 0 | 0 router markers; DRC and LVS clean; 2 antenna nets | 359,213 um2 of cells |
