@@ -32,6 +32,14 @@ foreach needed {run_session extract read_parasitics report_eco eco_snapshot eco_
 }
 puts "SETUP ROUND $procedures procedures read from the ECO's script"
 
+# Procedures of this stage's sessions are defined at the top level and written into each
+# session that uses them.
+proc session_procs {names} {
+    set text ""
+    foreach name $names { append text [list proc $name [info args $name] [info body $name]] \n }
+    return $text
+}
+
 # DRIVER BUFFERS
 # The ECO's electrical round buffers a net over its slew or capacitance limit with a maximum
 # wire length, on its Steiner tree. Where the router has taken such a net far around, that
@@ -41,7 +49,55 @@ puts "SETUP ROUND $procedures procedures read from the ECO's script"
 # setup repair, each net that is still over a limit on the extracted wires (the output pads'
 # board pins aside) gets an sg13g2_buf_8 at its driver's cell (insert_buffer), which then
 # drives only that buffer, and the buffer takes the net's loads and its long wire.
-#
+# insert_buffer appends a number to the name that it is given, so a new buffer is found as the
+# driver of a load pin (INSTANCE/PIN) that it took over
+proc pin_driver {name} {
+    set iterm [[block] findITerm $name]
+    if {$iterm eq "NULL"} { error "pin $name not found" }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [[$other getInst] getName] }
+    }
+    error "no driver on the net of $name"
+}
+
+proc buffer_drivers {names} {
+    set count 0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach name $names {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set driver NULL
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+                set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        if {$driver eq "NULL" || [llength [$net getBTerms]] || !$loads} {
+            puts "DRIVER BUFFER none on $name: no cell driver, a port or no load"
+            continue
+        }
+        set sta_net [get_nets -quiet $name]
+        if {![llength $sta_net]} {
+            puts "DRIVER BUFFER none on $name: the timer does not find the net"
+            continue
+        }
+        set index [incr ::driver_buffers]
+        incr count
+        lassign [[$driver getInst] getLocation] x y
+        # the resizer's own command, so that its parasitics stay consistent (an odb edit
+        # ahead of repair_timing stopped it with EST-0104)
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name driverbuf_${::session_tag}_$index -net_name driverbuf_${::session_tag}_${index}_net
+        puts "DRIVER BUFFER [pin_driver $load] after [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) on $name, $loads loads"
+    }
+    return $count
+}
+
 # CLOCK LEAVES
 # The clock tree stage hangs a leaf buffer at a branch point of its tree, and a leaf whose
 # registers lie on the far side of an SRAM from that point is routed around the macro: in the
@@ -58,6 +114,43 @@ puts "SETUP ROUND $procedures procedures read from the ECO's script"
 # again.
 set clock_leaf_slew 0.13
 set clock_leaf_move 20.0
+
+# each listed buffer to the centre of its loads' pins, if farther than min_move um
+proc move_clock_leaves {names min_move} {
+    set moved {}
+    foreach name $names {
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} { error "clock leaf buffer $name not found" }
+        set net [[$inst findITerm X] getNet]
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { error "no position for a load pin of $name" }
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+        set box [$inst getBBox]
+        set x [expr {$sum_x / $loads - [$box getDX] / 2}]
+        set y [expr {$sum_y / $loads - [$box getDY] / 2}]
+        lassign [$inst getLocation] old_x old_y
+        set distance [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+        if {$distance <= $min_move} {
+            puts [format "CLOCK LEAF %s not moved: %.1f um from the centre of its %d loads" $name $distance $loads]
+            continue
+        }
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+        puts [format "CLOCK LEAF %s moved %.1f um, from (%.1f, %.1f) to the centre of its %d loads (%.1f, %.1f) um" \
+            $name $distance [microns $old_x] [microns $old_y] $loads [microns $x] [microns $y]]
+        lappend moved $name
+    }
+    return $moved
+}
+
 extract 6_eco
 run_session 6_setup_clock_leaves [list eco_corners typical limit $clock_leaf_slew] {
     load_stage 6_eco $chip_sdc $eco_corners
@@ -88,73 +181,10 @@ run_session 6_setup_clock_leaves [list eco_corners typical limit $clock_leaf_sle
 set file [open $build/6_setup_clock_leaves.list]
 set clock_leaves [split [string trim [read $file]] \n]
 close $file
-run_session 6_setup_round [list eco_corners slow clock_leaves $clock_leaves min_move $clock_leaf_move] {
-    # each listed buffer to the centre of its loads' pins, if farther than min_move um
-    proc move_clock_leaves {names min_move} {
-        set moved {}
-        foreach name $names {
-            set inst [[block] findInst $name]
-            if {$inst eq "NULL"} { error "clock leaf buffer $name not found" }
-            set net [[$inst findITerm X] getNet]
-            set sum_x 0.0
-            set sum_y 0.0
-            set loads 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                lassign [$iterm getAvgXY] found x y
-                if {!$found} { error "no position for a load pin of $name" }
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr loads
-            }
-            set box [$inst getBBox]
-            set x [expr {$sum_x / $loads - [$box getDX] / 2}]
-            set y [expr {$sum_y / $loads - [$box getDY] / 2}]
-            lassign [$inst getLocation] old_x old_y
-            set distance [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
-            if {$distance <= $min_move} {
-                puts [format "CLOCK LEAF %s not moved: %.1f um from the centre of its %d loads" $name $distance $loads]
-                continue
-            }
-            $inst setLocation [expr {round($x)}] [expr {round($y)}]
-            $inst setPlacementStatus PLACED
-            puts [format "CLOCK LEAF %s moved %.1f um, from (%.1f, %.1f) to the centre of its %d loads (%.1f, %.1f) um" \
-                $name $distance [microns $old_x] [microns $old_y] $loads [microns $x] [microns $y]]
-            lappend moved $name
-        }
-        return $moved
-    }
-    proc buffer_drivers {names} {
-        set count 0
-        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-        foreach name $names {
-            set net [[block] findNet $name]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-            set driver NULL
-            set loads 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
-            }
-            if {$driver eq "NULL" || [llength [$net getBTerms]] || !$loads} {
-                puts "DRIVER BUFFER none on $name: no cell driver, a port or no load"
-                continue
-            }
-            set sta_net [get_nets -quiet $name]
-            if {![llength $sta_net]} {
-                puts "DRIVER BUFFER none on $name: the timer does not find the net"
-                continue
-            }
-            incr count
-            lassign [[$driver getInst] getLocation] x y
-            # the resizer's own command, so that its parasitics stay consistent (an odb edit
-            # ahead of repair_timing stopped it with EST-0104)
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name driverbuf_$count -net_name driverbuf_${count}_net
-            puts "DRIVER BUFFER driverbuf_$count after [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) on $name, $loads loads"
-        }
-        return $count
-    }
+
+# SETUP ROUND
+set body [session_procs {pin_driver buffer_drivers move_clock_leaves}]
+append body {
     load_stage 6_eco $chip_sdc $eco_corners
     set_propagated_clock [all_clocks]
     set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
@@ -174,16 +204,17 @@ run_session 6_setup_round [list eco_corners slow clock_leaves $clock_leaves min_
     eco_route $before
     save_stage 6_setup
 }
+run_session 6_setup_round [list eco_corners slow clock_leaves $clock_leaves min_move $clock_leaf_move \
+    session_tag s driver_buffers 0] $body
 
-# ANTENNA ROUNDS
+# ANTENNA AND ELECTRICAL ROUNDS
 # Antennas are repaired here, on the database that the ECO's rounds and the setup round leave,
 # since those rounds route again the nets that they change without a check: in
 # brno_rrx_signoff_6, 31 nets were over the ratio at sign-off, 17 of them nets of buffers that
 # the ECO had added after its own antenna repair. Each round checks the routed database and
 # puts one sg13g2_antennanp at each gate pin that check_antennas marks as over, at the pin's cell,
 # legalized with the other new cells by the ECO's routing procedure, which routes the changed
-# nets again. A round that places no diode ends the loop, and a round whose session stops is
-# dropped, so that the database of the round before stands.
+# nets again.
 #
 # repair_antennas is not used. On brno_rrx_signoff_6's ECO database it took the nets over from
 # 31 to 3, and on the database that it saved it stopped with a segmentation fault (in
@@ -196,81 +227,206 @@ run_session 6_setup_round [list eco_corners slow clock_leaves $clock_leaves min_
 # diode adds only a pin to that routing. Trunks had been left without diodes since the first
 # release build, where repair_antennas put diodes on three trunks and routed them again itself,
 # one came back with twice its capacitance and 0.6 ns more delay to its branch, and shift hold
-# fell to -0.544 ns on 229 endpoints. Without them, brno_rrx_signoff_7 ended with two trunks
-# over the ratio (clknet_3_1_0_core_clk_core_regs, 451.60 on Metal2, and
-# clknet_4_4_0_core_clk_core_regs, 254.02 on Metal3), since each round routes every trunk again.
-for {set round 1} {$round <= 3} {incr round} {
-    set stopped [catch {run_session 6_setup_antenna_$round [list eco_corners slow round $round] {
-        # The pins of a check_antennas report that break a rule, as {net pin} pairs. The report
-        # lists every gate pin of a net that it finds over, and marks the layers over the ratio
-        # (VIOLATED) under each pin that breaks it: in brno_rrx_signoff_7, 60 of the 184 pins
-        # listed for 55 nets.
-        proc violating_pins {text} {
-            set pins {}
-            set net ""
+# fell to -0.544 ns on 229 endpoints. Without them, brno_rrx_signoff_7 and the clean build of
+# commit 8234060 ended with the same two trunks over the ratio in every round
+# (clknet_3_1_0_core_clk_core_regs at u_core.context_store.lane\[0\].port.read_gate.gate/CLK and
+# clknet_4_4_0_core_clk_core_regs at clkbuf_slew_6/A).
+#
+# A net that gets a diode is routed again with the rest of the spine's wires in place, and the
+# router can take it far around: in the clean build of commit 8234060, _00061_ (from the
+# sg13g2_mux4_1 _09989_ to u_core.context_store.lane\[0\].port.ctx_rdata\[46\], 640 um apart) went
+# from 0.152 to 0.544 pF of wire with its diode, and a slew of 3.68 ns, and net5025 (from the
+# buffer fanout5027) reached nine loads with its diode against the SDC's fanout limit of 8. So each round also reads the
+# extraction of the database before it, gives each net over its slew or capacitance limit a
+# driver buffer (as the setup round does), and splits each net over its fanout limit after the
+# diodes are in: the loads farthest from the driver, each diode counted with the gate nearest
+# to it, move to an sg13g2_buf_4 at their centre until the driver is within the limit. The
+# rounds go on while one changes something, four at most, and a round whose session stops is
+# dropped, so that the database of the round before stands.
+
+# The pins of a check_antennas report that break a rule, as {net pin} pairs. The report lists
+# every gate pin of a net that it finds over, and marks the layers over the ratio (VIOLATED)
+# under each pin that breaks it: in brno_rrx_signoff_7, 60 of the 184 pins listed for 55 nets.
+proc violating_pins {text} {
+    set pins {}
+    set net ""
+    set pin ""
+    foreach line [split $text \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
             set pin ""
-            foreach line [split $text \n] {
-                if {[regexp {^Net: (\S+)} $line -> net]} {
-                    set pin ""
-                    continue
-                }
-                if {[regexp {^  Pin:\s+(\S+) \(} $line -> pin]} {
-                    if {$net eq ""} { error "pin $pin before any net in the antenna report" }
-                    continue
-                }
-                if {$pin ne "" && [string match *(VIOLATED)* $line]} {
-                    lappend pins [list $net $pin]
-                    set pin ""
+            continue
+        }
+        if {[regexp {^  Pin:\s+(\S+) \(} $line -> pin]} {
+            if {$net eq ""} { error "pin $pin before any net in the antenna report" }
+            continue
+        }
+        if {$pin ne "" && [string match *(VIOLATED)* $line]} {
+            lappend pins [list $net $pin]
+            set pin ""
+        }
+    }
+    return $pins
+}
+
+# one diode at each violating pin
+proc place_pin_diodes {report} {
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set placed 0
+    foreach pair [violating_pins $text] {
+        lassign $pair name pin
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} { error "net $name of $report not found" }
+        if {![regexp {^(\S+)/([^/]+)$} $pin -> inst_name pin_name]} { error "pin $pin of $report not read" }
+        set gate [[block] findInst $inst_name]
+        if {$gate eq "NULL"} { error "cell $inst_name of $report not found" }
+        set diode [odb::dbInst_create [block] $master ANTENNA_SETUP_${::round}_[incr placed]]
+        $diode setLocation {*}[$gate getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        puts "ANTENNA diode [$diode getName] at $pin on $name"
+    }
+    return $placed
+}
+
+# The nets over their fanout limit, as {net limit} pairs, the pads' pins aside
+proc fanout_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach {line pin limit fanout} [regexp -all -inline -line {^(\S+)\s+([0-9]+)\s+([0-9]+)\s+(?:-[0-9]+\s+)?\(VIOLATED\)} $text] {
+        if {[string match pad_* $pin]} continue
+        set pins [get_pins -quiet $pin]
+        if {![llength $pins]} { error "fanout report pin $pin not found" }
+        set net [get_nets -quiet -of_objects $pins]
+        if {![llength $net]} continue
+        dict set nets [get_full_name $net] $limit
+    }
+    if {[string match *VIOLATED* $text] && ![dict size $nets] && ![regexp -line {^pad_\S+\s+[0-9]+\s+[0-9]+} $text]} {
+        error "fanout report not read: $text"
+    }
+    return $nets
+}
+
+proc split_fanout_nets {nets} {
+    set count 0
+    dict for {name limit} $nets {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            puts "FANOUT SPLIT none on $name: not a signal net"
+            continue
+        }
+        set driver NULL
+        set gates {}
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                lappend diodes $iterm
+            } else {
+                lappend gates $iterm
+            }
+        }
+        set loads [expr {[llength $gates] + [llength $diodes]}]
+        if {$driver eq "NULL" || ![llength $gates]} {
+            puts "FANOUT SPLIT none on $name: no cell driver or no gate load"
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        # groups: each gate with the diodes nearest to it
+        set groups [dict create]
+        foreach gate $gates { dict set groups [$gate getId] [list $gate] }
+        foreach diode $diodes {
+            lassign [$diode getAvgXY] found x y
+            set best ""
+            set best_distance 0
+            foreach gate $gates {
+                lassign [$gate getAvgXY] found gx gy
+                set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $gate
+                    set best_distance $distance
                 }
             }
-            return $pins
+            dict lappend groups [$best getId] $diode
         }
-        # one diode at each violating pin
-        proc place_pin_diodes {report} {
-            set master [[ord::get_db] findMaster sg13g2_antennanp]
-            set file [open $report]
-            set text [read $file]
-            close $file
-            set placed 0
-            foreach pair [violating_pins $text] {
-                lassign $pair name pin
-                set net [[block] findNet $name]
-                if {$net eq "NULL"} { error "net $name of $report not found" }
-                if {![regexp {^(\S+)/([^/]+)$} $pin -> inst_name pin_name]} { error "pin $pin of $report not read" }
-                set gate [[block] findInst $inst_name]
-                if {$gate eq "NULL"} { error "cell $inst_name of $report not found" }
-                set diode [odb::dbInst_create [block] $master ANTENNA_SETUP_${::round}_[incr placed]]
-                $diode setLocation {*}[$gate getLocation]
-                $diode setPlacementStatus PLACED
-                [$diode findITerm A] connect $net
-                puts "ANTENNA diode [$diode getName] at $pin on $name"
-            }
-            return $placed
+        set order {}
+        dict for {id members} $groups {
+            lassign [[lindex $members 0] getAvgXY] found gx gy
+            lappend order [list [expr {abs($gx - $dx) + abs($gy - $dy)}] $members]
         }
+        # the farthest groups move until the driver keeps at most limit loads, the buffer one
+        set moved {}
+        set kept $loads
+        foreach entry [lsort -real -decreasing -index 0 $order] {
+            if {$kept + 1 <= $limit} break
+            foreach member [lindex $entry 1] { lappend moved $member }
+            set kept [expr {$loads - [llength $moved]}]
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach iterm $moved {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set x [microns [expr {$sum_x / [llength $moved]}]]
+        set y [microns [expr {$sum_y / [llength $moved]}]]
+        set index [incr ::fanout_buffers]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+            -buffer_name fanoutbuf_${::session_tag}_$index -net_name fanoutbuf_${::session_tag}_${index}_net
+        set first [lindex $moved 0]
+        puts [format "FANOUT SPLIT %s on %s: %d of its %d loads, at (%.1f, %.1f) um" \
+            [pin_driver [[$first getInst] getName]/[[$first getMTerm] getName]] $name [llength $moved] $loads $x $y]
+        incr count
+    }
+    return $count
+}
+
+set round_procs [session_procs {violating_pins place_pin_diodes pin_driver buffer_drivers fanout_nets split_fanout_nets}]
+for {set round 1} {$round <= 4} {incr round} {
+    extract 6_setup
+    set body $round_procs
+    append body {
         load_stage 6_setup $chip_sdc $eco_corners
         set_propagated_clock [all_clocks]
         set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
         estimate_parasitics -placement
+        read_parasitics 6_setup
         set over [check_antennas -report_file $build/reports/antenna_setup_round.rpt]
         puts "ANTENNA $over nets over the ratio before round $round"
+        set long_nets [over_limit_nets]
         global_route -start_incremental -allow_congestion
         set before [eco_snapshot]
         set added [place_pin_diodes $build/reports/antenna_setup_round.rpt]
         puts "ANTENNA $added diodes placed"
-        set file [open $build/6_setup_antenna.count w]
-        puts $file $added
+        set buffered [buffer_drivers $long_nets]
+        puts "DRIVER BUFFER $buffered buffers on [llength $long_nets] nets over their slew or capacitance limit on the extracted wires"
+        set split [split_fanout_nets [fanout_nets]]
+        puts "FANOUT SPLIT $split nets over their fanout limit split"
+        set changes [expr {$added + $buffered + $split}]
+        set file [open $build/6_setup_round.count w]
+        puts $file $changes
         close $file
         eco_route $before
-        if {$added > 0} { save_stage 6_setup }
-    }} message]
+        if {$changes > 0} { save_stage 6_setup }
+    }
+    set stopped [catch {run_session 6_setup_antenna_$round [list eco_corners slow round $round session_tag a$round \
+        driver_buffers 0 fanout_buffers 0] $body} message]
     if {$stopped} {
         puts "ANTENNA round $round dropped, its session stopped: $message"
         break
     }
-    set file [open $build/6_setup_antenna.count]
-    set added [string trim [read $file]]
+    set file [open $build/6_setup_round.count]
+    set changes [string trim [read $file]]
     close $file
-    if {$added == 0} break
+    if {$changes == 0} break
 }
 
 # AFTER
