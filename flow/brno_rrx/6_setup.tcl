@@ -236,13 +236,17 @@ run_session 6_setup_round [list eco_corners slow clock_leaves $clock_leaves min_
 # router can take it far around: in the clean build of commit 8234060, _00061_ (from the
 # sg13g2_mux4_1 _09989_ to u_core.context_store.lane\[0\].port.ctx_rdata\[46\], 640 um apart) went
 # from 0.152 to 0.544 pF of wire with its diode, and a slew of 3.68 ns, and net5025 (from the
-# buffer fanout5027) reached nine loads with its diode against the SDC's fanout limit of 8. So each round also reads the
+# buffer fanout5027) reached nine loads with its diode, over the SDC's fanout limit of 8 as the
+# flow's timer counts it (sign-off counts no diode as fanout). The same routing moved setup:
+# lane 1's frame unit path from shift[6] to pol_flip, repaired past the setup round's margin,
+# ended the stage at -0.032 ns on the flow's extraction. So each round also reads the
 # extraction of the database before it, gives each net over its slew or capacitance limit a
-# driver buffer (as the setup round does), and splits each net over its fanout limit after the
-# diodes are in: the loads farthest from the driver, each diode counted with the gate nearest
-# to it, move to an sg13g2_buf_4 at their centre until the driver is within the limit. The
-# rounds go on while one changes something, four at most, and a round whose session stops is
-# dropped, so that the database of the round before stands.
+# driver buffer (as the setup round does), splits each net with more gates than its fanout
+# limit (the loads farthest from the driver, each diode counted with the gate nearest to it,
+# move to an sg13g2_buf_4 at their centre until the driver is within the limit), repairs setup
+# at slow to the ECO's margin, and then places the diodes. The rounds go on while one
+# changes a cell or a net's pins, four at most, and a round whose session stops is dropped,
+# so that the database of the round before stands.
 
 # The pins of a check_antennas report that break a rule, as {net pin} pairs. The report lists
 # every gate pin of a net that it finds over, and marks the layers over the ratio (VIOLATED)
@@ -277,18 +281,47 @@ proc place_pin_diodes {report} {
     set placed 0
     foreach pair [violating_pins $text] {
         lassign $pair name pin
-        set net [[block] findNet $name]
-        if {$net eq "NULL"} { error "net $name of $report not found" }
         if {![regexp {^(\S+)/([^/]+)$} $pin -> inst_name pin_name]} { error "pin $pin of $report not read" }
         set gate [[block] findInst $inst_name]
         if {$gate eq "NULL"} { error "cell $inst_name of $report not found" }
+        # The reported net while it still reaches the gate (a pin swap of this round's repair
+        # may have moved it to another pin of the cell), else the pin's net now (a buffer of
+        # this round may have taken the pin from the reported net)
+        set net [[block] findNet $name]
+        set reaches 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $gate} { set reaches 1 }
+            }
+        }
+        if {!$reaches} {
+            set iterm [$gate findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "pin $pin of $report not connected" }
+            set net [$iterm getNet]
+            puts "ANTENNA $pin is on [$net getName] now, not on $name"
+        }
         set diode [odb::dbInst_create [block] $master ANTENNA_SETUP_${::round}_[incr placed]]
         $diode setLocation {*}[$gate getLocation]
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect $net
-        puts "ANTENNA diode [$diode getName] at $pin on $name"
+        puts "ANTENNA diode [$diode getName] at $pin on [$net getName]"
     }
     return $placed
+}
+
+# The number of cells that are new or resized and of nets whose pins changed since an
+# eco_snapshot, as the ECO's routing procedure finds them
+proc snapshot_changes {before} {
+    lassign $before masters pins
+    lassign [eco_snapshot] now_masters now_pins
+    set count 0
+    dict for {name master} $now_masters {
+        if {![dict exists $masters $name] || [dict get $masters $name] ne $master} { incr count }
+    }
+    dict for {name names} $now_pins {
+        if {![dict exists $pins $name] || [dict get $pins $name] ne $names} { incr count }
+    }
+    return $count
 }
 
 # The nets over their fanout limit, as {net limit} pairs, the pads' pins aside
@@ -334,6 +367,10 @@ proc split_fanout_nets {nets} {
         set loads [expr {[llength $gates] + [llength $diodes]}]
         if {$driver eq "NULL" || ![llength $gates]} {
             puts "FANOUT SPLIT none on $name: no cell driver or no gate load"
+            continue
+        }
+        if {[llength $gates] <= $limit} {
+            puts "FANOUT SPLIT none on $name: [llength $gates] gates and [llength $diodes] diodes, within the limit without its diodes"
             continue
         }
         lassign [$driver getAvgXY] found dx dy
@@ -389,7 +426,8 @@ proc split_fanout_nets {nets} {
     return $count
 }
 
-set round_procs [session_procs {violating_pins place_pin_diodes pin_driver buffer_drivers fanout_nets split_fanout_nets}]
+set round_procs [session_procs {violating_pins place_pin_diodes pin_driver buffer_drivers snapshot_changes fanout_nets
+    split_fanout_nets}]
 for {set round 1} {$round <= 4} {incr round} {
     extract 6_setup
     set body $round_procs
@@ -404,13 +442,16 @@ for {set round 1} {$round <= 4} {incr round} {
         set long_nets [over_limit_nets]
         global_route -start_incremental -allow_congestion
         set before [eco_snapshot]
-        set added [place_pin_diodes $build/reports/antenna_setup_round.rpt]
-        puts "ANTENNA $added diodes placed"
+        # the resizer's changes first: an odb edit ahead of repair_timing stops it (EST-0104)
         set buffered [buffer_drivers $long_nets]
         puts "DRIVER BUFFER $buffered buffers on [llength $long_nets] nets over their slew or capacitance limit on the extracted wires"
         set split [split_fanout_nets [fanout_nets]]
         puts "FANOUT SPLIT $split nets over their fanout limit split"
-        set changes [expr {$added + $buffered + $split}]
+        repair_setup_steiner
+        set added [place_pin_diodes $build/reports/antenna_setup_round.rpt]
+        puts "ANTENNA $added diodes placed"
+        set changes [snapshot_changes $before]
+        puts "ROUND $round: $added diodes, $buffered driver buffers, $split fanout buffers, $changes cells and nets changed in all"
         set file [open $build/6_setup_round.count w]
         puts $file $changes
         close $file
