@@ -8,20 +8,29 @@ odb = "build/brno_rrx/7_finish.odb"
 gds = "build/brno_rrx/brno_rrx.gds"
 
 # The pad cells' timing comes from the I/O library of each corner.
+# The cells' timing comes from the installed kit's Liberty, revision 0.1.4, as in the flow, the
+# lane's views and the flat timing check. Sign-off's own default for this kit is the flow
+# scripts' platform copy, revision 0.1.3, whose input pins carry one capacitance where 0.1.4
+# gives a range: on it the chip's worst func setup path at slow read 0.266 ns more slack than
+# the flat check (brno_rrx_signoff_7), and the lane's 0.145 ns more (+0.153 against +0.008 ns
+# on the lane of the clean build of commit 8234060).
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
