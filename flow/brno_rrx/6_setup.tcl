@@ -64,8 +64,14 @@ proc buffer_drivers {names} {
     set count 0
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach name $names {
+        # the timer names a net without the escapes of the database's names
         set net [[block] findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {$net eq "NULL"} { set net [[block] findNet [string map {[ \\[ ] \\]} $name]] }
+        if {$net eq "NULL"} { error "net $name not found in the database" }
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            puts "DRIVER BUFFER none on $name: not a signal net"
+            continue
+        }
         set driver NULL
         set loads 0
         foreach iterm [$net getITerms] {
@@ -80,8 +86,8 @@ proc buffer_drivers {names} {
             puts "DRIVER BUFFER none on $name: no cell driver, a port or no load"
             continue
         }
-        set sta_net [get_nets -quiet $name]
-        if {![llength $sta_net]} {
+        set sta_net [sta::find_net $name]
+        if {$sta_net eq "" || $sta_net eq "NULL"} {
             puts "DRIVER BUFFER none on $name: the timer does not find the net"
             continue
         }
@@ -428,47 +434,79 @@ proc split_fanout_nets {nets} {
 
 set round_procs [session_procs {violating_pins place_pin_diodes pin_driver buffer_drivers snapshot_changes fanout_nets
     split_fanout_nets}]
-for {set round 1} {$round <= 4} {incr round} {
+# The rounds from first to last, while one changes something
+proc run_rounds {first last} {
+    for {set round $first} {$round <= $last} {incr round} {
+        extract 6_setup
+        set body $::round_procs
+        append body {
+            load_stage 6_setup $chip_sdc $eco_corners
+            set_propagated_clock [all_clocks]
+            set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
+            estimate_parasitics -placement
+            read_parasitics 6_setup
+            set over [check_antennas -report_file $build/reports/antenna_setup_round.rpt]
+            puts "ANTENNA $over nets over the ratio before round $round"
+            set long_nets [over_limit_nets]
+            global_route -start_incremental -allow_congestion
+            set before [eco_snapshot]
+            # the resizer's changes first: an odb edit ahead of repair_timing stops it (EST-0104)
+            set buffered [buffer_drivers $long_nets]
+            puts "DRIVER BUFFER $buffered buffers on [llength $long_nets] nets over their slew or capacitance limit on the extracted wires"
+            set split [split_fanout_nets [fanout_nets]]
+            puts "FANOUT SPLIT $split nets over their fanout limit split"
+            repair_setup_steiner
+            set added [place_pin_diodes $build/reports/antenna_setup_round.rpt]
+            puts "ANTENNA $added diodes placed"
+            set changes [snapshot_changes $before]
+            puts "ROUND $round: $added diodes, $buffered driver buffers, $split fanout buffers, $changes cells and nets changed in all"
+            set file [open $build/6_setup_round.count w]
+            puts $file $changes
+            close $file
+            eco_route $before
+            if {$changes > 0} { save_stage 6_setup }
+        }
+        set stopped [catch {run_session 6_setup_antenna_$round [list eco_corners slow round $round session_tag a$round \
+            driver_buffers 0 fanout_buffers 0] $body} message]
+        if {$stopped} {
+            puts "ANTENNA round $round dropped, its session stopped: $message"
+            return
+        }
+        set file [open $::build/6_setup_round.count]
+        set changes [string trim [read $file]]
+        close $file
+        if {$changes == 0} break
+    }
+}
+
+run_rounds 1 4
+
+# HOLD ROUNDS
+# The rounds above repair setup only, and their routing moves the clock trunks: in the build of
+# commit 97cc114, after the trunks got their diodes, lane 2's context port write gate clocked
+# 0.1 ns later at fast and a scan path into it (lane 0's request_data[15] to lane 2's
+# request_data[25] at SCD) missed hold by 0.025 ns in both modes. Hold is repaired at fast as
+# the ECO repairs it, shift first and then func with the ECO's mend of the endpoints that the
+# repair leaves short, and the rounds above run again on what these change.
+foreach {mode sdc} [list shift constraints/brno_rrx_shift.sdc func $chip_sdc] {
     extract 6_setup
-    set body $round_procs
-    append body {
-        load_stage 6_setup $chip_sdc $eco_corners
+    set stopped [catch {run_session 6_setup_hold_$mode [list eco_corners fast sdc $sdc mode $mode] {
+        load_stage 6_setup $sdc $eco_corners
         set_propagated_clock [all_clocks]
         set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
-        estimate_parasitics -placement
         read_parasitics 6_setup
-        set over [check_antennas -report_file $build/reports/antenna_setup_round.rpt]
-        puts "ANTENNA $over nets over the ratio before round $round"
-        set long_nets [over_limit_nets]
+        report_eco 6_setup_hold_${mode}_start
         global_route -start_incremental -allow_congestion
         set before [eco_snapshot]
-        # the resizer's changes first: an odb edit ahead of repair_timing stops it (EST-0104)
-        set buffered [buffer_drivers $long_nets]
-        puts "DRIVER BUFFER $buffered buffers on [llength $long_nets] nets over their slew or capacitance limit on the extracted wires"
-        set split [split_fanout_nets [fanout_nets]]
-        puts "FANOUT SPLIT $split nets over their fanout limit split"
-        repair_setup_steiner
-        set added [place_pin_diodes $build/reports/antenna_setup_round.rpt]
-        puts "ANTENNA $added diodes placed"
-        set changes [snapshot_changes $before]
-        puts "ROUND $round: $added diodes, $buffered driver buffers, $split fanout buffers, $changes cells and nets changed in all"
-        set file [open $build/6_setup_round.count w]
-        puts $file $changes
-        close $file
-        eco_route $before
-        if {$changes > 0} { save_stage 6_setup }
-    }
-    set stopped [catch {run_session 6_setup_antenna_$round [list eco_corners slow round $round session_tag a$round \
-        driver_buffers 0 fanout_buffers 0] $body} message]
-    if {$stopped} {
-        puts "ANTENNA round $round dropped, its session stopped: $message"
-        break
-    }
-    set file [open $build/6_setup_round.count]
-    set changes [string trim [read $file]]
-    close $file
-    if {$changes == 0} break
+        repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+        if {$mode eq "func"} {
+            puts "HOLD MEND [mend_hold $eco_hold_margin] delay cells where hold repair left endpoints short"
+        }
+        if {[eco_route $before] > 0} { save_stage 6_setup }
+    }} message]
+    if {$stopped} { puts "HOLD round $mode dropped, its session stopped: $message" }
 }
+run_rounds 5 6
 
 # AFTER
 report_after 6_setup
