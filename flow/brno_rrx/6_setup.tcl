@@ -485,17 +485,25 @@ run_rounds 1 4
 # The rounds above repair setup only, and their routing moves the clock trunks: in the build of
 # commit 97cc114, after the trunks got their diodes, lane 2's context port write gate clocked
 # 0.1 ns later at fast and a scan path into it (lane 0's request_data[15] to lane 2's
-# request_data[25] at SCD) missed hold by 0.025 ns in both modes. Hold is repaired at fast as
-# the ECO repairs it, shift first and then func with the ECO's mend of the endpoints that the
-# repair leaves short, and the rounds above run again on what these change.
-foreach {mode sdc} [list shift constraints/brno_rrx_shift.sdc func $chip_sdc] {
+# request_data[25] at SCD) missed hold by 0.025 ns in both modes, and at typical lane 2's
+# ctx_wdata[55] into its port's request_data[55] missed by 0.003 ns. Hold is repaired as the
+# ECO repairs it: shift at fast, func at fast with the ECO's mend of the endpoints that the
+# repair leaves short, then func at typical on the nominal extraction (sign-off's typical
+# corner); a func repair covers shift's functional paths too. The rounds above then run again
+# on what these change.
+foreach {mode sdc corner} [list shift constraints/brno_rrx_shift.sdc fast func $chip_sdc fast \
+        func $chip_sdc typical] {
     extract 6_setup
-    set stopped [catch {run_session 6_setup_hold_$mode [list eco_corners fast sdc $sdc mode $mode] {
+    set stopped [catch {run_session 6_setup_hold_${mode}_$corner [list eco_corners $corner sdc $sdc mode $mode] {
         load_stage 6_setup $sdc $eco_corners
         set_propagated_clock [all_clocks]
         set_routing_layers -signal $global_route_layers -clock Metal2-Metal5
-        read_parasitics 6_setup
-        report_eco 6_setup_hold_${mode}_start
+        if {$eco_corners eq "typical"} {
+            read_spef -corner typical $build/6_setup.spef
+        } else {
+            read_parasitics 6_setup
+        }
+        report_eco 6_setup_hold_${mode}_${eco_corners}_start
         global_route -start_incremental -allow_congestion
         set before [eco_snapshot]
         repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
@@ -504,7 +512,7 @@ foreach {mode sdc} [list shift constraints/brno_rrx_shift.sdc func $chip_sdc] {
         }
         if {[eco_route $before] > 0} { save_stage 6_setup }
     }} message]
-    if {$stopped} { puts "HOLD round $mode dropped, its session stopped: $message" }
+    if {$stopped} { puts "HOLD round $mode $corner dropped, its session stopped: $message" }
 }
 run_rounds 5 6
 
