@@ -1,19 +1,19 @@
 name,figure,value
 brno_rrx,bench_lane_kbps,2048
 brno_rrx,bench_swap_cycles,72
-brno_rrx,cell_area_um2,359213
+brno_rrx,cell_area_um2,358603
 brno_rrx,core_area_um2,3.37993e+06
 brno_rrx,die_area_um2,6.45668e+06
-brno_rrx,excepted_endpoints,5694
+brno_rrx,excepted_endpoints,5686
 brno_rrx,exceptions,14
-brno_rrx,hold_slack_ns,0.067923
+brno_rrx,hold_slack_ns,0.067913
 brno_rrx,max_delays_ns,33.51
 brno_rrx,period_ns,8.51
-brno_rrx,power_mw,56.2821
-brno_rrx,setup_slack_ns,0.135929
+brno_rrx,power_mw,56.2852
+brno_rrx,setup_slack_ns,0.226422
 brno_rrx,synth_cells,10090
-brno_rrx,timed_endpoints,18434
-brno_rrx,wire_length_um,2.06383e+06
+brno_rrx,timed_endpoints,18430
+brno_rrx,wire_length_um,2.0649e+06
 rrx_lane,bench_lane_kbps,2048
 rrx_lane,bench_swap_cycles,72
 rrx_lane,cell_area_um2,230933

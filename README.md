@@ -4,49 +4,49 @@ Brno-RRX is the baseband chip of an orbiter's UHF relay transceiver, in IHP SG13
 
 ![brno_rrx routed](doc/pictures/brno_rrx_routed.png)
 
-The chip of run brno_rrx_signoff_7 (commit 1e7a051), drawn from its GDS (`make chip-layout-picture`): the pad ring with its bond pads and the seal ring, the three lanes (lanes 0 and 1 in the north row, lane 2 in the middle row), the four context banks in the east column, each with a channel of its own below it, and the three frame buffers along the south (yellow), with the fill over the core. The placed floorplan is drawn in doc/pictures/brno_rrx_placed.png, and the routed lane in doc/pictures/rrx_lane_routed.png.
+The chip of release 1.2 (commit 8234060), drawn from its GDS (`make chip-layout-picture`): the pad ring with its bond pads and the seal ring, the three lanes (lanes 0 and 1 in the north row, lane 2 in the middle row), the four context banks in the east column, each with a channel of its own below it, and the three frame buffers along the south (yellow), with the fill over the core. The placed floorplan is drawn in doc/pictures/brno_rrx_placed.png, and the routed lane in doc/pictures/rrx_lane_routed.png.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit c44bc68. Its figures come from `make signoff THREADS=11` in a fresh clone of that commit with an empty build folder, which built every stage of both levels and ran both sign-offs and the own checks in 2 hours 58 minutes (runs/release_1_1.rst). Release 1.0 (commit ec52b28, runs/release_1_0.rst) had been built on a copied build folder; release 1.1 replaces it.
+Release 1.2 is commit 8234060. Its figures come from `make signoff THREADS=11` in a fresh clone of that commit with an empty build folder and an empty HOME, which built every stage of both levels and ran both sign-offs and the own checks in 2 hours 32 minutes with no stop (runs/release_1_2.rst). It replaces release 1.1 (commit c44bc68, runs/release_1_1.rst).
 
 - **rrx_lane: signed off**, SIGNOFF PASS (27 checks).
-- **brno_rrx: not signed off.** The verdict is SIGNOFF OPEN: 25 checks pass, and routing (only the `tool:` row top_layer), antenna, slack and electrical are open, each under its pending row. Routing, DRC, LVS and clocks are clean. Two own checks fail: flat timing and the chip-wide clock check; the other five pass.
+- **brno_rrx: not signed off.** The verdict is SIGNOFF OPEN: 25 checks pass, slack among them (setup +0.226 ns, hold +0.068 ns), and routing (only the `tool:` row top_layer), antenna (2 clock trunks), electrical (one net that the antenna rounds routed again, 547 fF) and clocks (152.87 ps of clock slew at typical on one leaf) are open, each under its pending row. DRC and LVS are clean. One own check fails, flat timing (-0.032 ns); the other six pass.
 
-Since the release: the status registers' clock branches, the lane clock tolerance and a setup stage after the ECO (brno_rrx_signoff_6, commit 1ac5ebc); then lane timing views at each corner's parasitics, the slow one characterised at a 0.6 ns input slew that its pins carry as max_transition (runs/rrx_lane_views_1.rst), antenna repair moved from the ECO to rounds after the setup stage that place diodes themselves, and a buffer at the driver of each net still over a limit after the ECO (runs/brno_rrx_antenna_1.rst, commits f43a0b6 to 1e7a051).
+Release 1.2's sign-off read the cell Liberty that sign-off takes for this kit by default, the flow scripts' platform copy (revision 0.1.3). The flow, the lane's views and the flat timing check read the installed kit's (revision 0.1.4), whose input pin capacitances are higher, and that difference is the whole of the flat check's miss against sign-off's +0.226 ns. Sign-off now reads the kit's revision at both levels (commit 8aa46f5); the lane still passes on it (setup +0.008 ns, hold +0.005 ns, brno_rrx_signoff_8).
 
-The latest build, brno_rrx_signoff_7 (commit 1e7a051), started from an empty build folder and was resumed twice at later commits after a stage stopped, so it is not called a release (runs/brno_rrx_signoff_7.rst). The lane is SIGNOFF PASS. The chip's verdict is SIGNOFF FAIL: 25 checks pass, slack among them (setup +0.136 ns, hold +0.068 ns); antennas are down to 2 clock trunks (31 in brno_rrx_signoff_6); electrical fails on 11 slew pins caused by surplus antenna diodes (a fault of the antenna rounds, corrected afterwards and not yet built) and 2 capacitance pins; clocks fails on clock slew at typical (152.87 ps against 150 ps at 4 pins). Both new misses are now pending rows. Flat timing fails at -0.130 ns on a chip path that sign-off reads at +0.136 ns; lane 0's reset, the miss of brno_rrx_signoff_6, is met.
+Since the release the setup stage moves a clock leaf buffer to the centre of its registers when the tree stage left it across an SRAM from them, gives clock trunks their antenna diodes, repairs slew, capacitance and setup in every antenna round, and repairs hold after the rounds (commits 0a84c71 to 3012805). brno_rrx_signoff_8 (commit 97cc114, before the hold rounds, runs/brno_rrx_signoff_8.rst) ended its setup stage with no antenna over the ratio and the clock slew within its limit, and sign-off's setup at +0.260 ns on the kit's Liberty; hold missed by 0.025 ns at fast and two nets stayed over their capacitance limit, which the next commits address. That sign-off was stopped in DRC, so it has no verdict.
 
 ## Targets and results
 
-Figures come from release 1.1 (commit c44bc68, runs/release_1_1.rst) unless the row names another run; brno_rrx_signoff_6 is the build of commit 1ac5ebc (runs/brno_rrx_signoff_6.rst), and brno_rrx_signoff_7 the build of commit 1e7a051 (runs/brno_rrx_signoff_7.rst).
+Figures come from release 1.2 (commit 8234060, runs/release_1_2.rst) unless the row names another run; brno_rrx_signoff_8 is the setup stage of commit 97cc114 on release 1.2's ECO database, signed off in part with the kit's Liberty (runs/brno_rrx_signoff_8.rst). Release 1.2's sign-off read the flow scripts' copy of the cell Liberty (revision 0.1.3); brno_rrx_signoff_8's and the flat check read the kit's (0.1.4).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner, lane | 8.51 ns | +0.153 ns in sign-off, routed and extracted | release_1_1 (lane) |
-| hold, lane, every corner | 0 ns or more | +0.023 ns (fast corner) in sign-off | release_1_1 (lane) |
-| setup and hold, chip level | as for the lane | met in sign-off in both modes at every corner: setup +0.136 ns (func, slow), recovery +0.145 ns, output setup +0.402 ns, hold +0.068 ns (fast). brno_rrx_signoff_6: setup +0.256 ns, hold +0.070 ns. Release 1.1: recovery -0.212 ns, hold -0.078 ns | brno_rrx_signoff_7 |
-| swap, last freeze to last restore | at most 117 cycles | 72 cycles (`bench_swap_cycles`) | release_1_1 (bench) |
-| decoded rate of the slowest lane | at least 2,048 kb/s | 2,048 kb/s (`bench_lane_kbps`) | release_1_1 (bench) |
+| setup, slow corner, lane | 8.51 ns | +0.153 ns in sign-off on revision 0.1.3 of the cell Liberty; +0.008 ns on the kit's 0.1.4 | release_1_2 (lane); brno_rrx_signoff_8 (lane) |
+| hold, lane, every corner | 0 ns or more | +0.023 ns (fast corner) in sign-off on 0.1.3; +0.005 ns on 0.1.4 | release_1_2 (lane); brno_rrx_signoff_8 (lane) |
+| setup and hold, chip level | as for the lane | release 1.2 on 0.1.3: met in both modes at every corner, setup +0.226 ns (func, slow), recovery +0.232 ns, output setup +0.407 ns, hold +0.068 ns (fast); its flat check on 0.1.4 reads -0.032 ns on the same path. brno_rrx_signoff_8 on 0.1.4: setup +0.260 ns, output setup +0.403 ns, recovery +0.594 ns; **hold -0.025 ns at fast** (a scan path, 21 endpoints) **and -0.003 ns at typical** | release_1_2, brno_rrx_signoff_8 |
+| swap, last freeze to last restore | at most 117 cycles | 72 cycles (`bench_swap_cycles`) | release_1_2 (bench) |
+| decoded rate of the slowest lane | at least 2,048 kb/s | 2,048 kb/s (`bench_lane_kbps`) | release_1_2 (bench) |
 | context read from the farthest bank | 6 cycles, no multicycle exception | 6 edges for all 96 reads; the slowest stage (SRAM access) has 2.239 ns of slack at slow | own checks `context-read`, `context-read-timing` (release_1_1) |
-| starting utilization, chip-wide | 52% | 52.29% on the floorplan databases (core 1,839.84 x 1,837.08 um, die 2,541 um) | own check `chip-utilization` (release_1_1) |
-| die area | at most 6,456,681 um2 | 6,456,681 um2 | release_1_1 (goals) |
-| cells, chip-wide, buffers and ties apart | about 31,000 | 35,663 at three lanes; 35,755 cells of both levels in release 1.1's sign-off | first_synthesis, release_1_1 |
+| starting utilization, chip-wide | 52% | 52.29% on the floorplan databases (core 1,839.84 x 1,837.08 um, die 2,541 um) | own check `chip-utilization` (release_1_2) |
+| die area | at most 6,456,681 um2 | 6,456,681 um2 | release_1_2 (goals) |
+| cells, chip-wide, buffers and ties apart | about 31,000 | 35,663 at three lanes; 35,755 cells of both levels in release 1.2's sign-off | first_synthesis, release_1_2 |
 | static IR drop, lane | 1.5% (its share of 3%) | 0.081% | release_1_1 (lane) |
-| static IR drop, chip level | 1.5% | 0.210% | release_1_1 |
-| power, chip with its lanes | - | 56.27 mW (56.31 mW in release 1.1, with macros 28.42, that is the SRAMs and the lanes as their views give them; pads 9.58; clock 6.68) | brno_rrx_signoff_6 |
+| static IR drop, chip level | 1.5% | 0.210% | release_1_2 |
+| power, chip with its lanes | - | 56.29 mW (macros 28.42, that is the SRAMs and the lanes as their views give them; pads 9.58; clock 6.72) | release_1_2 |
 | signal layers Metal1 to Metal5 | no signal above Metal5 | every routed net on Metal1 to Metal5 (16,433 nets); the 34 signal ports on their bond pads (TopMetal2) | own check `top-layer` (release_1_1) |
-| routing, DRC and LVS | clean | lane and chip clean (no router marker, open or short; DRC and LVS pass) | release_1_1 |
-| antennas | none over the ratio | lane none; **chip 2 nets**, both clock trunks with the tree's rule (31 in brno_rrx_signoff_6, 23 in release 1.1) | brno_rrx_signoff_7 |
-| electrical | within Liberty and sign-off limits | lane within; **chip 11 slew pins (2.626 ns against 2.507 ns, surplus antenna diodes) and 2 capacitance pins (407.2 and 302.1 fF against 300) over at slow** (0 in brno_rrx_signoff_6; release 1.1 had 91 and 16) | brno_rrx_signoff_7 |
-| chip clock port skew | at most 0.5 ns | met: every port register within the limit; the five `status` registers, clocked ahead for their pin budget, are listed as clocked apart (`[[timing.offset]]`) | release_1_1 |
-| mutants caught, chip level | 85% of 30; 70% of 20 in control | 93.3%; 95.0% in control | release_1_1 |
+| routing, DRC and LVS | clean | lane and chip clean (no router marker, open or short; DRC and LVS pass) | release_1_2 |
+| antennas | none over the ratio | lane none; **chip 2 nets in release 1.2**, both clock trunks that the rounds gave no diode; none in brno_rrx_signoff_8, whose rounds give trunks their diodes | release_1_2, brno_rrx_signoff_8 |
+| electrical | within Liberty and sign-off limits | lane within; **chip: release 1.2 one net over (``_00061_``, 547.2 fF against 300 fF, 3.673 ns of slew), routed far around with its antenna diode; brno_rrx_signoff_8 two nets (433.1 and 305.7 fF) that its driver buffers skipped** | release_1_2, brno_rrx_signoff_8 |
+| chip clock port skew | at most 0.5 ns | met: every port register within the limit; the five `status` registers, clocked ahead for their pin budget, are listed as clocked apart (`[[timing.offset]]`) | release_1_2 |
+| mutants caught, chip level | 85% of 30; 70% of 20 in control | 93.3%; 95.0% in control | release_1_2 |
 | mutants caught, lane | as above | 28 of 30; 19 of 20 | release_1_1 (lane) |
-| coverage | 90% of lines and of branches | chip 99.2% and 98.3%; lane 100% and 98.5% | release_1_1 |
-| no unknown control output after reset | none | none, chip and lane (Icarus, four-state) | own check `reset-xcheck` (release_1_1) |
-| scan shift through every chain | intact | lane 969 and 969 flops; chip chains of 4,374 and 4,373 flops (5 and 10 on the falling edge), 256 bits intact through each, on the finished netlists | own check `scan-shift-final` (release_1_1) |
-| chip-wide clock insertion, lanes against chip registers | each lane's mean within 0.25 ns of the chip's | met: lanes -0.167 to -0.178 ns at slow and -0.004 to +0.006 ns at fast (release 1.1: lane 2 +0.295 and +0.317 ns) | own check `clock-tree` (brno_rrx_signoff_7) |
-| flat timing across both levels | met | **missed:** func setup -0.130 ns at slow (`u_core.lanes[1].frame_unit.shift[6]` to `pol_flip`, two chip registers, which sign-off reads at +0.136 ns); lane 0's reset, -0.115 ns in brno_rrx_signoff_6, is met; hold met at every corner (+0.005 ns at fast) | own check `flat-timing` (brno_rrx_signoff_7) |
+| coverage | 90% of lines and of branches | chip 99.2% and 98.3%; lane 100% and 98.5% | release_1_2 |
+| no unknown control output after reset | none | none, chip and lane (Icarus, four-state) | own check `reset-xcheck` (release_1_2) |
+| scan shift through every chain | intact | lane 969 and 969 flops; chip chains of 4,374 and 4,373 flops (5 and 10 on the falling edge), 256 bits intact through each, on the finished netlists | own check `scan-shift-final` (release_1_2) |
+| chip-wide clock insertion, lanes against chip registers | each lane's mean within 0.25 ns of the chip's | met: lanes -0.170 to -0.181 ns at slow and within 0.005 ns at fast | own check `clock-tree` (release_1_2) |
+| flat timing across both levels | met | **missed:** func setup -0.032 ns at slow (`u_core.lanes[1].frame_unit.shift[6]` to `pol_flip`, two chip registers, which release 1.2's sign-off read at +0.226 ns on revision 0.1.3 of the cell Liberty); hold met at every corner (+0.005 ns at fast) | own check `flat-timing` (release_1_2) |
 | pad ring against the pad table | proved | 102 connectivity properties proved | brno_rrx_pads_proof |
 | swap protocol | no error or deadlock | 859,616 and 447,458 states, no error | `make model` |
 
@@ -56,23 +56,23 @@ Closed:
 - The specification (doc/plan.rst with its unit sections), the interface (doc/interface.rst, with each port's timing reference and the run that covers each reset), the review table (doc/design_review.rst) and the integration notes (doc/integration.rst, with the hand-off views).
 - Bit-accurate models of the lane front end, the decoder, the frame unit and the output port, the lander model, and the two Murphi models of the swap.
 - Full-size RTL of both levels, passing the chip testbench's runs under sign-off, with mutants and coverage over their bars. The RTL was frozen at commit df4a311 (doc/plan.rst, RTL freeze); after freeze it gained the scan links between the lanes, with its reason in commit 27f229a.
-- The lane: routed to GDS with its own fill and its views, and signed off (SIGNOFF PASS in release_1_1).
-- The chip through every stage to GDS from make, from an empty build folder: one context bank a channel, global route without overflow, a detailed router that ends on its own with 0 violations (64 minutes on 12 threads in release_1_1), an ECO stage on the routed database whose every round routes to 0 violations, fill of every layer. In release 1.1 the chip's routing, DRC, LVS, clocks, parasitics, equivalence, rtl, crossings, sdc, constraints, exceptions, grid, power, IR drop, gatesim, bench, mutants and coverage checks pass, and the die-area goal holds.
+- The lane: routed to GDS with its own fill and its views, and signed off (SIGNOFF PASS in release_1_2, and again with the kit's cell Liberty in brno_rrx_signoff_8).
+- The chip through every stage to GDS from make, from an empty build folder: one context bank a channel, global route without overflow, a detailed router that ends on its own with 0 violations (58 minutes on 12 threads in release_1_2), an ECO stage on the routed database whose every round routes to 0 violations, fill of every layer. In release 1.2 the chip's routing, DRC, LVS, slack, parasitics, equivalence, rtl, crossings, sdc, constraints, exceptions, grid, power, IR drop, gatesim, bench, mutants and coverage checks pass, and the die-area goal holds.
 - Port skew: the five `status` registers are clocked ahead of the mean for their budget at the `core_clk` pin and are listed as registers clocked apart for pin timing; every other port register is within 0.5 ns.
-- Chip timing and clock insertion in brno_rrx_signoff_7 (commit 1e7a051, not a release): sign-off's slack check passes at every mode and corner, and the own clock-tree check passes (lanes -0.17 to -0.18 ns at slow and within 0.01 ns at fast against the chip registers' mean). Electrical passed in brno_rrx_signoff_6 and fails in brno_rrx_signoff_7 (below).
+- Chip timing and clock insertion in release 1.2: sign-off's slack check passes at every mode and corner on its default cell Liberty (revision 0.1.3), and the own clock-tree check passes (lanes -0.17 to -0.18 ns at slow and within 0.005 ns at fast against the chip registers' mean). On the kit's revision 0.1.4, which sign-off now reads, setup is met in brno_rrx_signoff_8 (+0.260 ns) and hold is not (below).
 - `make handoff` writes each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode (doc/integration.rst).
 
 Open (each stands in signoff/pending with its figure):
-- **Nets that the ECO routes again.** The ECO's rounds route again every net they touch, and in the full database the global router takes some of them far around. In brno_rrx_signoff_7 two such nets were left with a weak driver on a long wire (7.18 ns of slew, setup -2.000 ns); the setup stage now puts a buffer at such a driver, and slack passes.
-- Antennas: 2 nets over the ratio in brno_rrx_signoff_7, both clock trunks that carry the tree's rule and so get no diode (31 in brno_rrx_signoff_6). The antenna rounds after the setup stage put a diode at every gate pin that the check listed, 175 for 55 nets where 60 pins broke the rule; the surplus diodes overloaded one net (below). The rounds now place diodes only at the pins marked over; that change is not yet built.
-- Flat timing across both levels' netlists (own check `flat-timing`, brno_rrx_signoff_7): func setup -0.130 ns at slow from `u_core.lanes[1].frame_unit.shift[6]` to `u_core.lanes[1].frame_unit.pol_flip`, two chip registers, which sign-off reads at +0.136 ns; the cause of the difference was not found yet. Lane 0's reset recovery, -0.115 ns in brno_rrx_signoff_6, is met since the lane views are characterised at the slew that the chip delivers. Hold is met at every corner (+0.005 ns at fast).
-- Electrical in brno_rrx_signoff_7: 11 slew pins at slow (2.626 ns against 2.507 ns) on the net with the surplus diodes, and 2 capacitance pins (`u_core.context_store.lane[1].port.request_data[30]` 407.2 fF, `u_core.registers.data_low[9]` 302.1 fF, against 300 fF).
-- Clock slew in brno_rrx_signoff_7: 152.87 ps at the typical corner against 150 ps, at 4 of 2,933 clock pins on one leaf of lane 1's frame unit's gated tree; not traced yet.
+- **Nets that the ECO and the setup stage route again.** Every round routes again the nets that it touches, and in the full database the global router takes some of them far around. In release 1.2 the net ``_00061_`` came back from its antenna diode's routing with 0.544 pF of wire for 0.152 pF (547.2 fF at sign-off, 3.673 ns of slew). The antenna rounds now give such a net a driver buffer in the round after; in brno_rrx_signoff_8 two nets were skipped by a name lookup (433.1 and 305.7 fF), which is corrected and not yet through sign-off.
+- Antennas: 2 nets over the ratio in release 1.2, both clock trunks that the rounds gave no diode. brno_rrx_signoff_8, whose rounds give trunks their diodes, ended with none.
+- Clock slew: 152.87 ps at typical against 150 ps in release 1.2, at the 4 registers of one leaf of lane 1's frame unit, whose buffer the tree stage left across the frame buffer SRAM from them. The setup stage now moves such a buffer to its registers; brno_rrx_signoff_8 met the limit. The cause sits in the tree stage, which still places that buffer there.
+- Hold after the antenna rounds: in brno_rrx_signoff_8, -0.025 ns at fast on a scan path into lane 2's context port (21 endpoints), whose capture clock moved when a trunk was routed again with its diode, and -0.003 ns at typical on lane 2's ``ctx_wdata[55]``. The setup stage now repairs hold after the rounds (commits 6b57f99 and 3012805); not yet through sign-off.
+- Flat timing across both levels' netlists (own check `flat-timing`, release 1.2): func setup -0.032 ns at slow from `u_core.lanes[1].frame_unit.shift[6]` to `u_core.lanes[1].frame_unit.pol_flip`, which release 1.2's sign-off read at +0.226 ns on the older cell Liberty. Hold is met at every corner (+0.005 ns at fast). The flat check has not yet run on a build whose setup stage repairs setup in the antenna rounds.
 - The lane's timing views have a sharp clock edge at the clock pin (no driver), while the chip's tree brings it with about 0.39 ns of slew at slow; the own checks clock-tree and flat-timing see the real edge. Their typical and fast views read setup at the data inputs with a sharp edge, which is optimistic (runs/rrx_lane_views_1.rst).
-- One row is a `tool:` row with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes). It was tried again with signoff 1.6d in release 1.1, once more on release 1.1's build after it (`--only routing`), in brno_rrx_signoff_6 and once more on its database with `--only routing`, and in brno_rrx_signoff_7, and fails the same way in signoff 1.6d.
+- One row is a `tool:` row with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes). It was tried again with signoff 1.6d in release 1.1, once more on release 1.1's build after it (`--only routing`), in brno_rrx_signoff_6 and once more on its database with `--only routing`, in brno_rrx_signoff_7, in release 1.2 and in brno_rrx_signoff_8, and fails the same way in signoff 1.6d.
 - Two pieces of lane logic can never act, as the coverage note shows (the Costas loop's first limiter and one arm of the context port's bank prediction). They stay until the lane is rebuilt from RTL, as doc/plan/own_checks.rst says.
 - Mutant survivors of sign-off's draw: three in the chip (9, 22 and 98 in release 1.1) and three in the lane (19, 23 and 99) (runs/chip_mutants_2.rst, runs/rrx_lane_mutants_1.rst). Our own miters (`make mutant-proofs`, runs/mutant_proofs_1.rst) prove 22 and 23 equivalent, and 99 only under three assumptions on the decoder's timing that are not proved. They show that 19 changes the filter's output, through a select past the end of the taps that the two-state bench cannot see, and the lane front end's own four-state bench in Icarus fails on it in every case while it passes on the original (runs/mutant_proofs_2.rst); it still survives sign-off's two-state bench. 9 and 98 stay undecided at the chip's ports.
-- The bench runs take 63 s of simulation at the chip and 72 s at the lane in release 1.1, over the 40 s that the sign-off tool aims at.
+- The bench runs take 74 s of simulation at the chip in release 1.2 (63 s in release 1.1) and 72 s at the lane in release 1.1, over the 40 s that the sign-off tool aims at.
 
 ## Building and testing
 
@@ -81,7 +81,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 Other targets:
 - `make lane-place`, `make lane-finish`, `make lane-views` build the lane stage by stage into build/rrx_lane/; `make chip-place`, `make chip-groute` (global route and the repairs at it), `make chip-route` (detailed route until the router ends), `make chip-eco` (repair on the extracted routed database), `make chip-setup` (one more setup round on the ECO's extracted database) and `make chip-finish` the chip level into build/brno_rrx/. Each stage is redone when a digest of what it reads changes.
 - `make handoff` writes the hand-off views of both levels into build/handoff/ (doc/integration.rst).
-- `make signoff` builds both levels to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. From an empty build folder it took 2 hours 58 minutes with `THREADS=11` (release_1_1).
+- `make signoff` builds both levels to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. From an empty build folder it took 2 hours 32 minutes with `THREADS=11` (release_1_2).
 - `make mutant-proofs` runs our own SymbiYosys miters of the six mutant survivors into build/mutant_proofs/, each with a bad input on which its harness must fail, and the lane front end's four-state bench on the original and on mutant 19 (22 runs, about 2.6 minutes on one thread, runs/mutant_proofs_2.rst); CI runs it too.
 - `make own-checks` runs every own check (among them `scan-shift-final` on both levels' finished netlists and `top-layer` on the finished chip's DEF); `make model` the Murphi models (needs Debian's `rumur`); `make pictures` the floorplan pictures, and `make lane-layout-picture` and `make chip-layout-picture` the pictures of the finished layouts.
 

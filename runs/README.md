@@ -22,6 +22,8 @@ One row for each run that decided something, with its record of the same name be
 | rrx_lane_signoff_2 | whole sign-off run of the same lane with the bench's start-up reset changed: SIGNOFF PASS, 28 checks | +0.153 (sign-off) | 0 | +0.023 (sign-off) | 0 | 0 | 230,933 um2 of cells, 68.3% |
 | rrx_lane_signoff_3 | whole sign-off run of the lane with its own fill in the GDS: SIGNOFF PASS, 28 checks | +0.153 (sign-off) | 0 | +0.023 (sign-off) | 0 | 0 | 230,933 um2 of cells, 68.3% |
 | rrx_lane_views_1 | timing views of the finished lane (98df5eb): each corner's view at that corner's scaled parasitics, the slow view at a 0.6 ns input slew with that slew as max_transition on every data input; rst_n's slow setup constraint 1.507 -> 1.736 ns | - | - | - | - | - | - |
+| release_1_2 (lane) | whole sign-off run of the lane in release 1.2: SIGNOFF PASS, 27 checks, on sign-off's default cell Liberty (revision 0.1.3) | +0.153 (sign-off) | 0 | +0.023 (sign-off) | 0 | 0 | 230,933 um2 of cells |
+| brno_rrx_signoff_8 (lane) | whole sign-off run of the same lane on the kit's cell Liberty (revision 0.1.4): SIGNOFF PASS, 27 checks | +0.008 (sign-off) | 0 | +0.005 (sign-off) | 0 | 0 | 230,933 um2 of cells |
 
 ## Chip (brno_rrx)
 
@@ -75,3 +77,5 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_signoff_6 | the status registers' clock branches (359592b), lane clock buffers only past 0.25 ns (2a58e77) and a setup round after the ECO (1ac5ebc), built from the clock tree on over release 1.1's lane and placement databases, to GDS and sign-off: chip SIGNOFF OPEN, 27 passed (antenna and the routing tool row open; slack and electrical pass; after the ECO alone setup was -0.068 ns); own clock-tree passes, flat-timing fails (-0.115 ns) | +0.205 (recovery, sign-off, slow; setup +0.256) | 0 | +0.070 (fast) | 0 | 0 router markers; DRC and LVS clean; 31 antenna nets | 356,090 um2 of cells |
 | brno_rrx_antenna_1 | antenna rounds after the setup round (f43a0b6, 2bb57ae, 6d70044), trial on brno_rrx_signoff_6's ECO database at 4 threads, finish and partial sign-off: repair_antennas round 31 -> 3 nets; own diode placement at the listed pins (repair_antennas stopped in setDiodeLoc) 3 -> 0; slack, electrical, clocks pass | +0.180 (recovery, sign-off, slow; setup +0.429) | 0 | +0.069 (fast) | - | 0 router violations; 0 antenna nets | - |
 | brno_rrx_signoff_7 | clean build of the new lane views (98df5eb), antenna rounds with own diodes and driver buffers (commits f43a0b6 to 1e7a051), resumed twice after a stage stopped (GRT-0183 in the ECO, EST-0104 in the setup stage), to GDS and sign-off: chip SIGNOFF FAIL, 25 passed (slack passes; antenna 2 trunk nets; electrical 11 slew pins from surplus diodes and 2 capacitance pins; clock slew 152.87 ps at typical); own checks pass but flat timing (-0.130 ns, a chip path that sign-off reads at +0.136 ns) | +0.136 (sign-off, slow; recovery +0.145) | 0 | +0.068 (fast) | 0 | 0 router markers; DRC and LVS clean; 2 antenna nets | 359,213 um2 of cells |
+| release_1_2 | release 1.2 (8234060): clean `make signoff THREADS=11` from an empty build folder, 2 h 32 min, no stop: lane SIGNOFF PASS; chip SIGNOFF OPEN (25 passed; routing tool row, antenna 2 trunks, electrical one net routed far around with its diode, clock slew 152.87 ps at typical open); own checks pass but flat timing (-0.032 ns on the kit's cell Liberty, a path that sign-off's default copy, revision 0.1.3, reads at +0.226 ns) | +0.226 (sign-off, slow, Liberty 0.1.3) | 0 | +0.068 (fast) | 0 | 0 router markers; DRC and LVS clean; 2 antenna nets | 358,603 um2 of cells |
+| brno_rrx_signoff_8 | setup stage of 97cc114 (clock leaf moved to its registers, trunk diodes, driver buffers and setup repair in the antenna rounds) on release 1.2's ECO database; lane signed off again on the kit's cell Liberty (SIGNOFF PASS, setup +0.008 ns); chip sign-off at 8aa46f5 stopped in DRC, LVS spoiled by the lane's run beside it: antennas and clock slew clean, setup met, hold and two capacitance pins missed | +0.260 (sign-off, slow, Liberty 0.1.4) | 0 | -0.025 (fast, a scan path) | - | DRC not finished; 0 antenna nets | - |
