@@ -70,7 +70,7 @@ flat-timing fails::
    shift  fast_1p32V_m40C       7.229      0.005           34
    FLAT TIMING FAIL
 
-The worst func path is the one that sign-off reads at +0.226 ns. The difference, 0.258 ns, comes from the cell libraries: sign-off's timing script (its ``sta.tcl`` in the run's timing folder) reads ``sg13g2_stdcell_slow_1p08V_125C.lib`` from the flow scripts' platform, revision 0.1.3 of June 2025, and the flow, the lane's views and this check read the installed kit's, revision 0.1.4 of November 2025. The two differ mostly in the input pins' capacitance: 0.1.3 gives one value for each pin, 0.1.4 a range, whose top is higher by a median of 9% and by up to 65% over the 412 ranges of the slow file (compared by a one-off script, not kept); the delay tables agree to about four digits. On release 1.2's lane, ``signoff run --only timing`` with the kit's revision reads setup +0.008 ns and hold +0.005 ns, where the default reads +0.153 and +0.023 ns. Since the commit after this record, sign-off reads the kit's revision at both levels.
+The worst func path is the one that sign-off reads at +0.226 ns. The difference, 0.258 ns, comes from the cell libraries: sign-off's timing script (its ``sta.tcl`` in the run's timing folder) reads ``sg13g2_stdcell_slow_1p08V_125C.lib`` from the flow scripts' platform, revision 0.1.3 of June 2025, and the flow, the lane's views and this check read the installed kit's, revision 0.1.4 of November 2025. The two differ mostly in the input pins' capacitance: 0.1.3 gives one value for each pin, 0.1.4 a range, whose top is higher by a median of 9% and by up to 65% over the 412 ranges of the slow file (compared by a one-off script, not kept); the delay tables agree to about four digits. On release 1.2's chip, ``signoff run --only slack`` with the kit's revision at every corner (in a clone of the next commits' sign-off configuration, on this build's folder) reads func setup -0.032 ns, the flat check's figure, and hold +0.045 ns. On release 1.2's lane, ``signoff run --only timing`` with the kit's revision reads setup +0.008 ns and hold +0.005 ns, where the default reads +0.153 and +0.023 ns. Since the commit after this record, sign-off reads the kit's revision at both levels.
 
 What this release settles and what it leaves
 --------------------------------------------

@@ -13,7 +13,7 @@ Release 1.2 is commit 8234060. Its figures come from `make signoff THREADS=11` i
 - **rrx_lane: signed off**, SIGNOFF PASS (27 checks).
 - **brno_rrx: not signed off.** The verdict is SIGNOFF OPEN: 25 checks pass, slack among them (setup +0.226 ns, hold +0.068 ns), and routing (only the `tool:` row top_layer), antenna (2 clock trunks), electrical (one net that the antenna rounds routed again, 547 fF) and clocks (152.87 ps of clock slew at typical on one leaf) are open, each under its pending row. DRC and LVS are clean. One own check fails, flat timing (-0.032 ns); the other six pass.
 
-Release 1.2's sign-off read the cell Liberty that sign-off takes for this kit by default, the flow scripts' platform copy (revision 0.1.3). The flow, the lane's views and the flat timing check read the installed kit's (revision 0.1.4), whose input pin capacitances are higher, and that difference is the whole of the flat check's miss against sign-off's +0.226 ns. Sign-off now reads the kit's revision at both levels (commit 8aa46f5); the lane still passes on it (setup +0.008 ns, hold +0.005 ns, brno_rrx_signoff_8).
+Release 1.2's sign-off read the cell Liberty that sign-off takes for this kit by default, the flow scripts' platform copy (revision 0.1.3). The flow, the lane's views and the flat timing check read the installed kit's (revision 0.1.4), whose input pin capacitances are higher, and that difference is the whole of the flat check's miss against sign-off's +0.226 ns: `signoff run --only slack` on release 1.2's chip with the kit's revision reads the flat check's -0.032 ns. Sign-off now reads the kit's revision at both levels (commit 8aa46f5); the lane still passes on it (setup +0.008 ns, hold +0.005 ns, brno_rrx_signoff_8).
 
 Since the release the setup stage moves a clock leaf buffer to the centre of its registers when the tree stage left it across an SRAM from them, gives clock trunks their antenna diodes, repairs slew, capacitance and setup in every antenna round, and repairs hold after the rounds (commits 0a84c71 to 3012805). brno_rrx_signoff_8 (commit 97cc114, before the hold rounds, runs/brno_rrx_signoff_8.rst) ended its setup stage with no antenna over the ratio and the clock slew within its limit, and sign-off's setup at +0.260 ns on the kit's Liberty; hold missed by 0.025 ns at fast and two nets stayed over their capacitance limit, which the next commits address. That sign-off was stopped in DRC, so it has no verdict.
 
