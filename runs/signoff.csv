@@ -1,19 +1,19 @@
 name,figure,value
 brno_rrx,bench_lane_kbps,2048
 brno_rrx,bench_swap_cycles,72
-brno_rrx,cell_area_um2,358603
+brno_rrx,cell_area_um2,360596
 brno_rrx,core_area_um2,3.37993e+06
 brno_rrx,die_area_um2,6.45668e+06
 brno_rrx,excepted_endpoints,5686
 brno_rrx,exceptions,14
-brno_rrx,hold_slack_ns,0.067913
+brno_rrx,hold_slack_ns,0.02799
 brno_rrx,max_delays_ns,33.51
 brno_rrx,period_ns,8.51
-brno_rrx,power_mw,56.2852
-brno_rrx,setup_slack_ns,0.226422
+brno_rrx,power_mw,56.8729
+brno_rrx,setup_slack_ns,0.268004
 brno_rrx,synth_cells,10090
 brno_rrx,timed_endpoints,18430
-brno_rrx,wire_length_um,2.0649e+06
+brno_rrx,wire_length_um,2.09173e+06
 rrx_lane,bench_lane_kbps,2048
 rrx_lane,bench_swap_cycles,72
 rrx_lane,cell_area_um2,230933
@@ -21,10 +21,10 @@ rrx_lane,core_area_um2,474647
 rrx_lane,die_area_um2,507125
 rrx_lane,excepted_endpoints,0
 rrx_lane,exceptions,3
-rrx_lane,hold_slack_ns,0.02328
+rrx_lane,hold_slack_ns,0.005144
 rrx_lane,period_ns,8.51
-rrx_lane,power_mw,9.3313
-rrx_lane,setup_slack_ns,0.152952
+rrx_lane,power_mw,9.47118
+rrx_lane,setup_slack_ns,0.008414
 rrx_lane,synth_cells,9397
 rrx_lane,timed_endpoints,13955
 rrx_lane,wire_length_um,601619

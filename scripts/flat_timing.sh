@@ -42,7 +42,7 @@ fi
 
 # ONE SESSION FOR EACH MODE AND CORNER
 failed=0
-printf '%-6s %-16s %10s %10s %12s\n' mode corner "setup (ns)" "hold (ns)" "unannotated"
+printf '%-6s %-16s %10s %10s %12s %6s\n' mode corner "setup (ns)" "hold (ns)" "unannotated" "board"
 for mode in $modes; do
   for corner in $corners; do
     log=$out/${mode}_$corner.log
@@ -61,9 +61,21 @@ for mode in $modes; do
       continue
     fi
     read -r _ _ _ _ lanes _ setup _ hold <<< "$result"
-    # drivers without parasitics, whole or partial, leave the slack unjudged
-    unannotated=$(sed -n 's/^Found \([0-9]*\) \(partially \)\{0,1\}unannotated drivers\./\1/p' "$log" | awk '{ sum += $1 } END { print sum + 0 }')
-    printf '%-6s %-16s %10s %10s %12s\n' "$mode" "$corner" "$setup" "$hold" "$unannotated"
+    # Drivers without parasitics, whole or partial, leave the slack unjudged. The chip's ports
+    # and its pad cells' bond pad pins (pad_SIDE_NN_PORT/pad) drive the board's side of the pads,
+    # which no extraction holds and whose drive and load the SDC gives, so they are counted
+    # apart; any other driver without parasitics fails the check. Every name listed under the
+    # report's counts is read, and a list that does not add up to them fails too.
+    found=$(sed -n 's/^Found \([0-9]*\) \(partially \)\{0,1\}unannotated drivers\./\1/p' "$log" | awk '{ sum += $1 } END { print sum + 0 }')
+    names=$(awk '/^Found [0-9]+ (partially )?unannotated drivers\./ { listing = 1; next } listing && /^ / { print $1; next } { listing = 0 }' "$log")
+    listed=$(printf '%s\n' "$names" | grep -c .)
+    board=$(printf '%s\n' "$names" | grep -c -E '^[^/]+$|^pad_[a-z]+_[0-9]+_[A-Za-z0-9_]+/pad$')
+    unannotated=$((listed - board))
+    printf '%-6s %-16s %10s %10s %12s %6s\n' "$mode" "$corner" "$setup" "$hold" "$unannotated" "$board"
+    if [ "$listed" -ne "$found" ]; then
+      echo "$mode $corner: $found unannotated drivers reported and $listed names read (see $log)"
+      failed=1
+    fi
     # a slack beyond 1e9 ns means that no path was timed
     if awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s < 0 || h < 0 || s > 1e9 || h > 1e9) }' || [ "$unannotated" -ne 0 ]; then
       failed=1

@@ -29,7 +29,7 @@ Seven targets of the specification and the work plan are not measured by ``signo
    * - ``flat-timing``
      - ``scripts/flat_timing.sh`` and ``flat_timing.tcl`` (``sta``)
      - setup and hold of the chip's final netlist with every lane instance linked as the lane's final netlist and annotated with the lane's SPEF, per mode and corner
-     - no negative setup or hold slack in ``func`` or ``shift`` at the slow, typical and fast corners, and no driver without parasitics
+     - no negative setup or hold slack in ``func`` or ``shift`` at the slow, typical and fast corners, and no driver without parasitics but the chip's ports and its pad cells' bond pad pins, the board's side of the pads, which no extraction holds (counted apart); the names listed must add up to the tool's counts
    * - ``clock-tree``
      - ``scripts/clock_tree.tcl`` (``openroad``)
      - the insertion delay and skew of ``clk_core`` on the finished chip, one corner a session (slow and fast): every chip register on the rising edge of ``clk_core`` and every SRAM clock pin from the database and its SPEF, and each lane's registers as the arrival at its clock pin plus the mean ``max_clock_tree_path`` of its view, which ``signoff`` leaves out of the chip's clock figures
@@ -53,7 +53,7 @@ Flat timing reads each level's sign-off out folder (``layout/final.v`` and ``par
 Results
 -------
 
-Run on the signed-off lane and on the finished chip of runs brno_rrx_route_6 and brno_rrx_signoff_1 (the chip's database still has the router's 810 violations). Reset, context read and utilization read the RTL and the floorplan databases, which did not change; they were not run again for this table, and their figures are those of their earlier run.
+The table below is the first run of the checks; the README and runs/ give the later ones. Run on the signed-off lane and on the finished chip of runs brno_rrx_route_6 and brno_rrx_signoff_1 (the chip's database still has the router's 810 violations). Reset, context read and utilization read the RTL and the floorplan databases, which did not change; they were not run again for this table, and their figures are those of their earlier run.
 
 .. list-table::
    :header-rows: 1

@@ -79,3 +79,4 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_signoff_7 | clean build of the new lane views (98df5eb), antenna rounds with own diodes and driver buffers (commits f43a0b6 to 1e7a051), resumed twice after a stage stopped (GRT-0183 in the ECO, EST-0104 in the setup stage), to GDS and sign-off: chip SIGNOFF FAIL, 25 passed (slack passes; antenna 2 trunk nets; electrical 11 slew pins from surplus diodes and 2 capacitance pins; clock slew 152.87 ps at typical); own checks pass but flat timing (-0.130 ns, a chip path that sign-off reads at +0.136 ns) | +0.136 (sign-off, slow; recovery +0.145) | 0 | +0.068 (fast) | 0 | 0 router markers; DRC and LVS clean; 2 antenna nets | 359,213 um2 of cells |
 | release_1_2 | release 1.2 (8234060): clean `make signoff THREADS=11` from an empty build folder, 2 h 32 min, no stop: lane SIGNOFF PASS; chip SIGNOFF OPEN (25 passed; routing tool row, antenna 2 trunks, electrical one net routed far around with its diode, clock slew 152.87 ps at typical open); own checks pass but flat timing (-0.032 ns on the kit's cell Liberty, a path that sign-off's default copy, revision 0.1.3, reads at +0.226 ns) | +0.226 (sign-off, slow, Liberty 0.1.3) | 0 | +0.068 (fast) | 0 | 0 router markers; DRC and LVS clean; 2 antenna nets | 358,603 um2 of cells |
 | brno_rrx_signoff_8 | setup stage of 97cc114 (clock leaf moved to its registers, trunk diodes, driver buffers and setup repair in the antenna rounds) on release 1.2's ECO database; lane signed off again on the kit's cell Liberty (SIGNOFF PASS, setup +0.008 ns); chip sign-off at 8aa46f5 stopped in DRC, LVS spoiled by the lane's run beside it: antennas and clock slew clean, setup met, hold and two capacitance pins missed | +0.260 (sign-off, slow, Liberty 0.1.4) | 0 | -0.025 (fast, a scan path) | - | DRC not finished; 0 antenna nets | - |
+| brno_rrx_signoff_9 | setup stage of 3012805 (hold rounds after the antenna rounds, driver buffers by the timer's names) on release 1.2's ECO database, finish, sign-off at e0013ab on the kit's cell Liberty: chip SIGNOFF OPEN, 28 passed, only the routing tool row open (slack, electrical, antenna, clocks, DRC, LVS pass); own checks pass, flat timing once it counts the board's side of the pads apart | +0.268 (sign-off, slow, Liberty 0.1.4) | 0 | +0.028 (shift, fast) | 0 | 0 router markers; DRC and LVS clean; 0 antenna nets | 360,596 um2 of cells |
