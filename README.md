@@ -83,7 +83,7 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On a clean clone of commit 3012805 with an empty HOME and 3 parallel jobs (`CI_JOBS=3`), beside a 12-thread setup stage and a sign-off run, it took 28.9 minutes (15 passed, 0 failed); on commit 2a58e77, beside the 12-thread ECO of brno_rrx_signoff_6, 22.9 minutes.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On a clean clone of commit 2e8fc5e with an empty HOME and 3 parallel jobs (`CI_JOBS=3`) it took 25.4 minutes (15 passed, 0 failed); on commit 3012805, beside a 12-thread setup stage and a sign-off run, 28.9 minutes; on commit 2a58e77, beside the 12-thread ECO of brno_rrx_signoff_6, 22.9 minutes.
 
 Other targets:
 - `make lane-place`, `make lane-finish`, `make lane-views` build the lane stage by stage into build/rrx_lane/; `make chip-place`, `make chip-groute` (global route and the repairs at it), `make chip-route` (detailed route until the router ends), `make chip-eco` (repair on the extracted routed database), `make chip-setup` (one more setup round on the ECO's extracted database) and `make chip-finish` the chip level into build/brno_rrx/. Each stage is redone when a digest of what it reads changes.
