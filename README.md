@@ -4,57 +4,49 @@ Brno-RRX is the baseband chip of an orbiter's UHF relay transceiver, in IHP SG13
 
 ![brno_rrx routed](doc/pictures/brno_rrx_routed.png)
 
-The chip of run brno_rrx_signoff_9 (commit 3012805), drawn from its GDS (`make chip-layout-picture`): the pad ring with its bond pads and the seal ring, the three lanes (lanes 0 and 1 in the north row, lane 2 in the middle row), the four context banks in the east column, each with a channel of its own below it, and the three frame buffers along the south (yellow), with the fill over the core. The placed floorplan is drawn in doc/pictures/brno_rrx_placed.png, and the routed lane in doc/pictures/rrx_lane_routed.png.
+The chip of release 1.3 (commit 3c63e60), drawn from its GDS (`make chip-layout-picture`): the pad ring with its bond pads and the seal ring, the three lanes (lanes 0 and 1 in the north row, lane 2 in the middle row), the four context banks in the east column, each with a channel of its own below it, and the three frame buffers along the south (yellow), with the fill over the core. The placed floorplan is drawn in doc/pictures/brno_rrx_placed.png, and the routed lane in doc/pictures/rrx_lane_routed.png.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 8234060. Its figures come from `make signoff THREADS=11` in a fresh clone of that commit with an empty build folder and an empty HOME, which built every stage of both levels and ran both sign-offs and the own checks in 2 hours 32 minutes with no stop (runs/release_1_2.rst). It replaces release 1.1 (commit c44bc68, runs/release_1_1.rst).
+Release 1.3 is commit 3c63e60. Its figures come from `make signoff THREADS=11` in a fresh clone of that commit with an empty build folder and an empty HOME, which built every stage of both levels and ran both sign-offs and the own checks in 3 hours 37 minutes with no stop, and ended with make's exit status 0 (runs/release_1_3.rst). It replaces release 1.2 (commit 8234060, runs/release_1_2.rst). Both sign-offs read the installed kit's cell Liberty (revision 0.1.4).
 
-- **rrx_lane: signed off**, SIGNOFF PASS (27 checks).
-- **brno_rrx: not signed off.** The verdict is SIGNOFF OPEN: 25 checks pass, slack among them (setup +0.226 ns, hold +0.068 ns), and routing (only the `tool:` row top_layer), antenna (2 clock trunks), electrical (one net that the antenna rounds routed again, 547 fF) and clocks (152.87 ps of clock slew at typical on one leaf) are open, each under its pending row. DRC and LVS are clean. One own check fails, flat timing (-0.032 ns, and its count of 34 drivers without parasitics, the board's side of the pads, which the check now counts apart); the other six pass.
+- **rrx_lane: signed off**, SIGNOFF PASS (27 checks; setup +0.008 ns, hold +0.005 ns).
+- **brno_rrx: SIGNOFF OPEN, 28 checks pass, and only routing is open, under its `tool:` row top_layer** (the 34 signal ports on the bond pads in TopMetal2; no routed wire is above Metal5). Slack (setup +0.268 ns, hold +0.028 ns), antenna, electrical, clocks, DRC and LVS pass, and the die-area goal holds.
+- **Every own check passes**, flat timing among them (func setup +0.340 ns at slow, hold +0.005 ns at fast).
 
-Release 1.2's sign-off read the cell Liberty that sign-off takes for this kit by default, the flow scripts' platform copy (revision 0.1.3). The flow, the lane's views and the flat timing check read the installed kit's (revision 0.1.4), whose input pin capacitances are higher, and that difference is the whole of the flat check's miss against sign-off's +0.226 ns: `signoff run --only slack` on release 1.2's chip with the kit's revision reads the flat check's -0.032 ns. Sign-off now reads the kit's revision at both levels (commit 8aa46f5); the lane still passes on it (setup +0.008 ns, hold +0.005 ns, brno_rrx_signoff_8).
-
-Since the release the setup stage moves a clock leaf buffer to the centre of its registers when the tree stage left it across an SRAM from them, gives clock trunks their antenna diodes, repairs slew, capacitance and setup in every antenna round, and repairs hold after the rounds (commits 0a84c71 to 3012805); the flat check counts the board's side of the pads apart.
-
-## Latest build: brno_rrx_signoff_9
-
-brno_rrx_signoff_9 built commit 3012805's setup stage and finish on a copy of release 1.2's build folder from its ECO database on, so it is not a release (runs/brno_rrx_signoff_9.rst). On the kit's cell Liberty:
-
-- **rrx_lane: signed off**, SIGNOFF PASS (27 checks; setup +0.008 ns, hold +0.005 ns; brno_rrx_signoff_8).
-- **brno_rrx: SIGNOFF OPEN, 28 checks pass, and only routing is open, under its `tool:` row top_layer** (the 34 signal ports on the bond pads). Slack (setup +0.268 ns, hold +0.028 ns), antenna, electrical, clocks, DRC and LVS pass. Every own check passes, flat timing on the check as it now stands (func setup +0.340 ns, hold +0.005 ns).
+The finished chip is the same database as brno_rrx_signoff_9's, which had run the same setup stage on a copy of release 1.2's ECO database (runs/brno_rrx_signoff_9.rst): the fixed thread counts repeat every stage from an empty folder.
 
 ## Targets and results
 
-Figures come from brno_rrx_signoff_9 (commit 3012805 on release 1.2's ECO database, runs/brno_rrx_signoff_9.rst) and release 1.2 (commit 8234060, runs/release_1_2.rst), as each row names; brno_rrx_signoff_8 is runs/brno_rrx_signoff_8.rst. Release 1.2's sign-off read the flow scripts' copy of the cell Liberty (revision 0.1.3); brno_rrx_signoff_8 and 9 and the flat check read the kit's (0.1.4).
+Figures come from release 1.3 (commit 3c63e60, runs/release_1_3.rst) unless a row names an earlier run (runs/release_1_2.rst and runs/release_1_1.rst, or the run record of that name). Release 1.2's sign-off read the flow scripts' copy of the cell Liberty (revision 0.1.3); release 1.3 and the flat check read the kit's (0.1.4).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner, lane | 8.51 ns | +0.153 ns in sign-off on revision 0.1.3 of the cell Liberty; +0.008 ns on the kit's 0.1.4 | release_1_2 (lane); brno_rrx_signoff_8 (lane) |
-| hold, lane, every corner | 0 ns or more | +0.023 ns (fast corner) in sign-off on 0.1.3; +0.005 ns on 0.1.4 | release_1_2 (lane); brno_rrx_signoff_8 (lane) |
-| setup and hold, chip level | as for the lane | met in both modes at every corner on 0.1.4: setup +0.268 ns (func, slow), recovery +0.568 ns, output setup +0.375 ns, hold +0.028 ns (shift, fast). Release 1.2 on 0.1.3: setup +0.226 ns, hold +0.068 ns; on 0.1.4 the same database reads -0.032 ns | brno_rrx_signoff_9, release_1_2 |
-| swap, last freeze to last restore | at most 117 cycles | 72 cycles (`bench_swap_cycles`) | release_1_2 (bench) |
-| decoded rate of the slowest lane | at least 2,048 kb/s | 2,048 kb/s (`bench_lane_kbps`) | release_1_2 (bench) |
+| setup, slow corner, lane | 8.51 ns | +0.008 ns on the kit's cell Liberty (0.1.4); +0.153 ns on revision 0.1.3 in release 1.2 | release_1_3 (lane) |
+| hold, lane, every corner | 0 ns or more | +0.005 ns (fast corner) on 0.1.4; +0.023 ns on 0.1.3 in release 1.2 | release_1_3 (lane) |
+| setup and hold, chip level | as for the lane | met in both modes at every corner on 0.1.4: setup +0.268 ns (func, slow), recovery +0.568 ns, output setup +0.375 ns, hold +0.028 ns (shift, fast); the worst path of each mode and corner is in runs/release_1_3.rst. Release 1.2's chip read -0.032 ns on 0.1.4 | release_1_3 |
+| swap, last freeze to last restore | at most 117 cycles | 72 cycles (`bench_swap_cycles`) | release_1_3 (bench) |
+| decoded rate of the slowest lane | at least 2,048 kb/s | 2,048 kb/s (`bench_lane_kbps`) | release_1_3 (bench) |
 | context read from the farthest bank | 6 cycles, no multicycle exception | 6 edges for all 96 reads; the slowest stage (SRAM access) has 2.239 ns of slack at slow | own checks `context-read`, `context-read-timing` (release_1_1) |
-| starting utilization, chip-wide | 52% | 52.29% on the floorplan databases (core 1,839.84 x 1,837.08 um, die 2,541 um) | own check `chip-utilization` (release_1_2) |
-| die area | at most 6,456,681 um2 | 6,456,681 um2 | release_1_2 (goals) |
-| cells, chip-wide, buffers and ties apart | about 31,000 | 35,663 at three lanes; 35,755 cells of both levels in release 1.2's sign-off | first_synthesis, release_1_2 |
+| starting utilization, chip-wide | 52% | 52.29% on the floorplan databases (core 1,839.84 x 1,837.08 um, die 2,541 um) | own check `chip-utilization` (release_1_3) |
+| die area | at most 6,456,681 um2 | 6,456,681 um2 | release_1_3 (goals) |
+| cells, chip-wide, buffers and ties apart | about 31,000 | 35,663 at three lanes; 35,755 cells of both levels in release 1.3's sign-off | first_synthesis, release_1_3 |
 | static IR drop, lane | 1.5% (its share of 3%) | 0.081% | release_1_1 (lane) |
-| static IR drop, chip level | 1.5% | 0.213% | brno_rrx_signoff_9 |
-| power, chip with its lanes | - | 56.87 mW (macros 28.84, that is the SRAMs and the lanes as their views give them; pads 9.58; clock 6.82); 56.29 mW in release 1.2 | brno_rrx_signoff_9 |
-| signal layers Metal1 to Metal5 | no signal above Metal5 | every routed net on Metal1 to Metal5 (16,433 nets); the 34 signal ports on their bond pads (TopMetal2) | own check `top-layer` (release_1_1) |
-| routing, DRC and LVS | clean | lane and chip clean (no router marker, open or short; DRC and LVS pass) | brno_rrx_signoff_9, release_1_2 |
-| antennas | none over the ratio | none, lane and chip (release 1.2: 2 clock trunks that the rounds then gave no diode) | brno_rrx_signoff_9 |
-| electrical | within Liberty and sign-off limits | lane and chip within (release 1.2: one net that its antenna diode's routing took far around, 547.2 fF against 300 fF) | brno_rrx_signoff_9 |
-| clock slew, chip | at most 150 ps at typical | 101.55 ps (release 1.2: 152.87 ps at one leaf) | brno_rrx_signoff_9 |
-| chip clock port skew | at most 0.5 ns | met: every port register within the limit; the five `status` registers, clocked ahead for their pin budget, are listed as clocked apart (`[[timing.offset]]`) | release_1_2 |
-| mutants caught, chip level | 85% of 30; 70% of 20 in control | 93.3%; 95.0% in control | release_1_2 |
-| mutants caught, lane | as above | 28 of 30; 19 of 20 | release_1_1 (lane) |
-| coverage | 90% of lines and of branches | chip 99.2% and 98.3%; lane 100% and 98.5% | release_1_2 |
-| no unknown control output after reset | none | none, chip and lane (Icarus, four-state) | own check `reset-xcheck` (release_1_2) |
-| scan shift through every chain | intact | lane 969 and 969 flops; chip chains of 4,374 and 4,373 flops (5 and 10 on the falling edge), 256 bits intact through each, on the finished netlists | own check `scan-shift-final` (release_1_2) |
-| chip-wide clock insertion, lanes against chip registers | each lane's mean within 0.25 ns of the chip's | met: lanes -0.179 to -0.201 ns at slow and within 0.023 ns at fast | own check `clock-tree` (brno_rrx_signoff_9) |
-| flat timing across both levels | met | met: func setup +0.340 ns at slow, hold +0.005 ns at fast, shift +6.369 and +0.005 ns; no driver without parasitics but the 34 of the board's side of the pads (release 1.2: -0.032 ns) | own check `flat-timing` on brno_rrx_signoff_9's sign-off folders |
+| static IR drop, chip level | 1.5% | 0.213% | release_1_3 |
+| power, chip with its lanes | - | 56.87 mW (macros 28.84, that is the SRAMs and the lanes as their views give them; pads 9.58; clock 6.82) | release_1_3 |
+| signal layers Metal1 to Metal5 | no signal above Metal5 | every routed net on Metal1 to Metal5 (16,591 nets); the 34 signal ports on their bond pads (TopMetal2); sign-off's routing:top_layer counts those ports and stays a `tool:` row | own check `top-layer` (release_1_3) |
+| routing, DRC and LVS | clean | lane and chip clean (no router marker, open or short; DRC and LVS pass) | release_1_3 |
+| antennas | none over the ratio | none, lane and chip | release_1_3 |
+| electrical | within Liberty and sign-off limits | lane and chip within | release_1_3 |
+| clock slew, chip | at most 150 ps at typical | 101.55 ps, after the setup stage moves one misplaced leaf buffer (release 1.2: 152.87 ps at that leaf) | release_1_3 |
+| chip clock port skew | at most 0.5 ns | met: every port register within the limit; the five `status` registers, clocked ahead for their pin budget, are listed as clocked apart (`[[timing.offset]]`) | release_1_3 |
+| mutants caught, chip level | 85% of 30; 70% of 20 in control | 93.3%; 95.0% in control | release_1_3 |
+| mutants caught, lane | as above | 28 of 30; 19 of 20 | release_1_3 (lane) |
+| coverage | 90% of lines and of branches | chip 99.2% and 98.3%; lane 100% and 98.5% | release_1_3 |
+| no unknown control output after reset | none | none, chip and lane (Icarus, four-state) | own check `reset-xcheck` (release_1_3) |
+| scan shift through every chain | intact | lane 969 and 969 flops; chip chains of 4,374 and 4,373 flops (5 and 10 on the falling edge), 256 bits intact through each, on the finished netlists | own check `scan-shift-final` (release_1_3) |
+| chip-wide clock insertion, lanes against chip registers | each lane's mean within 0.25 ns of the chip's | met: lanes -0.179 to -0.201 ns at slow and within 0.023 ns at fast | own check `clock-tree` (release_1_3) |
+| flat timing across both levels | met | met: func setup +0.340 ns at slow, hold +0.005 ns at fast, shift +6.369 and +0.005 ns; no driver without parasitics but the 34 of the board's side of the pads | own check `flat-timing` (release_1_3) |
 | pad ring against the pad table | proved | 102 connectivity properties proved | brno_rrx_pads_proof |
 | swap protocol | no error or deadlock | 859,616 and 447,458 states, no error | `make model` |
 
@@ -64,22 +56,23 @@ Closed:
 - The specification (doc/plan.rst with its unit sections), the interface (doc/interface.rst, with each port's timing reference and the run that covers each reset), the review table (doc/design_review.rst) and the integration notes (doc/integration.rst, with the hand-off views).
 - Bit-accurate models of the lane front end, the decoder, the frame unit and the output port, the lander model, and the two Murphi models of the swap.
 - Full-size RTL of both levels, passing the chip testbench's runs under sign-off, with mutants and coverage over their bars. The RTL was frozen at commit df4a311 (doc/plan.rst, RTL freeze); after freeze it gained the scan links between the lanes, with its reason in commit 27f229a.
-- The lane: routed to GDS with its own fill and its views, and signed off (SIGNOFF PASS in release_1_2, and again with the kit's cell Liberty in brno_rrx_signoff_8).
-- The chip through every stage to GDS from make, from an empty build folder: one context bank a channel, global route without overflow, a detailed router that ends on its own with 0 violations (58 minutes on 12 threads in release_1_2), an ECO stage on the routed database whose every round routes to 0 violations, fill of every layer. In release 1.2 the chip's routing, DRC, LVS, slack, parasitics, equivalence, rtl, crossings, sdc, constraints, exceptions, grid, power, IR drop, gatesim, bench, mutants and coverage checks pass, and the die-area goal holds.
+- The lane: routed to GDS with its own fill and its views, and signed off on the kit's cell Liberty (SIGNOFF PASS in release_1_3).
+- The chip through every stage to GDS from make, from an empty build folder: one context bank a channel, global route without overflow, a detailed router that ends on its own with 0 violations (54 minutes on 12 threads in release_1_3), an ECO stage on the routed database whose every round routes to 0 violations, a setup stage on the ECO's extracted database, fill of every layer.
 - Port skew: the five `status` registers are clocked ahead of the mean for their budget at the `core_clk` pin and are listed as registers clocked apart for pin timing; every other port register is within 0.5 ns.
-- Chip timing, electrical, antennas and clocks in brno_rrx_signoff_9 (commit 3012805, built from release 1.2's ECO database): sign-off's slack, electrical, antenna and clocks checks pass on the kit's cell Liberty, and the own clock-tree and flat-timing checks pass. The setup stage gets there by moving the misplaced clock leaf buffer to its registers, giving clock trunks their diodes, repairing slew, capacitance and setup in each antenna round and hold after the rounds (runs/brno_rrx_signoff_9.rst).
+- The chip in release 1.3, from an empty build folder: every sign-off check passes but routing, whose only failing item is the `tool:` row top_layer, so the verdict is SIGNOFF OPEN. Slack, electrical, antenna, clocks, DRC, LVS, equivalence, rtl, crossings, sdc, constraints, exceptions, grid, power, IR drop, gatesim, bench, mutants and coverage pass on the kit's cell Liberty, the die-area goal holds, and every own check passes (runs/release_1_3.rst). The setup stage gets there by moving the misplaced clock leaf buffer to its registers, giving clock trunks their diodes, repairing slew, capacitance and setup in each antenna round and hold after the rounds.
 - Sign-off reads the installed kit's cell Liberty (revision 0.1.4) at both levels, as the flow, the lane's views and the flat check do; its default, an older copy, read release 1.2's worst path 0.258 ns more optimistic.
 - `make handoff` writes each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode (doc/integration.rst).
 
 Open:
-- **The chip is not signed off from an empty folder at the current commit.** brno_rrx_signoff_9 ran its setup stage, finish and sign-off on a copy of release 1.2's build folder; the stages before are those of release 1.2 (commit 8234060), which make's digests showed unchanged. A release of commit 3012805 or later, from an empty build folder, is the next step.
-- The misplaced clock leaf has its cause in the tree stage, which places the leaf buffer of lane 1's frame unit across its frame buffer SRAM from the leaf's four registers (0.154 ns of slew at typical on the routed wires); the setup stage moves the buffer afterwards.
-- The setup stage's rounds route again what they change, and the global router takes some of those nets far around; its last antenna round in brno_rrx_signoff_9 still changed three nets, which only the stage's closing reports checked, and its shift hold round's router needed 35 minutes to end with 0 violations.
+- **The chip is not signed off**: its verdict is SIGNOFF OPEN because of the `tool:` row below, and no check of ours can turn that into SIGNOFF PASS.
+- The misplaced clock leaf has its cause in the tree stage: the tree builder's obstruction-aware legalizer pushes a branch point that falls inside lane 1's frame buffer SRAM to the macro's far edge and keeps its four registers on it (0.154 ns of slew at typical on the routed wires); the setup stage moves the buffer afterwards. A tree-stage step that moves such leaves to their loads removed the slew item in brno_rrx_cts_2, but that build missed setup by 0.205 ns on lane 0's reset path, so the step is not in the flow (runs/brno_rrx_cts_2.rst).
+- The setup stage's rounds route again what they change, and the global router takes some of those nets far around; its last antenna round in release 1.3 found no net over the ratio, and its shift hold round's router needed 31 minutes to end with 0 violations.
 - The lane's timing views have a sharp clock edge at the clock pin (no driver), while the chip's tree brings it with about 0.39 ns of slew at slow; the own checks clock-tree and flat-timing see the real edge. Their typical and fast views read setup at the data inputs with a sharp edge, which is optimistic (runs/rrx_lane_views_1.rst).
-- One row is a `tool:` row with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes). It was tried again with signoff 1.6d in release 1.1, once more on release 1.1's build after it (`--only routing`), in brno_rrx_signoff_6 and once more on its database with `--only routing`, in brno_rrx_signoff_7, in release 1.2 and in brno_rrx_signoff_8 and 9, and fails the same way in signoff 1.6d.
+- One row is a `tool:` row with an own check in its place: sign-off's `routing:top_layer` counts the 34 signal ports, which the pad ring puts on the bond pads in TopMetal2, as nets above Metal5 (own check `top-layer` passes). It was tried again with signoff 1.6d in release 1.1, once more on release 1.1's build after it (`--only routing`), in brno_rrx_signoff_6 and once more on its database with `--only routing`, in brno_rrx_signoff_7, in release 1.2, in brno_rrx_signoff_8 and 9 and in release 1.3, and fails the same way in signoff 1.6d. We read it as a locked limit that states "signals on Metal1 to Metal5" for every net of a chip whose signal ports can only be bond pads; it stays pending.
 - Two pieces of lane logic can never act, as the coverage note shows (the Costas loop's first limiter and one arm of the context port's bank prediction). They stay until the lane is rebuilt from RTL, as doc/plan/own_checks.rst says.
-- Mutant survivors of sign-off's draw: three in the chip (9, 22 and 98 in release 1.1) and three in the lane (19, 23 and 99) (runs/chip_mutants_2.rst, runs/rrx_lane_mutants_1.rst). Our own miters (`make mutant-proofs`, runs/mutant_proofs_1.rst) prove 22 and 23 equivalent, and 99 only under three assumptions on the decoder's timing that are not proved. They show that 19 changes the filter's output, through a select past the end of the taps that the two-state bench cannot see, and the lane front end's own four-state bench in Icarus fails on it in every case while it passes on the original (runs/mutant_proofs_2.rst); it still survives sign-off's two-state bench. 9 and 98 stay undecided at the chip's ports.
-- The bench runs take 74 s of simulation at the chip in release 1.2 (63 s in release 1.1) and 72 s at the lane in release 1.1, over the 40 s that the sign-off tool aims at.
+- Mutant survivors of sign-off's draw: three in the chip (9, 22 and 98, again in release 1.3) and three in the lane (19, 23 and 99, again in release 1.3) (runs/chip_mutants_2.rst, runs/rrx_lane_mutants_1.rst). Our own miters (`make mutant-proofs`, runs/mutant_proofs_1.rst) prove 22 and 23 equivalent, and 99 only under three assumptions on the decoder's timing that are not proved. They show that 19 changes the filter's output, through a select past the end of the taps that the two-state bench cannot see, and the lane front end's own four-state bench in Icarus fails on it in every case while it passes on the original (runs/mutant_proofs_2.rst); it still survives sign-off's two-state bench. 9 and 98 stay undecided at the chip's ports.
+- The bench runs take 91.9 s of simulation at the chip and 60.2 s at the lane in release 1.3, over the 40 s that the sign-off tool aims at.
+- Margins are thin: the lane's setup +0.008 ns and hold +0.005 ns, and flat fast hold +0.005 ns.
 
 ## Building and testing
 
@@ -88,7 +81,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 Other targets:
 - `make lane-place`, `make lane-finish`, `make lane-views` build the lane stage by stage into build/rrx_lane/; `make chip-place`, `make chip-groute` (global route and the repairs at it), `make chip-route` (detailed route until the router ends), `make chip-eco` (repair on the extracted routed database), `make chip-setup` (one more setup round on the ECO's extracted database) and `make chip-finish` the chip level into build/brno_rrx/. Each stage is redone when a digest of what it reads changes.
 - `make handoff` writes the hand-off views of both levels into build/handoff/ (doc/integration.rst).
-- `make signoff` builds both levels to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. From an empty build folder it took 2 hours 32 minutes with `THREADS=11` (release_1_2).
+- `make signoff` builds both levels to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. From an empty build folder it took 3 hours 37 minutes with `THREADS=11` in release_1_3, beside another chip build, and 2 hours 32 minutes on an idle machine in release_1_2.
 - `make mutant-proofs` runs our own SymbiYosys miters of the six mutant survivors into build/mutant_proofs/, each with a bad input on which its harness must fail, and the lane front end's four-state bench on the original and on mutant 19 (22 runs, about 2.6 minutes on one thread, runs/mutant_proofs_2.rst); CI runs it too.
 - `make own-checks` runs every own check (among them `scan-shift-final` on both levels' finished netlists and `top-layer` on the finished chip's DEF); `make model` the Murphi models (needs Debian's `rumur`); `make pictures` the floorplan pictures, and `make lane-layout-picture` and `make chip-layout-picture` the pictures of the finished layouts.
 

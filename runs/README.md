@@ -24,6 +24,7 @@ One row for each run that decided something, with its record of the same name be
 | rrx_lane_views_1 | timing views of the finished lane (98df5eb): each corner's view at that corner's scaled parasitics, the slow view at a 0.6 ns input slew with that slew as max_transition on every data input; rst_n's slow setup constraint 1.507 -> 1.736 ns | - | - | - | - | - | - |
 | release_1_2 (lane) | whole sign-off run of the lane in release 1.2: SIGNOFF PASS, 27 checks, on sign-off's default cell Liberty (revision 0.1.3) | +0.153 (sign-off) | 0 | +0.023 (sign-off) | 0 | 0 | 230,933 um2 of cells |
 | brno_rrx_signoff_8 (lane) | whole sign-off run of the same lane on the kit's cell Liberty (revision 0.1.4): SIGNOFF PASS, 27 checks | +0.008 (sign-off) | 0 | +0.005 (sign-off) | 0 | 0 | 230,933 um2 of cells |
+| release_1_3 (lane) | whole sign-off run of the lane in release 1.3 (3c63e60), built from an empty folder, on the kit's cell Liberty: SIGNOFF PASS, 27 checks | +0.008 (sign-off) | 0 | +0.005 (sign-off) | 0 | 0 | 230,933 um2 of cells |
 
 ## Chip (brno_rrx)
 
@@ -80,3 +81,5 @@ One row for each run that decided something, with its record of the same name be
 | release_1_2 | release 1.2 (8234060): clean `make signoff THREADS=11` from an empty build folder, 2 h 32 min, no stop: lane SIGNOFF PASS; chip SIGNOFF OPEN (25 passed; routing tool row, antenna 2 trunks, electrical one net routed far around with its diode, clock slew 152.87 ps at typical open); own checks pass but flat timing (-0.032 ns on the kit's cell Liberty, a path that sign-off's default copy, revision 0.1.3, reads at +0.226 ns) | +0.226 (sign-off, slow, Liberty 0.1.3) | 0 | +0.068 (fast) | 0 | 0 router markers; DRC and LVS clean; 2 antenna nets | 358,603 um2 of cells |
 | brno_rrx_signoff_8 | setup stage of 97cc114 (clock leaf moved to its registers, trunk diodes, driver buffers and setup repair in the antenna rounds) on release 1.2's ECO database; lane signed off again on the kit's cell Liberty (SIGNOFF PASS, setup +0.008 ns); chip sign-off at 8aa46f5 stopped in DRC, LVS spoiled by the lane's run beside it: antennas and clock slew clean, setup met, hold and two capacitance pins missed | +0.260 (sign-off, slow, Liberty 0.1.4) | 0 | -0.025 (fast, a scan path) | - | DRC not finished; 0 antenna nets | - |
 | brno_rrx_signoff_9 | setup stage of 3012805 (hold rounds after the antenna rounds, driver buffers by the timer's names) on release 1.2's ECO database, finish, sign-off at e0013ab on the kit's cell Liberty: chip SIGNOFF OPEN, 28 passed, only the routing tool row open (slack, electrical, antenna, clocks, DRC, LVS pass); own checks pass, flat timing once it counts the board's side of the pads apart | +0.268 (sign-off, slow, Liberty 0.1.4) | 0 | +0.028 (shift, fast) | 0 | 0 router markers; DRC and LVS clean; 0 antenna nets | 360,596 um2 of cells |
+| release_1_3 | release 1.3 (3c63e60): clean `make signoff THREADS=11` from an empty build folder, 3 h 37 min beside brno_rrx_cts_2, no stop, exit status 0: lane SIGNOFF PASS; chip SIGNOFF OPEN, 28 passed, only the routing tool row open; every own check passes; finished DEF identical to brno_rrx_signoff_9's | +0.268 (sign-off, slow, Liberty 0.1.4) | 0 | +0.028 (shift, fast) | 0 | 0 router markers; DRC and LVS clean; 0 antenna nets | 360,596 um2 of cells |
+| brno_rrx_cts_2 | release 1.3's placement with a tree-stage step that moves leaf buffers to their loads, through sign-off: no clock leaf over 0.13 ns at the setup stage, but setup missed on lane 0's reset path | -0.205 (sign-off, slow) | -0.205 | see record | 0 | see record | see record |
