@@ -55,9 +55,15 @@ The build then ran from the tree stage to sign-off in a clone of commit 3c63e60 
    * - sign-off slack, func setup at slow
      - +0.268 ns
      - -0.205 ns (1 of 6,626 endpoints)
-   * - sign-off antenna, electrical, clocks
-     - pass
-     - pass
+   * - sign-off clock slew at typical
+     - 101.55 ps
+     - 78.87 ps
+   * - sign-off hold (worst)
+     - +0.028 ns
+     - +0.051 ns
+   * - sign-off verdict
+     - SIGNOFF OPEN, 28 passed, routing tool row open
+     - SIGNOFF FAIL, 27 passed, slack failed, routing tool row open; antenna, electrical, clocks, DRC and LVS pass
 
 The miss is lane 0's reset release, the path that also binds release 1.3::
 
