@@ -57,10 +57,10 @@ $(CHIP_BUILD)/4_place.inputs: $(CHIP_BUILD)/3_pdn.odb $(CHIP_FLOW)/4_place.tcl $
 $(CHIP_BUILD)/5_cts.inputs: $(CHIP_BUILD)/4_place.odb $(CHIP_FLOW)/5_cts.tcl $(CHIP_COMMON) $(CHIP_SDC)
 $(CHIP_BUILD)/6_groute.inputs: $(CHIP_BUILD)/5_cts.odb $(CHIP_FLOW)/6_groute.tcl $(CHIP_COMMON) $(CHIP_SDC)
 $(CHIP_BUILD)/6_route.inputs: $(CHIP_BUILD)/6_groute.odb $(CHIP_FLOW)/6_route.tcl $(CHIP_COMMON) $(CHIP_SDC)
-$(CHIP_BUILD)/6_eco.inputs: $(CHIP_BUILD)/6_route.odb $(CHIP_FLOW)/6_eco.tcl $(CHIP_COMMON) $(CHIP_SDC) \
-    constraints/brno_rrx_shift.sdc
-$(CHIP_BUILD)/6_setup.inputs: $(CHIP_BUILD)/6_eco.odb $(CHIP_FLOW)/6_setup.tcl $(CHIP_FLOW)/6_eco.tcl $(CHIP_COMMON) $(CHIP_SDC) \
-    constraints/brno_rrx_shift.sdc
+$(CHIP_BUILD)/6_eco.inputs: $(CHIP_BUILD)/6_route.odb $(CHIP_FLOW)/6_eco.tcl $(CHIP_FLOW)/post_route.tcl $(CHIP_COMMON) \
+    $(CHIP_SDC) constraints/brno_rrx_shift.sdc
+$(CHIP_BUILD)/6_setup.inputs: $(CHIP_BUILD)/6_eco.odb $(CHIP_FLOW)/6_setup.tcl $(CHIP_FLOW)/post_route.tcl $(CHIP_COMMON) \
+    $(CHIP_SDC) constraints/brno_rrx_shift.sdc
 $(CHIP_BUILD)/7_finish.inputs: $(CHIP_BUILD)/6_setup.odb $(CHIP_FLOW)/7_finish.tcl $(CHIP_COMMON) $(CHIP_SDC) \
     flow/common/fill.py $(wildcard $(LANE_VIEW).gds)
 
