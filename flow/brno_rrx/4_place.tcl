@@ -167,14 +167,52 @@ foreach pad [[block] getInsts] {
 
 # LANE RESETS
 # Each lane's reset synchronizer and release flop go just south of the lane's rst_n pin, so
-# that the reset reaches the lane within its port budget.
+# that the reset reaches the lane within its port budget. The gates between them and the pin
+# (the scan bypass, lane_sync_n & (lane_release | scan_mode)) carry no name and go with them:
+# left where global placement put them, they sat far from both ends, and lane 0's release
+# path depended on how the repair rounds buffered those wires (+0.268 ns at slow in release
+# 1.3, -0.205 ns in brno_rrx_cts_2, which changed only the tree stage). A gate joins when
+# every load of its output is the pin or another member, so shared nets stay out.
+proc reset_cone {pin registers} {
+    set members [dict create]
+    foreach register $registers { dict set members [$register getName] $register }
+    set nets [list [$pin getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [dict exists $members [$driver getName]]} continue
+        set master [$driver getMaster]
+        if {[$master isBlock] || [$master isPad] || [string match sg13g2_*df* [$master getName]]} continue
+        set private 1
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || $load eq $pin} continue
+            if {![dict exists $members [[$load getInst] getName]]} { set private 0 }
+        }
+        if {!$private} continue
+        dict set members [$driver getName] $driver
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    return [dict values $members]
+}
+
 foreach lane [instances_of rrx_lane] index [lsearch -all [instances_of rrx_lane] *] {
-    lassign [[$lane findITerm rst_n] getAvgXY] found pin_x pin_y
+    set pin [$lane findITerm rst_n]
+    lassign [$pin getAvgXY] found pin_x pin_y
     set y [expr {[[$lane getBBox] yMin] - [dbu 12.0]}]
     set registers [named_cells "u_core.clocks_resets.lane_resets\\\[$index\\\].lane_"]
     if {![llength $registers]} { error "no reset cells for lane $index" }
-    foreach register $registers { $register setLocation $pin_x $y }
-    puts "LANE RESET [$lane getName] at [format %.1f [microns $pin_x]] [format %.1f [microns $y]]"
+    set cells [reset_cone $pin $registers]
+    foreach cell $cells { $cell setLocation $pin_x $y }
+    puts "LANE RESET [$lane getName] at [format %.1f [microns $pin_x]] [format %.1f [microns $y]]:\
+        [llength $cells] cells ([lsort [lmap cell $cells {[$cell getMaster] getName}]])"
 }
 
 # SCAN CHAINS
