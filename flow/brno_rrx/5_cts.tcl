@@ -41,6 +41,108 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8
     -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 split_clock_fanout 8
 
+# LEAVES ACROSS A MACRO
+# The tree builder's H-tree put two branch points of lane 1's gated frame unit clock inside its
+# frame buffer SRAM and gave them their registers, and its obstruction-aware legalizer then
+# pushed each point out to the SRAM's far edge: the two leaves sat 306 and 336 um from their
+# registers, and one of them went over the clock slew limit once routed around the macro
+# (brno_rrx_cts_2). A leaf buffer, one that drives only register and clock gate pins, whose
+# loads' centre lies more than leaf_distance um away goes to that centre. Where the centre lies
+# inside a macro, the loads sit on two sides of it (a third leaf of that clock had two
+# registers above the SRAM and two below), and the leaf gets a copy of itself for each side,
+# fed from the same net and placed amid that side's loads. The check runs again after the
+# clock gates have moved, because that move gives some leaves other loads.
+set leaf_distance 100.0
+
+proc centre_of {loads} {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+    return [list $x $y]
+}
+
+proc macro_at {macros x y} {
+    foreach box $macros {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return $box }
+    }
+    return ""
+}
+
+# the side of the macro that a point lies on, by its nearest edge
+proc macro_side {box x y} {
+    set gaps [list [list west [expr {$x - [$box xMin]}]] [list east [expr {[$box xMax] - $x}]] \
+        [list south [expr {$y - [$box yMin]}]] [list north [expr {[$box yMax] - $y}]]]
+    set outside {}
+    foreach gap $gaps { if {[lindex $gap 1] < 0} { lappend outside $gap } }
+    if {[llength $outside]} { return [lindex [lsort -real -index 1 $outside] 0 0] }
+    return [lindex [lsort -real -index 1 $gaps] 0 0]
+}
+
+proc place_leaf {inst x y} {
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc move_far_leaves {distance} {
+    set macros {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set loads {}
+        set leaf 1
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {![regexp {^sg13g2_\w*(df|lgcp)} [[$load getMaster] getName]]} { set leaf 0 }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [inst_center $load] x y }
+            lappend loads [list $x $y $iterm]
+        }
+        if {!$leaf || ![llength $loads]} continue
+        lassign [centre_of $loads] x y
+        lassign [inst_center $inst] old_x old_y
+        set away [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+        if {$away <= $distance} continue
+        set box [macro_at $macros $x $y]
+        if {$box eq ""} {
+            place_leaf $inst $x $y
+            puts [format "CLOCK LEAF %s moved from (%.0f, %.0f) to the centre of its %d loads (%.0f, %.0f) um, %.0f um" \
+                [$inst getName] [microns $old_x] [microns $old_y] [llength $loads] [microns $x] [microns $y] $away]
+            incr moved
+            continue
+        }
+        set sides [dict create]
+        foreach load $loads { dict lappend sides [macro_side $box {*}[lrange $load 0 1]] $load }
+        set copy 0
+        dict for {side group} $sides {
+            set buffer $inst
+            if {$copy} {
+                set name [$inst getName]_$side
+                set buffer [odb::dbInst_create [block] [$inst getMaster] $name]
+                set net [odb::dbNet_create [block] ${name}_net]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+                [$buffer findITerm X] connect $net
+                foreach load $group {
+                    [lindex $load 2] disconnect
+                    [lindex $load 2] connect $net
+                }
+            }
+            lassign [centre_of $group] x y
+            place_leaf $buffer $x $y
+            puts [format "CLOCK LEAF %s for the %d loads %s of a macro at (%.0f, %.0f) um" \
+                [$buffer getName] [llength $group] $side [microns $x] [microns $y]]
+            incr copy
+        }
+        incr moved
+    }
+    return $moved
+}
+puts "CLOCK LEAF [move_far_leaves $leaf_distance] leaves moved after the tree builder"
+
 # PAD BUFFER
 # The tree builder puts its root buffers at the middle of the sinks, so the core_clk pad
 # drove about a millimetre of wire with a 1.4 ns slew at slow, and everything hung on that
@@ -365,6 +467,9 @@ foreach item $dividers {
 }
 remove_idle_clock_buffers
 split_clock_fanout 8
+estimate_parasitics -placement
+
+puts "CLOCK LEAF [move_far_leaves $leaf_distance] leaves moved after the clock gates"
 estimate_parasitics -placement
 
 # FORWARDED CLOCK

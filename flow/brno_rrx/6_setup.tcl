@@ -10,92 +10,10 @@ source flow/brno_rrx/post_route.tcl
 # ECO's last routing, routes what it changes and reports every mode and corner. It runs apart
 # from the ECO so that a rebuild does not repeat the ECO's 45 minutes.
 
-# CLOCK LEAVES
-# The clock tree stage hangs a leaf buffer at a branch point of its tree, and a leaf whose
-# registers lie on the far side of an SRAM from that point is routed around the macro: in the
-# clean build of commit 8234060, clkbuf_3_6__f_u_core.lanes\[1\].frame_unit.shift_clk sat at
-# (1434, 673) um, above lane 1's frame buffer SRAM (y 450 to 641 um), and its four registers
-# (shift[12], [17], [23], [24]) at y 389 to 427 um below it. Its routed wire held 0.164 pF and
-# gave those clock pins 0.154 ns of slew at typical on the route stage's extraction, over the
-# 0.150 ns that sign-off allows there (152.87 ps in brno_rrx_signoff_7), where the estimate at
-# placement, which does not see the macro, was under the tree stage's own 0.12 ns. Here every
-# register clock pin is timed at typical (nominal parasitics, as sign-off's typical corner) on
-# the ECO's extraction, and the buffer that drives a pin over clock_leaf_slew is moved to the
-# centre of its loads, if that is more than clock_leaf_move um away. The setup round below
-# moves it; the ECO's routing procedure legalizes it as a changed cell and routes its two nets
-# again.
-set clock_leaf_slew 0.13
-set clock_leaf_move 20.0
-
-# each listed buffer to the centre of its loads' pins, if farther than min_move um
-proc move_clock_leaves {names min_move} {
-    set moved {}
-    foreach name $names {
-        set inst [[block] findInst $name]
-        if {$inst eq "NULL"} { error "clock leaf buffer $name not found" }
-        set net [[$inst findITerm X] getNet]
-        set sum_x 0.0
-        set sum_y 0.0
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} { error "no position for a load pin of $name" }
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr loads
-        }
-        set box [$inst getBBox]
-        set x [expr {$sum_x / $loads - [$box getDX] / 2}]
-        set y [expr {$sum_y / $loads - [$box getDY] / 2}]
-        lassign [$inst getLocation] old_x old_y
-        set distance [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
-        if {$distance <= $min_move} {
-            puts [format "CLOCK LEAF %s not moved: %.1f um from the centre of its %d loads" $name $distance $loads]
-            continue
-        }
-        $inst setLocation [expr {round($x)}] [expr {round($y)}]
-        $inst setPlacementStatus PLACED
-        puts [format "CLOCK LEAF %s moved %.1f um, from (%.1f, %.1f) to the centre of its %d loads (%.1f, %.1f) um" \
-            $name $distance [microns $old_x] [microns $old_y] $loads [microns $x] [microns $y]]
-        lappend moved $name
-    }
-    return $moved
-}
-
 extract 6_eco
-run_session 6_setup_clock_leaves [list eco_corners typical limit $clock_leaf_slew] {
-    load_stage 6_eco $chip_sdc $eco_corners
-    set_propagated_clock [all_clocks]
-    read_spef -corner typical $build/6_eco.spef
-    set drivers {}
-    foreach pin [all_registers -clock_pins] {
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$slew <= $limit} continue
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[[$inst getMaster] isBlock]} continue
-        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            puts [format "CLOCK LEAF %s at %.3f ns on %s: not driven by a buffer, left" [get_full_name $pin] $slew [$net getName]]
-            continue
-        }
-        puts [format "CLOCK LEAF %s at %.3f ns on %s from %s" [get_full_name $pin] $slew [$net getName] [$driver getName]]
-        if {[lsearch -exact $drivers [$driver getName]] < 0} { lappend drivers [$driver getName] }
-    }
-    set file [open $build/6_setup_clock_leaves.list w]
-    foreach name $drivers { puts $file $name }
-    close $file
-}
-set file [open $build/6_setup_clock_leaves.list]
-set clock_leaves [split [string trim [read $file]] \n]
-close $file
 
 # SETUP ROUND
-set body [session_procs {pin_driver buffer_drivers move_clock_leaves}]
+set body [session_procs {pin_driver buffer_drivers}]
 append body {
     load_stage 6_eco $chip_sdc $eco_corners
     set_propagated_clock [all_clocks]
@@ -108,16 +26,11 @@ append body {
     set long_nets [over_limit_nets]
     puts "DRIVER BUFFER [llength $long_nets] nets over their slew or capacitance limit on the extracted wires"
     puts "DRIVER BUFFER [buffer_drivers $long_nets] buffers placed"
-    # a moved buffer counts as a changed cell for the routing procedure
-    lassign $before masters pins
-    foreach name [move_clock_leaves $clock_leaves $min_move] { dict set masters $name moved }
-    set before [list $masters $pins]
     repair_setup_steiner
     eco_route $before
     save_stage 6_setup
 }
-run_session 6_setup_round [list eco_corners slow clock_leaves $clock_leaves min_move $clock_leaf_move \
-    session_tag s driver_buffers 0] $body
+run_session 6_setup_round [list eco_corners slow session_tag s driver_buffers 0] $body
 
 # ANTENNA AND ELECTRICAL ROUNDS
 # Antennas are repaired here, on the database that the ECO's rounds and the setup round leave,
