@@ -1,6 +1,6 @@
 # OWN CHECKS
 # Targets that signoff does not measure. Each script fails when it cannot run.
-.PHONY: own-checks reset-xcheck context-read chip-utilization scan-shift scan-shift-lane scan-shift-chip scan-shift-final flat-timing clock-tree top-layer context-read-timing
+.PHONY: own-checks reset-xcheck context-read chip-utilization scan-shift scan-shift-lane scan-shift-chip scan-shift-final flat-timing clock-tree top-layer context-read-timing lane-reset-paths
 
 own-checks: reset-xcheck context-read chip-utilization scan-shift-final flat-timing clock-tree top-layer
 
@@ -30,13 +30,13 @@ scan-shift-chip:
 flat-timing:
 	bash scripts/flat_timing.sh
 
-# chip-wide insertion delay and skew of clk_core on the finished chip, one corner a session, with
-# sign-off's parasitics of that corner (capacitance scaled 1.12 at slow and 0.88 at fast); a
-# missing file fails the check
+# chip-wide insertion delay and skew of clk_core and the lanes' clock slew on the finished chip,
+# one corner a session, with sign-off's parasitics of that corner (capacitance scaled 1.12 at
+# slow and 0.88 at fast); a missing file fails the check
 SIGNOFF_SPEF_slow := build/signoff/brno_rrx/parasitics/slow_1p08V_125C.spef
 clock-tree:
-	for corner in slow fast; do \
-	  spef=build/signoff/brno_rrx/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef; \
+	for corner in slow typical fast; do \
+	  spef=build/signoff/brno_rrx/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; typical) echo typ_1p20V_25C;; fast) echo fast_1p32V_m40C;; esac).spef; \
 	  [ -f $$spef ] || { echo "CLOCK TREE FAIL: no $$spef (make signoff-chip writes it)"; exit 1; }; \
 	  DB=build/brno_rrx/7_finish.odb SPEF=$$spef CORNER=$$corner \
 	    openroad -no_init -no_splash -exit scripts/clock_tree.tcl || exit 1; \
@@ -52,3 +52,9 @@ context-read-timing:
 	[ -f $(SIGNOFF_SPEF_slow) ] || { echo "CONTEXT READ TIMING FAIL: no $(SIGNOFF_SPEF_slow)"; exit 1; }
 	DB=build/brno_rrx/7_finish.odb SPEF=$(SIGNOFF_SPEF_slow) CORNER=slow \
 	  openroad -threads 2 -no_init -no_splash -exit scripts/context_read_timing.tcl
+
+# each lane's reset release into its rst_n pin on the finished chip, with sign-off's slow parasitics
+lane-reset-paths:
+	[ -f $(SIGNOFF_SPEF_slow) ] || { echo "LANE RESET PATHS FAIL: no $(SIGNOFF_SPEF_slow)"; exit 1; }
+	DB=build/brno_rrx/7_finish.odb SPEF=$(SIGNOFF_SPEF_slow) CORNER=slow \
+	  openroad -threads 2 -no_init -no_splash -exit scripts/lane_reset_paths.tcl

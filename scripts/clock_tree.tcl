@@ -88,8 +88,12 @@ if {[llength $srams]} {
 set window_min $register_min
 set window_max $register_max
 set failed 0
+# The views are characterised at the clock slew in lane_clock_slew. A pin that sees a slower
+# edge than that by more than 0.05 ns has a later insertion than its view gives.
+set view_slew [dict get $lane_clock_slew $corner]
 foreach lane $lanes {
-    set pin_arrival [arrival [get_pins [get_full_name $lane]/clk]]
+    set pin [get_pins [get_full_name $lane]/clk]
+    set pin_arrival [arrival $pin]
     set lane_mean [expr {$pin_arrival + $insertion}]
     set offset [expr {$lane_mean - $register_mean}]
     set window_min [expr {min($window_min, $lane_mean)}]
@@ -98,6 +102,11 @@ foreach lane $lanes {
     if {$verdict eq "outside"} { set failed 1 }
     puts [format "%s: clock pin %.3f ns + view insertion %.3f ns = %.3f ns, %+.3f ns from the chip's mean, %s 0.25 ns" \
         [get_full_name $lane] $pin_arrival $insertion $lane_mean $offset $verdict]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set verdict [expr {$slew <= $view_slew + 0.05 ? "within" : "outside"}]
+    if {$verdict eq "outside"} { set failed 1 }
+    puts [format "%s: clock pin slew %.3f ns, views characterised at %.3f ns, %s 0.05 ns above it" \
+        [get_full_name $lane] $slew $view_slew $verdict]
 }
 puts [format "FIGURE clock_insertion_%s_ns %.3f" $corner $register_mean]
 puts [format "FIGURE clock_window_%s_ns %.3f" $corner [expr {$window_max - $window_min}]]

@@ -45,6 +45,13 @@ set row_height 3.78
 set power_net VDD
 set ground_net VSS
 
+# LANE CLOCK EDGE
+# Slew at the lanes' clk pins, in ns, the worst of the three lanes at each corner (lane 1),
+# measured on the chip's global-route database with placement parasitics (brno_rrx_place_14).
+# The lane's timing views are characterised with it, and the chip's check clock-tree holds the
+# finished chip to it.
+set lane_clock_slew {slow 0.518 typical 0.401 fast 0.331}
+
 # ROUTING
 # Signals stay on Metal1 to Metal5, and the global router works from Metal2 up because
 # Metal1 holds the cell pins and the rails.

@@ -19,7 +19,7 @@ set file [open $build/views_$corner.spef w]
 puts -nonewline $file $scaled
 close $file
 
-# One corner in this session. The clock port gets no driver in the views' constraints.
+# One corner in this session
 set ::clock_tree_built 1
 set ::timing_views 1
 read_db $build/7_finish.odb
@@ -37,7 +37,7 @@ read_spef $build/views_$corner.spef
 # the slew that the chip delivers. In the flat timing of brno_rrx_signoff_6, lane 0's rst_n
 # arrived with a 0.861 ns slew, and the lane's first fanout buffer (sg13g2_buf_1) took 1.027 ns
 # where the view had assumed a sharp edge: lane 0's reset recovery read -0.115 ns flat against
-# +0.256 ns at the view's pin, and 179 of the 318 lane input pins were over 0.4 ns at slow.
+# +0.256 ns at the view's pin, and 179 of the three lanes' input pins were over 0.4 ns at slow.
 # At 0.6 ns, rst_n's setup constraint at slow is 1.736 ns, against 1.586 ns from the buffer.
 # The slow view is therefore characterised at an input slew of view_input_slew on every data
 # input, and each input pin but the clock gets that as its max_transition, so that the chip's
@@ -56,6 +56,14 @@ if {$corner eq "slow"} {
 } else {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 }
+
+# CLOCK EDGE
+# The chip's tree brings the lane's clock with a slew of its own, about 0.4 ns at slow, and a
+# view written with a sharp edge at clk reads the lane's insertion delay and its inputs' setup
+# constraints optimistically. Each view is characterised at the slew that the routed chip gives
+# the lanes' clk pins at its corner. The pin keeps no driving cell, because write_timing_model
+# would add that cell's delay to every arc.
+set_input_transition [dict get $lane_clock_slew $corner] [get_ports clk]
 
 set lib $build/rrx_lane_$corner.lib
 write_timing_model -library_name rrx_lane_$corner -cell_name rrx_lane $lib
