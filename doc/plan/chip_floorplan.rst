@@ -264,7 +264,7 @@ The tree is built to target arrivals at the slow corner, counted against the mea
      - how
    * - ``clk_core`` registers and port registers
      - M
-     - the tree builder's leaves
+     - the tree builder's leaves, each moved to the centre of its registers where it lies over 100 um away, or split into one buffer for each side of a macro that its registers straddle
    * - context banks and their channels' registers
      - M
      - one clock buffer at each channel's mouth, moved onto the point of the register tree that brings the channel to M
@@ -293,7 +293,7 @@ The tree is built to target arrivals at the slow corner, counted against the mea
      - the sample mux output
      - inverters straight from the mux, two delay cells on each ``smp_data`` input
 
-``core_clk`` enters at the west pad, where a buffer drives the trunk to the root of the register tree at the middle of the chip's registers. Trunk nets, those two or more buffers above a leaf, are routed at double width and spacing, because the routed clock wiring moves the chip's mean against the lanes' fixed insertion delay. The smp_clk pad's falling delay is 1.41 ns at the slow corner with a 1 ns input transition, more than the plan assumed, so a shorter tree alone would not give the Q capture its hold, and each ``smp_data`` input passes two delay cells (6.1 ns of setup is left).
+``core_clk`` enters at the west pad, where a buffer drives the trunk to the root of the register tree at the middle of the chip's registers. Trunk nets, those two or more buffers above a leaf, are routed at double width and spacing, because the routed clock wiring moves the chip's mean against the lanes' fixed insertion delay. The tree builder's obstruction-aware legalizer can push a branch point out of an SRAM to the far edge from its registers, as it did with lane 1's frame unit clock across its frame buffer, so each leaf is checked against its registers' centre after the tree is built and again after the clock gates move (run brno_rrx_place_14). The smp_clk pad's falling delay is 1.41 ns at the slow corner with a 1 ns input transition, more than the plan assumed, so a shorter tree alone would not give the Q capture its hold, and each ``smp_data`` input passes two delay cells (6.1 ns of setup is left).
 
 As built, measured at the slow corner on the finished chip (own check ``clock-tree`` and sign-off's port skew):
 

@@ -69,7 +69,7 @@ The soft reset bits of ``CONTROL`` are plain registers. Each one is retimed by a
 
 After a chip reset every release flop loads 1 at the first ``clk_core`` edge after its synchronizer releases, so a lane leaves reset one cycle after the rest of the core domain. The lane's synchronizer and the core's can resolve the release of ``rst_n`` one cycle apart, so in silicon the lag is zero to two cycles, and ``lane_reset[l]`` can fall one cycle before or after the lane leaves reset. Nothing depends on it, because a lane stays frozen from reset until a restore loads it, and a restore needs a slot strobe after a schedule write.
 
-Each lane's synchronizer and release flop sit beside the lane's port corner. The lane asks for ``rst_n`` 5.26 ns ahead of its clock, and a reset taken from the core's reset tree arrived about 3.3 ns too late at the slow corner (run brno_rrx_cts_1).
+Each lane's synchronizer, release flop and the two gates of ``rst_lane_n[l]`` sit beside the lane's ``rst_n`` pin. The lane asks for ``rst_n`` 5.26 ns ahead of its clock, and a reset taken from the core's reset tree arrived about 3.3 ns too late at the slow corner (run brno_rrx_cts_1). The placement stage moves the whole cone, traced back from the pin, because the two unnamed gates left behind by global placement made the release cross 1.7 mm of wire and its slack depend on repair (run brno_rrx_place_14).
 
 Scan mode
 ~~~~~~~~~
