@@ -444,7 +444,7 @@ At a slot boundary the decoder flushes the old session's remaining bits and mark
 Resets
 ------
 
-``rst_n`` is asserted asynchronously. Each clock domain leaves reset through its own two-stage synchronizer, so the domains are released in their own time, and logic that crosses between them waits until both sides are out of reset.
+``rst_n`` is asserted asynchronously. As it falls, every domain and every lane's reset (the ``rst_n`` pin of each ``rrx_lane``) is asserted at once, without a clock edge, so also while ``core_clk`` is stopped. Each clock domain leaves reset through its own two-stage synchronizer, so the domains are released in their own time, and logic that crosses between them waits until both sides are out of reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -499,7 +499,7 @@ Each reset is to be tested alone, in mid-traffic, and with a transfer in the fir
      - ``reset_edges``: a read of ``SWAP_COUNT`` whose start bit arrives in the first ring cycle after the release is accepted and returns that swap. ``chip_reset``: the same placement with the core domain still in reset is refused
    * - lane soft reset
      - ``stall``: lane 2 alone, reset while decoding and held across a strobe
-     - ``stall``: lane 0 reset about ten cycles into its save; ``soft_resets``: lane 1 reset in mid-frame
+     - ``stall``: lane 0 reset about ten cycles into its save, and again in its own save while lane 1 keeps the swap's barrier open past the end of the reset, so that lane 0 restores another session in the same swap; ``soft_resets``: lane 1 reset in mid-frame
      - ``reset_edges``: the write that ends a reset of lane 2 is followed by a strobe whose restore step comes in the last cycle of the reset, when the lane must stay frozen without a session, and in a second reset in the first cycle after it, when the lane must restore its session. Its saved loop state after a short slot must equal the models'
    * - sample path soft reset
      - ``soft_resets``: 30 us with every lane decoding
@@ -509,6 +509,8 @@ Each reset is to be tested alone, in mid-traffic, and with a transfer in the fir
      - ``soft_resets``: alone at first, then together with lane 1's reset
      - ``soft_resets``: three aligned two-burst frames on the port
      - ``reset_edges``: two resets end with frames of lanes 0 and 1 waiting, one at a falling and one at a rising edge of ``clk_half``. The waiting frames must go out whole, in round-robin order from lane 0, within the port timing
+
+The asynchronous assertion of each lane's reset is not seen at the ports while ``core_clk`` is stopped, because every lane output passes a register of the core domain, which is in reset too. The own four-state reset check therefore asserts ``rst_n`` with ``core_clk`` stopped low, stopped high and running, and checks the ``rst_n`` pin of every lane instance within 0.1 ns.
 
 Lane ports
 ----------

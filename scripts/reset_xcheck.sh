@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 rtl=${1:-rtl}  # or a changed copy of the RTL tree under build/
-out=build/checks/reset_xcheck
+out=${2:-build/checks/reset_xcheck}  # own folder for a copy
 mkdir -p "$out"
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
@@ -31,7 +31,7 @@ run() {
   fi
   timeout 600 vvp -n "$out/$level.vvp" > "$out/$level.log" 2>&1
   local status=$?
-  grep -E "UNKNOWN|samples" "$out/$level.log"
+  grep -E "UNKNOWN|samples|LANE RESET|assertions" "$out/$level.log"
   if [ $status -ne 0 ]; then
     echo "$level: simulation ended with status $status"
     failed=1

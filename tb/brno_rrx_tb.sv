@@ -285,7 +285,7 @@ module brno_rrx_tb;
     #(width_ns) slot_strobe = 0;
   endtask
 
-  // strobe or reset timed by the ring master, so that it lands inside a packet
+  // strobe, reset or sample clock start and stop timed by the ring master, so that it lands inside a packet
   int action_delay_ns = 0;   // the strobe follows its bit by this much
   int action_bit = 0;
   int action_edges = 0;      // ring edges from the core domain's release to the packet's last bit
@@ -296,6 +296,12 @@ module brno_rrx_tb;
       strobe(STROBE_SWAP, 100);
     end else if (ring.action == 2) begin
       core_start_in_packet();
+    end else if (ring.action == 3) begin
+      #(action_delay_ns);
+      samples.origin = samples.now_index() + 1;
+      samples.running = 1;
+    end else if (ring.action == 4) begin
+      #(action_delay_ns) samples.running = 0;
     end else begin
       chip_reset_assert();
     end
@@ -465,6 +471,7 @@ module brno_rrx_tb;
           case (slot)
             0: core_running = arg != 0;
             1: samples.running = arg != 0;
+            3: samples.stride = int'(arg);
             default: ring.running = arg != 0;
           endcase
         OP_STATUS:

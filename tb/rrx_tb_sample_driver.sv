@@ -14,6 +14,8 @@ module rrx_tb_sample_driver #(
   logic [19:0] samples [0:DEPTH-1];
   int count = 0;
   bit running = 0;
+  int stride = 1;     // while above 1, only every stride-th sample from origin on gets its clock edges
+  longint origin = 0;
   bit loaded = 0;
   int errors = 0;
   longint delivered = 0;
@@ -62,7 +64,7 @@ module rrx_tb_sample_driver #(
       // I for the coming rising edge, Q for the falling edge after it
       smp_data = word[19:10];
       #(PERIOD_NS / 2 - VALID_NS);
-      if (running) begin
+      if (running && (k - origin) % stride == 0) begin
         smp_clk = 1;
         delivered++;
       end

@@ -66,6 +66,20 @@ SWAP_US = 2.0
 # A strobe this long after bit 0 of a lane-reset write lands the reset about ten cycles into the
 # save of a lane that freezes on input idleness.
 TORN_SAVE_DELAY_NS = 70
+# Own cut save: sample clock edges on every tenth sample (250 ns, 29.4 clk_core cycles apart), which
+# stays under the 32-cycle idle rule. From bit 0 of the packet before the lane-reset write, the clock
+# restarts after OWN_CUT_RESTART_NS; the strobe follows bit OWN_CUT_STROBE_BIT of that write, and the
+# clock stops OWN_CUT_STOP_NS after bit 0 of the write that ends the reset. These place the reset a few
+# cycles into lane 0's save, which starts at the lane's first filter output.
+OWN_CUT_STRIDE = 10
+OWN_CUT_RESTART_NS = 5650
+OWN_CUT_STROBE_BIT = 4
+OWN_CUT_STOP_NS = 700
+# Session 16's loop words on lane 1: Gardner integrator at its limit, interval and next interval at
+# 8191, mu at 0xFFFF with one output to skip, and the pair phase one symbol late (half and slip set).
+SLOW_INTEGRATOR = 0x7FFFF << 32
+SLOW_TIMING = (1 << 48) | (0xFFFF << 32) | (0x1FFF << 16) | 0x1FFF
+SLOW_PAIR = 0x11
 # Samples scaled by this gain (and clipped) drive the filter output into the line limit on either side.
 LOUD_GAIN = 2.5
 LOUD_US = 120.0
@@ -1041,9 +1055,66 @@ def run_stall():
     run.strobe_stopped(run.now_sample() + sample_of_us(6.0))
     torn_save(run, 1, [15, None, 14], cut=14, kept=15, loud=True)
 
+    torn_own_save(run)
+
     run.check_counters()
     run.end()
     return run
+
+
+def torn_own_save(run):
+    """Lane 0's reset cuts its own save of session 14, and lane 0 restores session 15 in the same
+    swap. Lane 1 holds the barrier open past the end of the reset: it restored session 16 with its
+    pair phase one symbol late and its symbol interval at the limit, and the samples come just under
+    32 cycles apart, so its next coded-pair boundary comes 28 samples after lane 0's first filter
+    output. Session 14 starts at a pair boundary, so lane 0 freezes at that output. Session 14's
+    NEW_SESSION bit is set only by a cut that comes after the save began. Session 15 is restored
+    from its saved state, with no sample in its slot, so its next save holds the same words."""
+    run.fill_words(16, [9], SLOW_INTEGRATOR)
+    run.fill_words(16, [10], SLOW_TIMING)
+    run.fill_words(16, [23], SLOW_PAIR)
+    run.write(CTX_ADDR, (15 << 8) | 8)
+    run.write(CTX_CMD, 2)
+    run.ring(packet(0, CTX_DATA_LO), SAVE, slot=0)
+    run.ring(packet(0, CTX_DATA_HI), SAVE, slot=1)
+    run.fill_words(14, [23], 0)
+    run.set_schedule([14, 16, None])
+    run.sync()
+    run.strobe_stopped(None)
+    run.check_state()
+
+    # the clock restart rides on the schedule read, the strobe on the reset write
+    run.set_schedule([15, None, None])
+    run.sync()
+    run.record(OP_CLOCK, slot=3, arg=OWN_CUT_STRIDE)
+    run.record(OP_FREEZE_ALLOW, arg=1)
+    run.ring(packet(0, SCHEDULE), EQUAL, 0x2F, action=(3, 0, OWN_CUT_RESTART_NS))
+    run.clock_running = True
+    run.held_sample = None
+    run.ring(packet(1, CONTROL, 1), action=(0, OWN_CUT_STROBE_BIT, 0))
+    cut = run.action_sample
+    run.end_slot(0, cut, "reset")
+    run.fresh.add(14)
+    run.swap_effects(cut)
+    run.ring(packet(1, CONTROL, 0), action=(4, 0, OWN_CUT_STOP_NS))
+    run.clock_running = False
+    run.held_sample = run.now_sample()
+    run.wait_swap()
+    run.record(OP_CLOCK, slot=3, arg=1)
+    run.check_state()
+    run.read(NEW_SESSION, 1 << 14, (1 << 14) | (1 << 15))
+    run.record(OP_FREEZE_ALLOW, arg=0)
+
+    # save session 15 with no sample since its restore
+    run.set_schedule([None] * LANES)
+    run.sync()
+    run.strobe_stopped(None)
+    run.check_state()
+    run.write(CTX_ADDR, (15 << 8) | 8)
+    run.write(CTX_CMD, 2)
+    run.ring(packet(0, CTX_DATA_LO), SAME_AS_SAVED, mask=0xFFFFFFFF, slot=0)
+    run.ring(packet(0, CTX_DATA_HI), SAME_AS_SAVED, mask=0xFFFFFFFF, slot=1)
+    run.read(NEW_SESSION, 0, 1 << 15)
 
 
 def run_soft_resets():

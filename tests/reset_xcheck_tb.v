@@ -39,7 +39,9 @@ module reset_xcheck_tb;
   );
 
   // CLOCKS
-  always #4.255 core_clk = ~core_clk;
+  reg core_running = 1'b1;
+
+  always #4.255 if (core_running) core_clk = ~core_clk;
   always #12.5 smp_clk = ~smp_clk;
   always #50 ring_clk = ~ring_clk;
 
@@ -66,13 +68,58 @@ module reset_xcheck_tb;
   always @(negedge smp_clk) if (checking) sample("sample");
   always @(negedge ring_clk) if (checking) sample("ring");
 
+  // LANE RESET ASSERTION
+  // Each lane's rst_n pin must fall together with the chip's rst_n, also with clk_core stopped.
+  wire [2:0] lane_rst_n = {dut.u_core.lanes[2].lane.rst_n, dut.u_core.lanes[1].lane.rst_n,
+                           dut.u_core.lanes[0].lane.rst_n};
+  integer    assertions = 0;
+  integer    late = 0;
+
+  task assert_reset;
+    input [8*16-1:0] case_name;
+    begin
+      if (lane_rst_n !== 3'b111) begin
+        late = late + 1;
+        $display("LANE RESET %0s: lanes not out of reset before rst_n fell (rst_n pins %b)", case_name, lane_rst_n);
+      end
+      rst_n = 1'b0;
+      #0.1;
+      assertions = assertions + 1;
+      if (lane_rst_n !== 3'b000) begin
+        late = late + 1;
+        $display("LANE RESET %0s: rst_n pins %b 0.1 ns after rst_n fell at %0.1f ns", case_name, lane_rst_n,
+                 $realtime - 0.1);
+      end
+    end
+  endtask
+
+  // release, then let every lane's synchronizer and release flop clock in a one
+  task release_reset;
+    begin
+      rst_n = 1'b1;
+      core_running = 1'b1;
+      #200;
+    end
+  endtask
+
   // The slowest clock (ring, 100 ns) gets eight cycles after the release before the window opens.
   initial begin
     #1000 rst_n = 1'b1;
     #800 checking = 1'b1;
     #20000 checking = 1'b0;
     $display("chip: %0d samples of out_clk, out_valid, out_data, ring_dout, status and scan_out, %0d unknown", samples, unknown);
-    if (unknown == 0 && samples > 3000)
+
+    // clk_core stopped low, stopped high, and running with rst_n falling between its edges
+    @(negedge core_clk) core_running = 1'b0;
+    #30 assert_reset("stopped low");
+    #30 release_reset;
+    @(posedge core_clk) core_running = 1'b0;
+    #30 assert_reset("stopped high");
+    #30 release_reset;
+    @(posedge core_clk) #2 assert_reset("running");
+    $display("lanes: %0d assertions of rst_n, %0d with a lane rst_n pin not following", assertions, late);
+
+    if (unknown == 0 && samples > 3000 && assertions == 3 && late == 0)
       $display("XCHECK PASS");
     else
       $display("XCHECK FAIL");

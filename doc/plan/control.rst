@@ -33,7 +33,7 @@ Clocks
 Resets
 ------
 
-Every flop has an asynchronous active-low reset. ``rst_n`` asserts every domain at once, and each domain leaves reset through its own ``rrx_reset_sync`` on its own clock, so the domains are released in their own time.
+Every flop has an asynchronous active-low reset. ``rst_n`` clears both stages of every ``rrx_reset_sync``, so it asserts every domain and every lane's ``rst_lane_n[l]`` at once, also while the clocks are stopped. Each domain leaves reset through its own ``rrx_reset_sync`` on its own clock, so the domains are released in their own time.
 
 .. list-table:: Reset nets
    :header-rows: 1

@@ -13,7 +13,7 @@ Seven targets of the specification and the work plan are not measured by ``signo
    * - ``reset-xcheck``
      - ``scripts/reset_xcheck.sh``
      - a four-state Icarus simulation of ``brno_rrx`` (RTL with the kit's cell, pad and SRAM models) and of ``rrx_lane`` alone, with every register starting unknown
-     - from eight ``ring_clk`` cycles after the release of ``rst_n`` for 20 us, ``out_clk``, ``out_valid``, ``out_data``, ``ring_dout``, ``status[4:0]`` and ``scan_out`` are 0 or 1 at every clock edge, and the lane's ``frozen``, ``ctx_req``, ``ctx_we``, ``ctx_done``, ``bit_valid``, ``bit_end`` and ``scan_out`` are 0 or 1 from ten cycles after its reset
+     - from eight ``ring_clk`` cycles after the release of ``rst_n`` for 20 us, ``out_clk``, ``out_valid``, ``out_data``, ``ring_dout``, ``status[4:0]`` and ``scan_out`` are 0 or 1 at every clock edge, and the lane's ``frozen``, ``ctx_req``, ``ctx_we``, ``ctx_done``, ``bit_valid``, ``bit_end`` and ``scan_out`` are 0 or 1 from ten cycles after its reset; then ``rst_n`` falls three times with every lane out of reset (``clk_core`` stopped low, stopped high, and running, 2 ns after an edge), and each time the ``rst_n`` pin of all three lane instances is 0 within 0.1 ns
    * - ``context-read``
      - ``scripts/context_read.sh``
      - the chip RTL restores three preloaded sessions after a ring write of ``SCHEDULE`` and a strobe; each of the 96 reads is timed from the edge that registers ``ctx_req`` in the lane to the edge at which the lane loads ``ctx_rdata``

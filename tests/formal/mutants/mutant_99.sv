@@ -129,6 +129,7 @@ module mutant_99 (
       assume (!rst_n);
 
     // a pass takes 16 cycles and writes one decision word, and no flush comes with a pass
+    // (decoder_timing.sby proves all three on the decoder)
     if (pass_done)
       assume (since_pass == 4'd15);
     if (decision_write)

@@ -14,7 +14,9 @@ here=tests/formal/mutants
 # (tests/unit/lane_frontend), which compares every soft symbol and saved word with the model:
 # run on the original it must pass, and on mutant 19's copy it must fail on that comparison,
 # not on a build error, since Icarus gives the x of a select past the end of the taps that the
-# sign-off bench's two-state simulator does not.
+# sign-off bench's two-state simulator does not. reset_xcheck is the own four-state reset
+# check (scripts/reset_xcheck.sh), whose chip bench also asserts rst_n with clk_core stopped:
+# on mutant 98's copy it must fail on lane 0's rst_n pin, not on a build error.
 proofs=(
   "mutant_9 free FAIL"
   "mutant_9 drawn PASS"
@@ -34,8 +36,14 @@ proofs=(
   "lane_reset_flags flag_stuck FAIL"
   "mutant_98 drawn PASS"
   "mutant_98 core FAIL"
+  "reset_xcheck original PASS"
+  "reset_xcheck 98 FAIL"
   "lane_outputs original PASS"
   "lane_outputs link_on_pin FAIL"
+  "decoder_timing spacing PASS"
+  "decoder_timing restart_late FAIL"
+  "decoder_timing flush PASS"
+  "decoder_timing flush_busy FAIL"
   "mutant_99 drawn PASS"
   "mutant_99 pending FAIL"
 )
@@ -113,6 +121,17 @@ for row in "${proofs[@]}"; do
     timeout 600 python3 $work/repo/tests/unit/lane_frontend/run.py > $work/logfile.txt 2>&1
     rc=$?
     cp $work/logfile.txt $out/${proof}_$task.log
+  elif [ $proof = reset_xcheck ]; then
+    rm -rf $work
+    mkdir -p $work
+    if [ $task = original ]; then
+      tree=rtl
+    else
+      tree=$out/copies/$task/rtl
+    fi
+    timeout 300 bash scripts/reset_xcheck.sh $tree $work > $work/logfile.txt 2>&1
+    rc=$?
+    cp $work/logfile.txt $out/${proof}_$task.log
   else
     (cd $here && timeout 150 sby -j 1 -f -d ../../../$work $proof.sby $task) > $out/${proof}_$task.log 2>&1
   fi
@@ -130,6 +149,16 @@ for row in "${proofs[@]}"; do
       verdict=MISMATCH
     elif [ "$expected" = FAIL ] && { grep -q "FAIL build\|Traceback" $work/logfile.txt || \
         ! grep -q "symbols compared" $work/logfile.txt || ! grep -q "^case .*: FAIL" $work/logfile.txt; }; then
+      verdict=MISMATCH
+    fi
+  elif [ $proof = reset_xcheck ]; then
+    got=FAIL
+    [ $rc -eq 0 ] && [ "$(tail -1 $work/logfile.txt)" = "RESET XCHECK PASS" ] && got=PASS
+    result=$(grep -h -o -E "^LANE RESET .*|^lanes: .*" $work/logfile.txt | head -1)
+    if [ "$got" != "$expected" ]; then
+      verdict=MISMATCH
+    elif [ "$expected" = FAIL ] && { grep -q "compile failed\|ended with status" $work/logfile.txt || \
+        ! grep -q "^LANE RESET .*rst_n pins" $work/logfile.txt; }; then
       verdict=MISMATCH
     fi
   elif [ $proof = lane_outputs ]; then

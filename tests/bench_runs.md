@@ -10,6 +10,7 @@ The chip testbench `brno_rrx_tb` (tb/brno_rrx_tb.sv with its ring master, sample
 - `ring_din` changes 12 ns after the rising edge of `ring_clk`. The ring master sends one packet every 64 ring cycles (48 bits and 16 idle bits).
 - `slot_strobe` is a 100 ns pulse at a time set by sample index, so it has no relation to any clock.
 - Some swaps come with `smp_clk` stopped. The clock stops 10 ns after the rising edge of a chosen sample and starts again 10 ns after the rising edge of another, so the lanes get every sample before the stop, freeze on input idleness, and after the release take first the pair that waited in the capture flops and then the samples from the restart on. The models then see exactly the samples of each lane.
+- One stretch of `stall` gives `smp_clk` its edges only on every tenth sample, 250 ns or 29.4 `clk_core` cycles apart, which is under the 32 cycles after which a lane freezes on input idleness. The ring master starts and stops the clock at a set delay after a chosen bit of a packet, so the samples keep a fixed phase against the ring writes around them.
 - The samples hold three landers at -12, 0 and +12 MHz with Doppler offsets up to 10 kHz, symbol clocks within 100 ppm, Es/N0 of 10 dB each, rounded and clipped to 10 bits. One slot of `stall` scales its samples by 2.5 (`LOUD_GAIN`) before the clipping, so that the lane front end's line limit acts. Every lander sends frames back to back or with short idle gaps, and no frame holds a 24-bit window within three bits of the marker or its complement, so no tolerance setting finds a false marker in a frame.
 - Sessions are set up with words 0 to 2 of the lane model (`setup_words`) and word 7 set to a window of 256 pairs and a threshold of 64. Reserved words 3 to 6 are not written.
 - A schedule may carry a session number in the field of a lane that it leaves idle (enable bit clear), which must have no effect.
@@ -41,12 +42,12 @@ Each run starts with a chip reset and sets up its sessions over the ring with `s
 | `+test=polarity` | 2.2 ms | 10 s | Reset value of every register, and a write to `ID` ignored but not refused. Packets for other parts pass unchanged. The lander on lane 1 arrives at 180 degrees with no Doppler, and those on lanes 1 and 2 start on an odd symbol at the release (R1). Loop-state words of session 0, written by the host and never scheduled, are intact after the first strobe after reset (R7), and session 2, whose loop-state words hold garbage with `NEW_SESSION` set, decodes from start values. A second strobe inside the first swap is ignored and flagged. A schedule naming session 1 twice is refused and flagged with no swap, and every lane runs on (R7). A frame with a bad CRC arrives with `crc_ok` clear and is counted. `NEW_SESSION` clears at the first save. `smp_clk` stays stopped through the first swap, and at about 0.95 ms every session is saved with `smp_clk` stopped, restored on another lane (sessions 3, 1 and 2 on lanes 0, 1 and 2) for a short slot and saved again: the saved loop state of all three reads back equal to the models', which covers each lane's data path, save and restore of loaded state |
 | `+test=slots` | 2.3 ms | 12 s | A strobe in mid-frame on every lane: the last frame before it and the first of the next session arrive, the cut one does not, and `DROP_SLOT` counts it (R3). Every lane has just received the last CRC bit of a 12-byte frame 2 us before the last strobe, and those frames must arrive (S4). Slot 2 leaves lane 0 idle and moves session 5 to lane 1; lane 0 delivers nothing and shows frozen. After slot 3's swap session 5's loop-state words read back changed from the slot 2 save, so lane 0 saved nothing over lane 1's save. Session 7 is parked for a slot and comes back on another lane (R5) |
 | `+test=host` | 1.4 ms | 7 s | A context write to live session 10's gain (word 0) is refused and flagged, the store keeps the host's word, and the word reads back unchanged after the swap that parks the session (R4). Ring accesses timed to land about 0.5 us after a strobe: a write to a parked session named by the new schedule is refused and flagged, a write to a session in neither schedule is accepted and reads back, a context read of a session being saved is not refused, and `STATE` shows the swap in progress (R8) |
-| `+test=stall` | 2.6 ms | 15 s | A strobe while lane 2 is held in soft reset: the swap waits only for lanes 0 and 1, lane 2 stays frozen without a session, and it is restored by the strobe right after its reset ends. A strobe while `smp_clk` is stopped: every lane freezes from input idleness and the swap completes (R6). A strobe with every lane idle and an idle schedule still counts as a swap. Then lane 0 runs session 14 alone, and a reset of lane 0 lands about ten cycles into its save: the chip sets the `NEW_SESSION` bit of session 14, lane 2 restores it in the same swap from start values, and lane 1 restores session 15 from its saved state. Both read back equal to the models after the next save (finding F4 of the swap protocol model). One schedule of this part carries a session number in the field of an idle lane, without effect. The cut is then repeated with lane 1 running session 14, so that lane 0 restores session 15, whose number differs from the cut session's only in bit 0, from its saved state. Lane 0's slot of about 140 us runs on samples scaled by 2.5 and clipped to 10 bits, which drives its filter output past both ends of the I rail's line limit, and both sessions again read back equal to the models |
+| `+test=stall` | 2.8 ms | 15 s | A strobe while lane 2 is held in soft reset: the swap waits only for lanes 0 and 1, lane 2 stays frozen without a session, and it is restored by the strobe right after its reset ends. A strobe while `smp_clk` is stopped: every lane freezes from input idleness and the swap completes (R6). A strobe with every lane idle and an idle schedule still counts as a swap. Then lane 0 runs session 14 alone, and a reset of lane 0 lands about ten cycles into its save: the chip sets the `NEW_SESSION` bit of session 14, lane 2 restores it in the same swap from start values, and lane 1 restores session 15 from its saved state. Both read back equal to the models after the next save (finding F4 of the swap protocol model). One schedule of this part carries a session number in the field of an idle lane, without effect. The cut is then repeated with lane 1 running session 14, so that lane 0 restores session 15, whose number differs from the cut session's only in bit 0, from its saved state. Lane 0's slot of about 140 us runs on samples scaled by 2.5 and clipped to 10 bits, which drives its filter output past both ends of the I rail's line limit, and both sessions again read back equal to the models. Last, lane 0's reset cuts its own save of session 14 and lane 0 restores session 15 in the same swap. Lane 1 holds the barrier open past the end of the reset (two `CONTROL` writes, 752 cycles apart): it restored session 16 with loop words written by the host (Gardner integrator and interval at their limit, one filter output to skip, the pair phase one symbol late), so on the thinned samples its next coded-pair boundary comes 28 samples after lane 0's first filter output. `NEW_SESSION` then shows session 14 set by the cut, `STATE` shows lane 0 running session 15, and after a slot without samples session 15's saved word 8 reads back equal to its value before the swap, so it was restored from its saved state and not from start values |
 | `+test=soft_resets` | 2.8 ms | 15 s | Output-port soft reset while three aligned two-burst frames are on the port: `out_valid` low, `out_clk` running, the frame in flight abandoned, complete frames kept and sent after. Lane 1 soft reset during it: its frame in progress is dropped uncounted, complete frames are kept, and it decodes again after the next restore. `FLAGS` then shows no flag but `bad_crc`. Sample-path soft reset for 30 us: `fifo_overflow` stays clear and the lanes decode again afterwards (R9). After the last swap 18 more sample-path soft resets, each meeting the FIFO write pointer one sample further on (`smp_clk` stops for one sample more before each), leave `fifo_overflow` clear |
 | `+test=chip_reset` | 1.6 ms | 10 s | `rst_n` asserted in the middle of a ring packet with every lane decoding: the packet is lost, `ring_dout` and `out_valid` stay low. `rst_n` released with `core_clk` and `smp_clk` stopped: a packet whose start bit arrives in the first ring cycle after the ring domain's release is answered refused, as is every access until `core_clk` runs. Then every register holds its reset value, and the sessions decode again from start values after the first strobe (R9) |
 | `+test=reset_edges` | 1.9 ms | 10 s | Each reset alone and with a transfer in the first cycle after it ends, as the interface note's reset test table lists. The core, sample and ring domains are each held alone by stopping their clock across the release of `rst_n`. Writes whose last bit arrives in the first ring cycle after the core domain's release are refused, and those in the second (with the release more than one `core_clk` cycle ahead of the first ring edge), third and fourth are accepted. Lanes restored while the sample path soft reset holds the write side must save the loop state of a slot that begins with the sample captured at the third `smp_clk` edge after the clock runs again, and after the sample domain's release with the ninth, since the FIFO's clear handshake that a core reset leaves open runs first. A read whose start bit arrives in the first ring cycle after the ring domain's release returns the swap made meanwhile. A strobe timed from the write that ends a lane reset puts the restore step in the reset's last cycle (no restore) and, after a second reset, in the first cycle after it (restored, and its saved loop state equal to the models'). Two output port resets end at opposite phases of `clk_half` with frames waiting on lanes 0 and 1 |
 
-All eight runs take about 130 to 160 s of CPU together (154 s in a bench run with `reset_edges`), against the 40 s that the sign-off bench check allows. The workload alone needs more than 8 ms of signal for its 2,048-byte frames, and the RTL simulates at roughly 5 to 6 s per millisecond while the lanes decode. Stretches in which every lane is idle run with `smp_clk` stopped, which costs about a quarter of that.
+All eight runs take about 95 to 160 s of CPU together (154 s in a bench run with `reset_edges`, 94 s in the bench run of chip_mutants_3), against the 40 s that the sign-off bench check allows. The workload alone needs more than 8 ms of signal for its 2,048-byte frames, and the RTL simulates at roughly 5 to 6 s per millisecond while the lanes decode. Stretches in which every lane is idle run with `smp_clk` stopped, which costs about a quarter of that.
 
 ## Figures
 
@@ -56,6 +57,8 @@ All eight runs take about 130 to 160 s of CPU together (154 s in a bench run wit
 ## Running
 
 The cases are made by `python3 tests/gen_cases.py`, which takes about 40 s, most of it in the receiver models, and gives the same files on every run. The workload's models run twice, because its longest frames are placed from the decoder block positions of the first pass. Names of runs as arguments (`python3 tests/gen_cases.py polarity stall`) make only those. Each run has its own sample file (tests/cases/scene_N.hex, 20-bit words with I in the upper ten bits), 5.3 MB in all, because the sample index at which each strobe falls is set by that run's ring traffic. The script (script.hex) and the expected frames (frames.hex) of each run sit in tests/cases/NAME/.
+
+The own cut save at the end of `stall` is placed from the chip's fixed latency after a ring write in the same way (`OWN_CUT_RESTART_NS`, `OWN_CUT_STROBE_BIT` and `OWN_CUT_STOP_NS` at the top of the generator). The run checks its own placement, because the cut must set session 14's `NEW_SESSION` bit and lane 0 must hold session 15 after the swap.
 
 The run `reset_edges` is made by `python3 tests/gen_reset_edges.py` (about 2 s), which uses the same models and scene writer, with its samples in tests/cases/scene_8.hex. Its lane and output port resets are placed from the chip's fixed latency after a ring write, so a change to an earlier step of that run can move them, and the placement constants at the top of the generator must then be found again.
 
