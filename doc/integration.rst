@@ -85,7 +85,7 @@ Note these limits of the views:
 
 - The platform has one extraction model (``IHP_rcx_patterns.rules``, nominal). The typical SPEF is that extraction, and the slow and fast SPEFs scale every capacitance by 1.12 and 0.88, the spread at which sign-off times the corners. Resistance is the same in all three. The kit also carries minimum, nominal and maximum OpenRCX rules made with open tools, but on the lane they give 220, 249 and 277 pF of net capacitance against 94 pF from the platform's model, so we do not use them.
 - Since commit 98df5eb each of the lane's Liberty views reads the lane's extraction with its own corner's capacitance (x1.12 at slow, x0.88 at fast); the views of releases 1.0 and 1.1 read the nominal SPEF at every corner. The chip's use the SPEF of their own corner.
-- ``write_timing_model`` gives each input a scalar setup and hold constraint, taken at one input slew. The lane's slow view is characterised at 0.6 ns on every data input and gives each data input pin ``max_transition : 0.6``, so a chip that uses it must deliver each lane input with a slew of 0.6 ns or less at slow. Its typical and fast views are characterised with an ``sg13g2_buf_4`` driving the pin, at which a hold constraint is largest; setup read through them at a slower edge is optimistic (runs/rrx_lane_views_1.rst). The clock pin has no driver in any view.
+- ``write_timing_model`` gives each input a scalar setup and hold constraint, taken at one input slew. The lane's slow view is characterised at 0.6 ns on every data input and gives each data input pin ``max_transition : 0.6``, so a chip that uses it must deliver each lane input with a slew of 0.6 ns or less at slow. Its typical and fast views are characterised with an ``sg13g2_buf_4`` driving the pin, at which a hold constraint is largest; setup read through them at a slower edge is optimistic (runs/rrx_lane_views_1.rst). The clock pin has no driving cell in any view, because ``write_timing_model`` would add that cell's delay to every arc, and each view takes the chip's clock slew at its corner as an input transition instead (table below).
 - The chip's SPEF covers its own nets. A flat analysis reads each lane's SPEF as well, once for each lane instance with ``read_spef -path``.
 - The chip's Liberty view has no arcs for ``out_valid`` and ``out_data``, because ``clk_half``, which launches them, is generated inside the chip, and the arcs of ``out_clk`` refer to ``out_clk`` itself. Their timing is the output-port row above, taken from the SDC.
 - Where an SDC file counts port delays from the mean clock arrival at the registers, it reads ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``. A reader without that file must put the arrival figures in their place.
@@ -123,7 +123,21 @@ The lane (804.96 x 630 um) is placed three times. Every one of its 182 signal po
 
 The lane's supply pins are eight TopMetal1 straps for each of VDD and VSS across its whole height, which the chip's TopMetal2 straps cross.
 
-The lane's Liberty gives its clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``.
+The lane's Liberty gives its clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, characterised at the clock slew below, which is the chip's at the lanes' ``clk`` pins (lane 1, the slowest, on the global-route database of run brno_rrx_place_14 with placement parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` slew in the views (ns)
+   * - slow
+     - 0.518
+   * - typical
+     - 0.401
+   * - fast
+     - 0.331
+
+The figures stand in ``lane_clock_slew`` (flow/common/settings.tcl), which both the views and the own check ``clock-tree`` read. The check fails where a lane's ``clk`` pin on the finished chip, with sign-off's parasitics, is more than 0.05 ns slower than its views' edge. Until release 1.3 the views had a sharp edge at ``clk``, and their insertion was 0.19 ns shorter at slow (1.551 and 1.569 ns latest), 0.12 ns at typical and 0.08 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -132,14 +146,14 @@ The lane's Liberty gives its clock insertion as ``min_clock_tree_path`` and ``ma
      - ``clk`` to the lane's registers, earliest (ns)
      - latest (ns)
    * - slow
-     - 1.203
-     - 1.526 rising, 1.546 falling
+     - 1.416 rising, 1.454 falling
+     - 1.741 rising, 1.757 falling
    * - typical
-     - 0.766
-     - 0.982 rising, 1.004 falling
+     - 0.892 rising, 0.931 falling
+     - 1.103 rising, 1.125 falling
    * - fast
-     - 0.532
-     - 0.679 rising, 0.686 falling
+     - 0.609 rising, 0.621 falling
+     - 0.749 rising, 0.754 falling
 
 The chip's clock-tree stage takes the lane's insertion delay as the mean of the slow view's latest arcs (1.536 ns), and joins each lane's ``clk`` at the point of the ``clk_core`` tree that arrives that much ahead of the chip registers' mean arrival. Since commit a430898 the ECO adds one ``sg13g2_buf_2`` at each lane's ``clk`` pin, chosen at slow against the chip registers' mean. On the finished chip of release 1.1 (own check ``clock-tree`` with sign-off's parasitics) lanes 0 and 1 lie +0.066 and +0.073 ns from the chip registers' mean of 2.780 ns at slow and +0.162 and +0.164 ns at fast, and lane 2 lies +0.295 and +0.317 ns, outside the check's 0.25 ns, because the ECO routed the root trunk again after its buffer was chosen (runs/release_1_1.rst). An integrator who moves a lane or its clock buffer changes these figures and must run the check again.
 

@@ -1,7 +1,7 @@
 Chip placement and tree: the lane reset cone and leaves across a macro (brno_rrx_place_14)
 =========================================================================================
 
-This trial judged two flow changes at global route before release 1.4: the lane reset cone placed beside each lane's ``rst_n`` pin (commit d2e6541, flow/brno_rrx/4_place.tcl) and the tree-stage step for leaves across a macro (commit bd40edb, flow/brno_rrx/5_cts.tcl). Both ran on the floorplan and power grid of a rebuild of commit 985a12c (the flow of release 1.3), made in a fresh clone with its lane built at the default ``THREADS=4``, so its lane and its figures are not release 1.3's. The stages ran with the thread counts that mk/chip.mk pins. The trial was not routed in detail.
+This trial judged two flow changes at global route before release 1.4: the lane reset cone placed beside each lane's ``rst_n`` pin (commit d2e6541, flow/brno_rrx/4_place.tcl) and the tree-stage step for leaves across a macro (commit bd40edb, flow/brno_rrx/5_cts.tcl). Both ran on the floorplan and power grid of a rebuild of commit 985a12c (the flow of release 1.3), made in a fresh clone; its lane's finished DEF is the one that release 1.4 later built, byte for byte. The stages ran with the thread counts that mk/chip.mk pins. The trial was not routed in detail.
 
 Lane reset release
 ------------------

@@ -1,0 +1,115 @@
+Chip releases and closure steps, release 1.0 to 1.3 (history)
+=============================================================
+
+The lane has been signed off since rrx_lane_signoff_2, and every release below signed it off again. The chip's closure went through the releases and the runs between them. This note puts them in order. Each run's own record holds its reports, causes and figures, so only the figures that decided the next step are given here.
+
+Releases
+--------
+
+Every build ran ``make signoff THREADS=11`` in a fresh clone on the 15-core machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - build
+     - chip verdict
+     - open after it
+   * - brno_rrx_signoff_5
+     - f034afb
+     - empty folder, 2 h 44 min
+     - SIGNOFF FAIL
+     - 32 clock trunks left open by the ECO's router
+   * - release_1_0
+     - ec52b28
+     - brno_rrx_signoff_5's folder up to the detailed route, ECO and finish rebuilt
+     - SIGNOFF FAIL (clocks)
+     - port skew of the ``status`` registers, routing tool row, antenna, slack, electrical; own checks clock-tree and flat-timing
+   * - release_1_1
+     - c44bc68
+     - empty folder, 2 h 58 min
+     - SIGNOFF OPEN, 25 passed
+     - routing tool row, antenna, slack (recovery -0.212 ns), electrical; own checks clock-tree and flat-timing
+   * - release_1_2
+     - 8234060
+     - empty folder, 2 h 32 min, make exit status 2
+     - SIGNOFF OPEN, 25 passed
+     - routing tool row, antenna (2 clock trunks), electrical, clock slew 152.87 ps; own check flat-timing (-0.032 ns)
+   * - release_1_3
+     - 3c63e60
+     - empty folder, 3 h 37 min beside brno_rrx_cts_2, make exit status 0
+     - SIGNOFF OPEN, 28 passed
+     - routing tool row only; every own check passes
+
+The lane gave SIGNOFF PASS in every one of these runs. On the cell Liberty that sign-off took by default it read setup +0.153 ns and hold +0.023 ns (brno_rrx_signoff_5, release_1_1, release_1_2), and on the kit's +0.008 ns and +0.005 ns (brno_rrx_signoff_8, release_1_3).
+
+Build time
+----------
+
+The 2 h 32 min of release_1_2 is not a figure for the present flow. Its setup stage ran from 03:30 to 03:41, one set of antenna rounds with no hold round. The setup stage of release_1_3 took 73 minutes, of which the shift hold round took 31, after the hold rounds of 6b57f99 and 3012805 and the later antenna rounds went in. The detailed route (58 against 54 minutes) and the ECO (21 against 24 minutes) stayed about the same. The release_1_3 build also shared the machine with brno_rrx_cts_2 for part of its run.
+
+CI times on a clean clone with ``CI_JOBS=3``, before the one that the README gives:
+
+- commit 2a58e77, beside the 12-thread ECO of brno_rrx_signoff_6: 22.9 minutes.
+- commit 3012805, beside a 12-thread setup stage and a sign-off run: 28.9 minutes, 15 passed, 0 failed.
+
+Cell Liberty
+------------
+
+Up to release_1_2, sign-off read the flow scripts' platform copy of the cell Liberty (revision 0.1.3), while the flow, the lane's views and the flat timing check read the installed kit's (revision 0.1.4). The two differ mostly in input pin capacitance (release_1_2). Since 8aa46f5 both sign-offs read the kit's revision. The change moved these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 0.1.3
+     - revision 0.1.4
+   * - lane setup, slow
+     - +0.153 ns
+     - +0.008 ns
+   * - lane hold
+     - +0.023 ns
+     - +0.005 ns
+   * - release 1.2 chip, func setup at slow
+     - +0.226 ns
+     - -0.032 ns, the flat check's figure
+
+From release 1.1 to release 1.3
+-------------------------------
+
+- brno_rrx_eco_4: four ECO trials on release 1.1's routed database, none through the stage. The ECO was set back.
+- brno_rrx_signoff_6: the status registers' clock branches, lane clock buffers only past 0.25 ns and a setup round after the ECO. Slack and electrical passed, and the own clock-tree check passed. Antenna (31 nets) and flat timing (-0.115 ns) stayed open.
+- brno_rrx_antenna_1: antenna rounds after the setup round, with our own diodes at the listed pins, took a trial from 31 to 0 nets.
+- brno_rrx_signoff_7: clean build with the new lane views (rrx_lane_views_1) and the antenna rounds, resumed twice. Antennas fell to 2 clock trunks, but surplus diodes put 11 pins over their slew limit and the clock slew read 152.87 ps at typical.
+- release_1_2: antennas, electrical and clock slew still open, with 63 diodes in place of 175. The slew was traced to the leaf buffer of lane 1's frame unit, placed across its frame buffer SRAM from its four registers.
+- brno_rrx_signoff_8: the setup stage moved that leaf buffer to its registers, gave the trunks their diodes and repaired slew, capacitance and setup in each antenna round. Antennas and clock slew came out clean and setup was met, while hold missed by 0.025 ns on a scan path and two capacitance pins were over.
+- brno_rrx_signoff_9: hold rounds after the antenna rounds. Only the routing tool row stayed open, and flat timing passed once it counted the board's side of the pads apart.
+- release_1_3: the same flow from an empty folder gave brno_rrx_signoff_9's DEF byte for byte.
+- brno_rrx_cts_2: a tree-stage step that moves the leaf to its loads removed the slew at its cause, but that build missed setup on lane 0's reset path, so the step is not in the flow.
+
+Pending rows
+------------
+
+Rows taken out of signoff/pending, with the run that let them go:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - removed after
+   * - port skew of the ``status`` registers
+     - release_1_1, which lists them as registers clocked apart
+   * - ``brno_rrx:electrical``, own ``clock_tree``
+     - brno_rrx_signoff_6 (commit 2a58e77)
+   * - ``brno_rrx:slack``
+     - brno_rrx_signoff_6's setup round (commit 1ac5ebc)
+   * - ``brno_rrx:antenna``, ``brno_rrx:electrical`` (listed again after brno_rrx_signoff_7), ``brno_rrx:clocks:slew/*``
+     - the setup stage of commit 3012805 (brno_rrx_signoff_9)
+   * - own ``flat_timing``
+     - brno_rrx_signoff_9
+
+The routing tool row
+--------------------
+
+``routing:top_layer`` has failed the same way in every whole chip sign-off since brno_rrx_signoff_1. It counts the 34 signal ports on the bond pads in TopMetal2 as nets above Metal5. The records that report it again are brno_rrx_signoff_4, release_1_0, release_1_1, brno_rrx_signoff_6, brno_rrx_signoff_7 (also with ``--only routing`` on brno_rrx_signoff_6's database), release_1_2, brno_rrx_signoff_8, brno_rrx_signoff_9 and release_1_3. The records of brno_rrx_signoff_7, release_1_2, brno_rrx_signoff_9 and release_1_3 name signoff 1.6d. We read the row as a locked limit that states signals on Metal1 to Metal5 for every net of a chip whose signal ports can only be bond pads, so it stays pending with the own check top-layer in its place.

@@ -1,6 +1,6 @@
 # Runs
 
-One row for each run that decided something, with its record of the same name beside this file. Figures are at the slow corner, with ideal clocks before the clock tree, unless a row says otherwise. The lane-count study is first_synthesis.rst and the bench's mutant runs are chip_mutants_1.rst.
+One row for each run that decided something, with its record of the same name beside this file. Figures are at the slow corner, with ideal clocks before the clock tree, unless a row says otherwise. The lane-count study is first_synthesis.rst and the bench's mutant runs are chip_mutants_1.rst. The releases and the closure steps between them are put in order in history.rst.
 
 ## Lane (rrx_lane)
 
