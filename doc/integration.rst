@@ -137,7 +137,7 @@ The lane's Liberty gives its clock insertion as ``min_clock_tree_path`` and ``ma
    * - fast
      - 0.331
 
-The figures stand in ``lane_clock_slew`` (flow/common/settings.tcl), which both the views and the own check ``clock-tree`` read. The check fails where a lane's ``clk`` pin on the finished chip, with sign-off's parasitics, is more than 0.05 ns slower than its views' edge. Until release 1.3 the views had a sharp edge at ``clk``, and their insertion was 0.19 ns shorter at slow (1.551 and 1.569 ns latest), 0.12 ns at typical and 0.08 ns at fast.
+The insertion arcs above are those of the views built from commit 015ee81 (run release_1_4). The slew figures stand in ``lane_clock_slew`` (flow/common/settings.tcl), which both the views and the own check ``clock-tree`` read. The check fails where a lane's ``clk`` pin on the finished chip, with sign-off's parasitics, is more than 0.05 ns slower than its views' edge. Until release 1.3 the views had a sharp edge at ``clk``, and their insertion was 0.19 ns shorter at slow (1.551 and 1.569 ns latest), 0.12 ns at typical and 0.08 ns at fast.
 
 .. list-table::
    :header-rows: 1
