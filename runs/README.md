@@ -84,4 +84,5 @@ One row for each run that decided something, with its record of the same name be
 | release_1_3 | release 1.3 (3c63e60): clean `make signoff THREADS=11` from an empty build folder, 3 h 37 min beside brno_rrx_cts_2, no stop, exit status 0: lane SIGNOFF PASS; chip SIGNOFF OPEN, 28 passed, only the routing tool row open; every own check passes; finished DEF identical to brno_rrx_signoff_9's | +0.268 (sign-off, slow, Liberty 0.1.4) | 0 | +0.028 (shift, fast) | 0 | 0 router markers; DRC and LVS clean; 0 antenna nets | 360,596 um2 of cells |
 | brno_rrx_cts_2 | release 1.3's placement with a tree-stage step that moves leaf buffers to their loads, through sign-off: no clock leaf over 0.13 ns at the setup stage, but setup missed on lane 0's reset path | -0.205 (sign-off, slow) | -0.205 | see record | 0 | see record | see record |
 | brno_rrx_place_14 | the lane reset cone beside each lane's rst_n pin and the tree-stage step for leaves across a macro (split where the loads straddle it), on the floorplan of a rebuild of 985a12c, to global route: reset path slack at slow +3.60/+3.74/+3.60 ns against +1.14/+1.02/+3.12 ns, no leaf left over 100 um from its loads' centre; lanes' clock slew 0.518/0.401/0.331 ns (slow/typical/fast) for the views | -0.668 (global route, after func repair) | -6.007 | -0.733 (global route) | 0 | not routed | see record |
+| brno_rrx_setup_stage_1 | ECO and setup stages of the shared procedure file on a rebuild of 985a12c's routed database (route 128 min beside other builds): every session script identical to before, ECO func setup before repair -1.652 ns as in release 1.3; each routing round routes all 67 clock trunks again and spends most of its time in the router's last passes over a few markers; setup stage and its shift hold round not reached | -1.652 (ECO, before repair) | -33.955 | -0.091 (shift, fast, before repair) | 0 | 0 after each ECO round | see record |
 | chip_mutants_3 | tests for the chip's survivors and the decoder timing under lane mutant 99: `stall` gains lane 0's reset in its own save with lane 1 holding the barrier open, and sign-off's mutant check catches 9 (29 of 30, 19 of 20 in control); the own reset check asserts `rst_n` with `clk_core` stopped and fails on 98, which still survives sign-off's bench; `decoder_timing.sby` proves the three decoder assumptions of mutant 99's miter (`make mutant-proofs`, 28 runs) | - | - | - | - | - | - |
