@@ -43,13 +43,13 @@ Both sign-offs read the installed kit's cell Liberty (revision 0.1.4), as the fl
 
 ## What is signed off
 
-- `rrx_lane` is signed off: SIGNOFF PASS, 27 checks (release_1_3).
+- `rrx_lane` is signed off: SIGNOFF PASS, 27 checks (release_1_3, and again at commit 015ee81 in release_1_4_stopped).
 - `brno_rrx` is not signed off. Its verdict is SIGNOFF OPEN: 28 checks pass, and only routing is open, on its `tool:` row top_layer below. Every own check passes.
 - The specification (doc/plan.rst), the interface, the design review table and the integration notes are written, with bit-accurate models of the lane front end, the decoder, the frame unit and the output port, a lander model, and the two Murphi models of the swap.
 - The RTL of both levels is frozen at commit df4a311. After freeze it gained the scan links between the lanes, with the reason in commit 27f229a.
 - `make handoff` writes each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode (doc/integration.rst).
 
-Changed since release 1.3, not yet through a whole sign-off run:
+Changed since release 1.3, at commit 015ee81, not yet through the chip's sign-off. The first build of that commit from an empty folder (release_1_4_stopped) gave SIGNOFF PASS for the lane (setup +0.008 ns, hold +0.005 ns) and was stopped in the chip's detailed route, so release 1.4 is still to be built:
 
 - Each lane's reset release cone (synchronizer, release flop and the two gates of the scan bypass) is placed beside the lane's `rst_n` pin. Release 1.3's worst path, lane 0's reset release at +0.268 ns, had crossed 1.7 mm of wire through gates that global placement left behind. At global route the three lanes' reset paths gain 1.0 to 2.7 ns (brno_rrx_place_14).
 - The tree stage moves a clock leaf that lies over 100 um from its registers' centre, and splits one whose registers straddle a macro, so the setup stage no longer moves lane 1's frame unit leaf after routing (brno_rrx_place_14).
@@ -82,7 +82,7 @@ Tools the project needs: the installed `signoff` command, which is the project's
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On a clean clone of commit 015ee81 with an empty HOME and 3 parallel jobs (`CI_JOBS=3`) it took 51.9 minutes (15 passed, 0 failed), beside a release build and a second chip route on the same 15-core machine; on commit 2e8fc5e, with less beside it, 25.4 minutes.
 
-`make signoff THREADS=11` builds both levels from RTL to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. From an empty build folder on the 15-core machine it took 3 hours 37 minutes in release 1.3, with a second chip build (brno_rrx_cts_2) beside it for part of the run.
+`make signoff THREADS=11` builds both levels from RTL to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. From an empty build folder on the 15-core machine it took 3 hours 37 minutes in release 1.3, with a second chip build (brno_rrx_cts_2) beside it for part of the run. On the 15-core machine of release_1_4_stopped the chip's detailed route alone took over 2 hours, most of it in the router's last passes on one core, so a whole build there takes about 5 hours.
 
 Other targets:
 

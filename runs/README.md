@@ -85,4 +85,5 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_cts_2 | release 1.3's placement with a tree-stage step that moves leaf buffers to their loads, through sign-off: no clock leaf over 0.13 ns at the setup stage, but setup missed on lane 0's reset path | -0.205 (sign-off, slow) | -0.205 | see record | 0 | see record | see record |
 | brno_rrx_place_14 | the lane reset cone beside each lane's rst_n pin and the tree-stage step for leaves across a macro (split where the loads straddle it), on the floorplan of a rebuild of 985a12c, to global route: reset path slack at slow +3.60/+3.74/+3.60 ns against +1.14/+1.02/+3.12 ns, no leaf left over 100 um from its loads' centre; lanes' clock slew 0.518/0.401/0.331 ns (slow/typical/fast) for the views | -0.668 (global route, after func repair) | -6.007 | -0.733 (global route) | 0 | not routed | see record |
 | brno_rrx_setup_stage_1 | ECO and setup stages of the shared procedure file on a rebuild of 985a12c's routed database (route 128 min beside other builds): every session script identical to before, ECO func setup before repair -1.652 ns as in release 1.3; each routing round routes all 67 clock trunks again and spends most of its time in the router's last passes over a few markers; setup stage and its shift hold round not reached | -1.652 (ECO, before repair) | -33.955 | -0.091 (shift, fast, before repair) | 0 | 0 after each ECO round | see record |
+| release_1_4_stopped | first clean `make signoff THREADS=11` of commit 015ee81 (reset cone, tree-stage leaf step, lane views at the chip's clock slew, post-route procedure file, mutant tests), stopped in the chip's detailed route after 26 passes and 2 h 4 min: lane SIGNOFF PASS; chip reset paths +3.86/+3.93/+3.78 ns at global route; no chip sign-off | -0.659 (global route, check session) | -4.615 | +0.033 (shift, global route) | 0 | 2 router violations at the stop | see record |
 | chip_mutants_3 | tests for the chip's survivors and the decoder timing under lane mutant 99: `stall` gains lane 0's reset in its own save with lane 1 holding the barrier open, and sign-off's mutant check catches 9 (29 of 30, 19 of 20 in control); the own reset check asserts `rst_n` with `clk_core` stopped and fails on 98, which still survives sign-off's bench; `decoder_timing.sby` proves the three decoder assumptions of mutant 99's miter (`make mutant-proofs`, 28 runs) | - | - | - | - | - | - |
