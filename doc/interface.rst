@@ -435,7 +435,7 @@ Frames
 
 Each lane feeds its decoded bits to its own frame unit. The unit searches for the 24-bit attached sync marker 0xFAF320 and its complement 0x050CDF, each with at most ``FRAME_CONFIG`` tolerance bits in error, the true marker taking precedence. On a complement hit it tells its lane to invert every later bit, and the lane keeps that choice in its session state.
 
-After the marker, the unit reads the 5-byte transfer frame header. Its frame length field (header bits 21 to 31 counted from the first bit sent, 11 bits) gives the frame length minus one. The unit then takes the remaining bytes and the 32-bit CRC that follows them. The CRC is CRC-32 with the polynomial 0x00A00805, preset to all ones, computed over the frame bytes most significant bit first, and not inverted at the end. A frame with a bad CRC is sent with ``crc_ok`` clear and counted in ``FRAMES_BAD``. After a frame's CRC, the unit searches for the next marker. A header whose frame length field is under 5 (no data byte) is counted in ``FRAMES_BAD``, nothing is sent, and the unit searches again.
+After the marker, the unit reads the 5-byte transfer frame header. Its frame length field (header bits 21 to 31 counted from the first bit sent, 11 bits) gives the frame length minus one. The unit then takes the remaining bytes and the 32-bit CRC that follows them. The CRC is the CRC-32 of the Proximity-1 Coding and Synchronization Sublayer (annex C), with the polynomial 0x00A00805 and the register preset to zero, computed over the frame bytes most significant bit first, and not inverted at the end. Its check value for the nine ASCII bytes "123456789" is 0x51693C0C. A frame with a bad CRC is sent with ``crc_ok`` clear and counted in ``FRAMES_BAD``. After a frame's CRC, the unit searches for the next marker. A header whose frame length field is under 5 (no data byte) is counted in ``FRAMES_BAD``, nothing is sent, and the unit searches again.
 
 The frame buffer holds 512 words. Words are written as the frame arrives, and a frame's space is freed as its bursts are sent. A word that would overwrite an unread word drops the whole frame: its words written so far are freed, it is counted in ``DROP_FULL``, and the unit skips its remaining bits and CRC before it searches again. Up to eight complete frames can wait in a lane. A ninth is dropped in the same way.
 

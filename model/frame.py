@@ -5,7 +5,7 @@ BUFFER_WORDS = 512
 QUEUE_DEPTH = 8
 
 
-def crc32_bits(bits, crc=0xFFFFFFFF):
+def crc32_bits(bits, crc=0):
     for bit in bits:
         feedback = ((crc >> 31) & 1) ^ bit
         crc = (crc << 1) & 0xFFFFFFFF
@@ -158,7 +158,7 @@ class FrameUnit:
     def _start(self):
         self.state = 'frame'
         self.phase = 'data'
-        self.crc = 0xFFFFFFFF
+        self.crc = 0
         self.byte_count = 0
         self.bit_in_byte = 0
         self.dropping = False

@@ -42,8 +42,8 @@ def bits_int(bits):
 
 # FRAMES
 
-def crc32(data):
-    register = 0xFFFFFFFF
+def crc32(data, preset=0):
+    register = preset
     for byte in data:
         for i in range(8):
             feedback = ((register >> 31) & 1) ^ ((byte >> (7 - i)) & 1)
@@ -81,10 +81,11 @@ def near_marker_positions(bits, skip=()):
 
 
 class Frame:
-    def __init__(self, data, good_crc=True):
+    def __init__(self, data, good_crc=True, preset=0):
         self.data = bytes(data)
-        self.crc = crc32(self.data) ^ (0 if good_crc else 0x00000001)
-        self.good_crc = good_crc
+        # any other preset gives a CRC that the receiver must reject
+        self.crc = crc32(self.data, preset) ^ (0 if good_crc else 0x00000001)
+        self.good_crc = good_crc and preset == 0
         self.start_bit = None
         self.end_bit = None
         self.start_sample = None
@@ -98,13 +99,13 @@ class Frame:
         return int_bits(MARKER, 24) + bytes_bits(self.data) + int_bits(self.crc, 32)
 
 
-def make_frame(rng, length, spacecraft, port, sequence, good_crc=True):
+def make_frame(rng, length, spacecraft, port, sequence, good_crc=True, preset=0):
     """A transfer frame whose marker, header, data and CRC hold no near-marker window."""
     assert MIN_FRAME <= length <= MAX_FRAME
     data = bytearray(header(length, spacecraft, port, sequence))
     data += bytes(rng.integers(0, 256, length - HEADER_BYTES, dtype=np.uint8))
     for _ in range(10000):
-        frame = Frame(data, good_crc)
+        frame = Frame(data, good_crc, preset)
         bad = near_marker_positions(frame.air_bits(), skip=(0,))
         if not bad:
             return frame
@@ -172,9 +173,9 @@ class Lander:
         if target > len(self.bits):
             self.idle(target - len(self.bits))
 
-    def frame(self, length, good_crc=True, end_sample=None):
+    def frame(self, length, good_crc=True, end_sample=None, preset=0):
         """Append a frame; with end_sample, idle first so that its CRC ends at that sample."""
-        frame = make_frame(self.rng, length, self.spacecraft, self.port, self.sequence & 0xFF, good_crc)
+        frame = make_frame(self.rng, length, self.spacecraft, self.port, self.sequence & 0xFF, good_crc, preset)
         self.sequence += 1
         air = frame.air_bits()
         if end_sample is not None:

@@ -142,7 +142,7 @@ class Run:
         self.aligned = {}            # the workload's longest frame of each lander
         self.exact_ends = set()      # slots that end at a known sample: (lane, index)
         self.context_checks = []     # (record, slot, word, half) compared with the models' saves
-        self.must_arrive = set()     # frames required even though they end just before a strobe
+        self.must_arrive = set()     # frames required even though they end just before a strobe, or named by a run
         self.loud = []               # sample windows [first, last) scaled by LOUD_GAIN
 
     # SCRIPT RECORDS
@@ -773,6 +773,10 @@ def run_polarity():
     for index, lander in enumerate(landers):
         lander.frames_until_sample(sample_of_us(t0 + 400.0), [23, 64, 6, 30])
         lander.frame(40, good_crc=(index != 2))
+        if index == 1:
+            # the Proximity-1 CRC-32 starts from zero, so the frame whose CRC starts from all ones is bad
+            run.must_arrive.add(lander.frame(15))
+            run.must_arrive.add(lander.frame(15, preset=0xFFFFFFFF))
         lander.frames_until_sample(sample_of_us(t0 + 1400.0), [64, 17, 10])
 
     # smp_clk runs again only after the first swap, so each lane's first sample is known
@@ -817,7 +821,7 @@ def run_polarity():
     for session in (3, 1, 2):
         run.read_saved(session)
     run.check_counters()
-    run.read(FLAGS, 0x4 << 16, (0x4 << 16) | 0xF)
+    run.read(FLAGS, 0x6 << 16, (0x6 << 16) | 0xF)
     run.end()
     return run
 

@@ -127,13 +127,13 @@ With a tolerance of 0 to 3 the two cannot both hold, and the true marker is chec
 Frame reception
 ~~~~~~~~~~~~~~~
 
-After a hit the CRC register is preset to all ones and every following bit counts as a frame bit. Bits are counted per byte. When the fourth byte is complete, the 11 low bits of the shift register are header bits 21 to 31, the frame length field, and the frame length is the field plus one.
+After a hit the CRC register is cleared and every following bit counts as a frame bit. Bits are counted per byte. When the fourth byte is complete, the 11 low bits of the shift register are header bits 21 to 31, the frame length field, and the frame length is the field plus one.
 
 - A field under 5 (a frame under 6 bytes) cannot be a transfer frame. The unit frees the frame's words, pulses ``frame_bad``, and returns to search from the next bit.
 - Every fourth byte, and the frame's last byte, completes a word. The word is the shift register shifted left by whole bytes so that the word's first byte is in bits [31:24], with the unused bytes zero, and it is written at the write pointer.
 - After the last frame byte the next 32 bits are the received CRC. They go through the CRC register as well, so a correct frame leaves it at zero.
 
-The CRC register takes one bit a cycle, MSB first, with the polynomial 0x00A00805, preset to all ones and without a final inversion.
+The CRC register takes one bit a cycle, MSB first, with the polynomial 0x00A00805, preset to zero and without a final inversion.
 
 In the cycle after the last CRC bit the frame is complete. It is pushed into the frame queue with its session and ``crc_ok`` (CRC register zero), and ``frame_ok`` or ``frame_bad`` pulses for one cycle. Search starts again with the window count at zero.
 

@@ -1,4 +1,4 @@
-// Bit-serial CRC-32 register, polynomial 0x00A00805, preset to all ones.
+// Bit-serial CRC-32 register, polynomial 0x00A00805, preset to zero.
 module rrx_crc32 (
   input  wire clk,
   input  wire rst_n,
@@ -26,7 +26,7 @@ module rrx_crc32 (
     if (!rst_n)
       crc <= 32'd0;
     else if (preset)
-      crc <= 32'hFFFFFFFF;
+      crc <= 32'd0;
     else
       crc <= shifted;
   end

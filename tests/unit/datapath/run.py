@@ -8,6 +8,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..')
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
 import frame as model  # noqa: E402
+import transmitter  # noqa: E402
 from output_port import OutputPort, bursts_from_samples  # noqa: E402
 
 BUILD = os.path.join(ROOT, 'build', 'datapath')
@@ -173,7 +174,7 @@ def run_frame_case(name, stimulus, tolerance, target):
         check('%s frame %d words' % (name, number), got['words'] == want['words'])
     check('%s counter pulses' % name, sorted(events) == sorted(unit.events), '%s against %s' % (sorted(events), sorted(unit.events)))
     check('%s pol_flip' % name, flips == unit.pol_flips, '%s against %s' % (flips, unit.pol_flips))
-    return unit
+    return unit, frames
 
 
 def marker_with_errors(positions):
@@ -237,7 +238,7 @@ def frame_cases(target):
     stimulus.bits(model.idle_bits(31, 8))
     stimulus.bits(model.frame_bits(model.transfer_frame(17, 15)))
     stimulus.bits(model.idle_bits(20, 8))
-    unit = run_frame_case('markers', stimulus, 1, target)
+    unit, _ = run_frame_case('markers', stimulus, 1, target)
     check('markers case reaches every rule', unit.counts['drop_slot'] == 2 and unit.counts['frame_bad'] == 2
           and len(unit.pol_flips) == 2, str(unit.counts))
 
@@ -260,8 +261,29 @@ def frame_cases(target):
     stimulus.bits(model.frame_bits(model.transfer_frame(1000, 40)))
     stimulus.bits(model.frame_bits(model.transfer_frame(1100, 41)))
     stimulus.bits(model.idle_bits(20, 0))
-    unit = run_frame_case('full', stimulus, 1, target)
+    unit, _ = run_frame_case('full', stimulus, 1, target)
     check('full case reaches every rule', unit.counts['drop_full'] == 5 and unit.counts['drop_slot'] == 0, str(unit.counts))
+
+    # Proximity-1 CRC-32: preset zero, no final inversion, check value of "123456789" from the standard
+    check_bits = model.bytes_to_bits(b'123456789')
+    check('frame model CRC-32 check value', model.crc32_bits(check_bits) == 0x51693C0C, hex(model.crc32_bits(check_bits)))
+    check('frame model CRC-32 with an all-ones preset', model.crc32_bits(check_bits, 0xFFFFFFFF) == 0x92393BE9)
+    check('lander model CRC-32 check value', transmitter.crc32(b'123456789') == 0x51693C0C, hex(transmitter.crc32(b'123456789')))
+
+    # a 15-byte frame with the standard CRC is good, and one whose CRC starts from all ones is bad
+    stimulus = FrameStimulus(13)
+    stimulus.session(1)
+    stimulus.bits(model.idle_bits(60, 3))
+    stimulus.bits(model.frame_bits(model.transfer_frame(15, 50)))
+    stimulus.bits(model.idle_bits(40, 7))
+    ones = model.transfer_frame(15, 51)
+    ones_crc = model.crc32_bits(model.bytes_to_bits(ones), 0xFFFFFFFF)
+    stimulus.bits(model.word_to_bits(model.MARKER, 24) + model.bytes_to_bits(ones) + model.word_to_bits(ones_crc, 32))
+    stimulus.bits(model.idle_bits(40, 2))
+    unit, frames = run_frame_case('standard_crc', stimulus, 0, target)
+    check('standard_crc crc_ok of the standard and the all-ones frame', [frame['crc_ok'] for frame in frames] == [True, False],
+          str([frame['crc_ok'] for frame in frames]))
+    check('standard_crc counts', unit.counts['frame_ok'] == 1 and unit.counts['frame_bad'] == 1, str(unit.counts))
 
 
 def main():

@@ -39,7 +39,7 @@ Each run starts with a chip reset and sets up its sessions over the ring with `s
 | run | simulated | wall | what it checks |
 |---|---|---|---|
 | `+test=workload` | 10.4 ms | 56 s | Three lanes at 2,048 kb/s across four swaps. Sessions 1 to 3 rotate over the lanes at every swap, so each is restored into another lane (R5). Every lane has just received the last CRC bit of a 32-byte frame 2 us before the second strobe, and those frames must arrive (S4). In the last slot the three landers finish 2,048-byte frames within a bit of each other and the next frames follow at once (R2). Each of them is placed, from a first pass of the models, so that its last CRC bit is the first bit of a 16-bit decoder block, which leaves whichever lane is served third the least time before the first word of its next frame, and that next frame must arrive (S5). Prints `FIGURE swap_cycles` and `FIGURE lane_kbps`, and fails above 117 or below 2,048 |
-| `+test=polarity` | 2.2 ms | 10 s | Reset value of every register, and a write to `ID` ignored but not refused. Packets for other parts pass unchanged. The lander on lane 1 arrives at 180 degrees with no Doppler, and those on lanes 1 and 2 start on an odd symbol at the release (R1). Loop-state words of session 0, written by the host and never scheduled, are intact after the first strobe after reset (R7), and session 2, whose loop-state words hold garbage with `NEW_SESSION` set, decodes from start values. A second strobe inside the first swap is ignored and flagged. A schedule naming session 1 twice is refused and flagged with no swap, and every lane runs on (R7). A frame with a bad CRC arrives with `crc_ok` clear and is counted. `NEW_SESSION` clears at the first save. `smp_clk` stays stopped through the first swap, and at about 0.95 ms every session is saved with `smp_clk` stopped, restored on another lane (sessions 3, 1 and 2 on lanes 0, 1 and 2) for a short slot and saved again: the saved loop state of all three reads back equal to the models', which covers each lane's data path, save and restore of loaded state |
+| `+test=polarity` | 2.2 ms | 10 s | Reset value of every register, and a write to `ID` ignored but not refused. Packets for other parts pass unchanged. The lander on lane 1 arrives at 180 degrees with no Doppler, and those on lanes 1 and 2 start on an odd symbol at the release (R1). Loop-state words of session 0, written by the host and never scheduled, are intact after the first strobe after reset (R7), and session 2, whose loop-state words hold garbage with `NEW_SESSION` set, decodes from start values. A second strobe inside the first swap is ignored and flagged. A schedule naming session 1 twice is refused and flagged with no swap, and every lane runs on (R7). A frame with a bad CRC arrives with `crc_ok` clear and is counted. On lane 1 a 15-byte frame whose CRC-32 starts from zero, as the Proximity-1 sublayer computes it, arrives with `crc_ok` set and counts in `FRAMES_OK`, and the next one, whose CRC starts from all ones, arrives with `crc_ok` clear and raises lane 1's `bad_crc`. `NEW_SESSION` clears at the first save. `smp_clk` stays stopped through the first swap, and at about 0.95 ms every session is saved with `smp_clk` stopped, restored on another lane (sessions 3, 1 and 2 on lanes 0, 1 and 2) for a short slot and saved again: the saved loop state of all three reads back equal to the models', which covers each lane's data path, save and restore of loaded state |
 | `+test=slots` | 2.3 ms | 12 s | A strobe in mid-frame on every lane: the last frame before it and the first of the next session arrive, the cut one does not, and `DROP_SLOT` counts it (R3). Every lane has just received the last CRC bit of a 12-byte frame 2 us before the last strobe, and those frames must arrive (S4). Slot 2 leaves lane 0 idle and moves session 5 to lane 1; lane 0 delivers nothing and shows frozen. After slot 3's swap session 5's loop-state words read back changed from the slot 2 save, so lane 0 saved nothing over lane 1's save. Session 7 is parked for a slot and comes back on another lane (R5) |
 | `+test=host` | 1.4 ms | 7 s | A context write to live session 10's gain (word 0) is refused and flagged, the store keeps the host's word, and the word reads back unchanged after the swap that parks the session (R4). Ring accesses timed to land about 0.5 us after a strobe: a write to a parked session named by the new schedule is refused and flagged, a write to a session in neither schedule is accepted and reads back, a context read of a session being saved is not refused, and `STATE` shows the swap in progress (R8) |
 | `+test=stall` | 2.8 ms | 15 s | A strobe while lane 2 is held in soft reset: the swap waits only for lanes 0 and 1, lane 2 stays frozen without a session, and it is restored by the strobe right after its reset ends. A strobe while `smp_clk` is stopped: every lane freezes from input idleness and the swap completes (R6). A strobe with every lane idle and an idle schedule still counts as a swap. Then lane 0 runs session 14 alone, and a reset of lane 0 lands about ten cycles into its save: the chip sets the `NEW_SESSION` bit of session 14, lane 2 restores it in the same swap from start values, and lane 1 restores session 15 from its saved state. Both read back equal to the models after the next save (finding F4 of the swap protocol model). One schedule of this part carries a session number in the field of an idle lane, without effect. The cut is then repeated with lane 1 running session 14, so that lane 0 restores session 15, whose number differs from the cut session's only in bit 0, from its saved state. Lane 0's slot of about 140 us runs on samples scaled by 2.5 and clipped to 10 bits, which drives its filter output past both ends of the I rail's line limit, and both sessions again read back equal to the models. Last, lane 0's reset cuts its own save of session 14 and lane 0 restores session 15 in the same swap. Lane 1 holds the barrier open past the end of the reset (two `CONTROL` writes, 752 cycles apart): it restored session 16 with loop words written by the host (Gardner integrator and interval at their limit, one filter output to skip, the pair phase one symbol late), so on the thinned samples its next coded-pair boundary comes 28 samples after lane 0's first filter output. `NEW_SESSION` then shows session 14 set by the cut, `STATE` shows lane 0 running session 15, and after a slot without samples session 15's saved word 8 reads back equal to its value before the swap, so it was restored from its saved state and not from start values |
