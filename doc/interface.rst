@@ -180,11 +180,11 @@ The chip captures I at a rising edge and Q at the following falling edge, and th
 After a chip reset the read side starts with the same clear request to the write side as after a sample path soft reset, so the two pointers rejoin whichever domain is released first. The write side can answer it only while ``smp_clk`` runs. When the sample domain leaves reset after the core domain, the request therefore holds the write side clear for a few samples more. Counting the rising edges of ``smp_clk`` from the one that starts it again:
 
 - the sample domain leaves reset at the second edge,
-- the write side sees the request at the fourth edge and answers it at the sixth,
-- the request falls before the seventh edge and has passed the write side's synchronizer at the eighth,
-- the first pair that reaches the lanes is the one whose I is captured at the ninth edge.
+- the write side sees the request at the fourth edge and answers it at the fifth,
+- the request falls before the sixth edge and has passed the write side's synchronizer at the seventh,
+- the first pair that reaches the lanes is the one whose I is captured at the eighth edge.
 
-The request falls before the seventh edge when the first rising edge of ``core_clk`` after the sixth edge follows it by 0.5 to 7.5 ns at the registers. Outside that range the synchronizers decide, and the first pair kept can be the one captured at the tenth edge. When the sample domain leaves reset first, the samples dropped in the handshake come before any lane can take them, because every lane stays frozen until a restore.
+The request falls before the sixth edge when the first rising edge of ``core_clk`` after the fifth edge follows it by 0.5 to 7.5 ns at the registers. Outside that range the synchronizers decide, and the first pair kept can be the one captured at the ninth edge. When the sample domain leaves reset first, the samples dropped in the handshake come before any lane can take them, because every lane stays frozen until a restore.
 
 A lane that is frozen ignores ``smp_valid``, so its samples are dropped.
 
@@ -471,7 +471,7 @@ Resets
      - the burst arbiter and the read side of every frame unit
      - ``out_valid`` low, and a burst cut by the reset is shorter than its descriptor says, so the host discards it; the frame in flight (whose first word has been read) is abandoned and its space freed; complete frames waiting are kept and sent after the reset, including one whose descriptor alone had gone out; ``out_clk`` keeps running
 
-A soft reset is held for as long as its bit is 1. No port accepts a transfer while the logic behind it is in reset: the ring refuses register accesses while the core domain is in reset, the FIFO write side drops samples while its read side is in reset, and the output port sends nothing while it is in reset. A transfer that arrives in the first cycle after a reset ends is accepted, with two exceptions that come from the synchronizers between the domains. A ring access whose last bit arrives at the first ``ring_clk`` edge after the core domain's release is refused (see Configuration ring), and after a chip reset that releases the sample domain after the core domain the write side keeps its first pair from the ninth ``smp_clk`` edge (see Sample input).
+A soft reset is held for as long as its bit is 1. No port accepts a transfer while the logic behind it is in reset: the ring refuses register accesses while the core domain is in reset, the FIFO write side drops samples while its read side is in reset, and the output port sends nothing while it is in reset. A transfer that arrives in the first cycle after a reset ends is accepted, with two exceptions that come from the synchronizers between the domains. A ring access whose last bit arrives at the first ``ring_clk`` edge after the core domain's release is refused (see Configuration ring), and after a chip reset that releases the sample domain after the core domain the write side keeps its first pair from the eighth ``smp_clk`` edge (see Sample input).
 
 Reset tests
 ~~~~~~~~~~~
@@ -492,7 +492,7 @@ Each reset is to be tested alone, in mid-traffic, and with a transfer in the fir
    * - sample domain
      - ``reset_edges``: ``smp_clk`` is stopped across the release, and the host sets up sessions and a swap restores one on lane 0 while the sample domain stays in reset
      - ``chip_reset`` (all domains together)
-     - ``reset_edges``: when ``smp_clk`` runs again, lane 0's saved loop state must equal the models' from the sample captured at the ninth rising edge, the first that the write side keeps after the clear handshake left open by the core domain's reset
+     - ``reset_edges``: when ``smp_clk`` runs again, lane 0's saved loop state must equal the models' from the sample captured at the eighth rising edge, the first that the write side keeps after the clear handshake left open by the core domain's reset
    * - ring domain
      - ``reset_edges``: ``ring_clk`` is stopped across the release, and the core domain carries out a swap meanwhile
      - ``chip_reset``: the packet in flight is lost and ``ring_dout`` stays low

@@ -145,9 +145,9 @@ def ring_alone(run):
 # smp_clk is stopped across the release. The host sets up sessions and a swap restores session 26
 # on lane 0 while the sample domain stays in reset. When smp_clk runs again the domain leaves reset
 # at its second rising edge, and the FIFO's clear handshake left open by the core domain's reset
-# runs from the third to the eighth, so lane 0's first sample is the one whose I is captured at
-# the ninth. That holds while the first core_clk edge after the sixth smp_clk edge follows it by
-# less than 7.9 ns (5.8 ns in this run).
+# runs from the third to the seventh, so lane 0's first sample is the one whose I is captured at
+# the eighth. That holds while the first core_clk edge after the fifth smp_clk edge follows it by
+# less than 7.9 ns (5.3 ns in this run).
 def sample_alone(run, sessions):
     run.sync()
     sample_clock(run, False)
@@ -159,7 +159,7 @@ def sample_alone(run, sessions):
     run.sync()
     strobe_now(run)
     restart = run.now_sample() + 4
-    run.restored(restart + 9)
+    run.restored(restart + 8)
     run.clock_start(restart)
     save_stopped(run, 26)
 

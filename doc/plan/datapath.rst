@@ -70,7 +70,7 @@ The read side can take 58.75 Msample/s against 40 Msample/s written. A written e
 Sample-path soft reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sample-path soft reset (``CONTROL[4]``) must clear both pointers without ever letting one side see a pointer of the other from before the clear. The read side owns a four-state handshake in ``clk_core``, with the request in a flop of its own so that the synchronizer sees no decode glitch:
+The sample-path soft reset (``CONTROL[4]``) must clear both pointers without ever letting one side see a pointer of the other from before the clear. Neither side may act on a pointer of the other while it changes in more than one bit, because the bits' synchronizers resolve independently. The read side owns a four-state handshake in ``clk_core``, with the request in a flop of its own so that the synchronizer sees no decode glitch:
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +96,9 @@ The sample-path soft reset (``CONTROL[4]``) must clear both pointers without eve
      - low
      - acknowledge low: to ``REQUEST``
 
-While the read side is held clear its pointer is zero, it ignores the synchronized write pointer and it issues nothing. ``smp_valid`` comes from a register, so it can still be high in the cycle in which ``soft_reset`` rises, for a sample read before it. The request reaches the write side through its own two-stage synchronizer. There the write side stops writing, zeroes its pointer and clears the capture's pair valid flag. One sample period after its pointer is zero it raises the acknowledge, which returns through another two-stage synchronizer. By then every bit of the synchronized write pointer in ``clk_core`` is settled at zero, so the read side leaves ``REQUEST`` with both pointers at zero. It runs again before the write side, which starts writing only when the falling request has passed its synchronizer. A transfer in the first cycle after the reset is therefore accepted, and no entry written before the reset is ever read.
+While the read side is held clear it keeps its pointer, ignores the synchronized write pointer and issues nothing. ``smp_valid`` comes from a register, so it can still be high in the cycle in which ``soft_reset`` rises, for a sample read before it. The request reaches the write side through its own two-stage synchronizer. There the write side stops writing, zeroes its pointer and clears the capture's pair valid flag. One sample period after its pointer is zero it raises the acknowledge, which returns through another two-stage synchronizer. By then every bit of the synchronized write pointer in ``clk_core`` is settled at zero. The read side zeroes its own pointer when the acknowledge arrives in ``REQUEST``, at the latest in the cycle in which it drops the request, and leaves ``REQUEST`` with both pointers at zero. It runs again before the write side. The write side stays clear after the falling request has passed its synchronizer until every bit of its synchronized read pointer reads zero, and only then drops the acknowledge and starts writing. Because the read pointer only falls to zero, no mix of old and new bits reads zero early. A transfer in the first cycle after the reset is therefore accepted, and no entry written before the reset is ever read.
 
-``RERUN`` covers a second soft reset that comes before the acknowledge of the first has fallen: the new request is raised only once the write side has seen the old one fall, so it cannot be missed. The core-domain reset leaves the handshake in ``REQUEST``, so the pointers are also rejoined after a chip reset, whichever domain is released first. While ``smp_clk`` is stopped the handshake cannot finish and the read side stays clear, which delivers nothing, as no samples arrive.
+``RERUN`` covers a second soft reset that comes before the acknowledge of the first has fallen: the new request is raised only once the write side has left the clear, so it cannot be missed. The read side keeps its pointer in ``RERUN`` as well, because the write side may already be comparing it. The core-domain reset leaves the handshake in ``REQUEST``, and the sample-domain reset holds the write side clear until that handshake ends, so the pointers are also rejoined after a chip reset, whichever domain is released first, and no sample is written before. While ``smp_clk`` is stopped the handshake cannot finish and the read side stays clear, which delivers nothing, as no samples arrive.
 
 Samples reach the FIFO again about three sample periods after the read side leaves ``REQUEST``. Samples written between the rise of ``soft_reset`` and the write side's clear are discarded without setting ``fifo_overflow``.
 
@@ -469,8 +469,8 @@ The unit testbench in ``tests/unit/datapath`` runs in Icarus Verilog and compare
      - what it covers
      - checked against
    * - ``fifo``
-     - capture and FIFO with a 40 MHz clock a little off nominal against ``clk_core``: chip reset with either domain released first, soft resets of 20 and 1 cycles, a second soft reset during ``RELEASE``, and a forced read stall that overflows the FIFO
-     - the sample sequence: no lost or repeated sample, pairs intact, no output while held, the first sample after each clear is the first written after it, ``smp_valid`` never in successive cycles, ``fifo_overflow`` only on the stall
+     - capture and FIFO with a 40 MHz clock a little off nominal against ``clk_core``: chip reset with either domain released first, soft resets of 20 and 1 cycles, a second soft reset during ``RELEASE``, and a forced read stall that overflows the FIFO. Then 2,400 soft resets for each of two skews, 1 ns and 2 ns, by which ``read_gray[0]`` and the request reach the write side's synchronizers late. They meet every read pointer value with the write pointer one to four entries ahead, and the core edge that takes each reset is placed 0.25 to 24.75 ns before a rising edge of ``smp_clk`` in steps of 0.5 ns
+     - the sample sequence: no lost or repeated sample, pairs intact, no output while held, the first sample after each clear is the first written after it, ``smp_valid`` never in successive cycles, ``fifo_overflow`` only on the stall. The skewed bits must reach their synchronizers late, and the write side must capture a read pointer that the read side never held
    * - ``frame markers``
      - markers with up to 2 errors at tolerance 2, a missed marker with 3, complement hits at tolerance 2 and 3, a bad CRC, a length field under 5, frames cut by ``bit_end`` (one at the marker's last bit), a lane soft reset in mid-frame followed by a marker in the first cycle after it, tolerance 0, session changes
      - the frame model: every frame, word, counter pulse and ``pol_flip``

@@ -100,10 +100,10 @@ In the sign-off coverage check the chip testbench reaches 99.23% of lines (1,685
    * - ``rtl/chip/rrx_ring_node.v:53``, start bit in the guard window
      - Reachable but not driven. The ring master always leaves exactly 16 idle bits between packets, so no start bit arrives inside the guard window.
      - A ring master option that starts a packet after fewer idle bits (8, for example). That packet gets no reply and changes no register, the reply to the packet before it is intact, and the next packet that keeps 16 idle bits after the lost one is answered.
-   * - ``rtl/chip/rrx_sample_fifo.v:98``, sample finds the FIFO full
+   * - ``rtl/chip/rrx_sample_fifo.v:114``, sample finds the FIFO full
      - Reachable but not driven. The read side takes one entry every two core cycles (58.75 M entries/s against 40 MS/s), so the FIFO fills only while ``core_clk`` is stopped or has a period above 12.5 ns. The only run that stops ``core_clk`` stops ``smp_clk`` with it.
      - Stop ``core_clk`` for about 1 us with ``smp_clk`` running, ``rst_n`` high and the sample path out of soft reset. ``fifo_overflow`` is set once the clock runs again, and the lanes' models skip the samples of the stop. A stop keeps both clocks at the periods that the sign-off bench check compares with the configuration.
-   * - ``rtl/chip/rrx_sample_fifo.v:175``, ``:178`` and both arms of ``:179``, the ``RERUN`` state
+   * - ``rtl/chip/rrx_sample_fifo.v:191``, ``:194`` and both arms of ``:195``, the ``RERUN`` state
      - Reachable but not driven. After a sample-path reset ends, the clear handshake stays in ``RELEASE`` for about three sample periods and two core cycles, and two ring writes are at least 64 ring cycles (6.4 us) apart. A second reset can therefore meet ``RELEASE`` only while ``smp_clk`` is stopped, and the testbench sets and clears every sample-path reset with ``smp_clk`` running.
      - Set ``CONTROL[4]`` with ``smp_clk`` running, stop ``smp_clk``, clear ``CONTROL[4]`` and set it again, then restart ``smp_clk`` and clear the bit. The handshake passes through ``RERUN`` back to ``REQUEST``, ``fifo_overflow`` stays clear and the lanes decode again.
    * - ``rtl/lane/rrx_costas.v:50``, both arms of the gain limiter

@@ -24,6 +24,8 @@ module rrx_sample_fifo (
   reg  [3:0] write_binary;
   reg  [3:0] write_gray;
   reg        write_cleared;
+  reg        write_held;
+  wire       write_hold;
   reg        overflow_toggle;
   wire [3:0] read_gray_sync;
   wire       clear_request_sync;
@@ -40,7 +42,8 @@ module rrx_sample_fifo (
   wire [3:0] write_gray_sync;
   wire       acknowledge;
   wire       overflow_sync;
-  wire       read_clear;
+  wire       read_hold;
+  wire       read_zero;
   wire       read_enable;
   wire [3:0] read_binary_next;
   wire       output_clk;
@@ -66,9 +69,11 @@ module rrx_sample_fifo (
     end
   endgenerate
 
-  assign write_clear = clear_request_sync;
+  // The read pointer falls to zero in several bits at once, so the write side stays clear until every bit reads zero.
+  assign write_hold = clear_request_sync | (write_held & ~(write_cleared & (read_gray_sync == 4'd0)));
+  assign write_clear = write_hold;
   assign full = (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
-  assign write_enable = sample_valid & ~clear_request_sync & ~full;
+  assign write_enable = sample_valid & ~write_hold & ~full;
   assign write_binary_next = write_binary + 4'd1;
 
   always @(posedge write_clk or negedge write_rst_n) begin
@@ -85,17 +90,28 @@ module rrx_sample_fifo (
   end
 
   // The acknowledge rises one sample period after the pointer is zero, so every synchronized pointer bit has settled when it arrives.
+  // It falls only as the write side leaves the clear, so the handshake cannot end before the read pointer is seen at zero.
   always @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n)
       write_cleared <= 1'b0;
+    else if (clear_request_sync)
+      write_cleared <= (write_gray == 4'd0);
+    else if (~write_hold)
+      write_cleared <= 1'b0;
+  end
+
+  // A chip reset also holds the write side clear until the handshake ends.
+  always @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n)
+      write_held <= 1'b1;
     else
-      write_cleared <= clear_request_sync & (write_gray == 4'd0);
+      write_held <= write_hold;
   end
 
   always @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n)
       overflow_toggle <= 1'b0;
-    else if (sample_valid & ~clear_request_sync & full)
+    else if (sample_valid & ~write_hold & full)
       overflow_toggle <= ~overflow_toggle;
   end
 
@@ -185,8 +201,10 @@ module rrx_sample_fifo (
     end
   end
 
-  assign read_clear = soft_reset | clear_request | (clear_state == RERUN);
-  assign read_enable = ~read_clear & ~read_last & (read_gray != write_gray_sync);
+  // The pointer is kept while the write side can compare it, and zeroed only once the write side is held clear.
+  assign read_hold = soft_reset | clear_request | (clear_state == RERUN);
+  assign read_zero = (clear_state == REQUEST) & acknowledge;
+  assign read_enable = ~read_hold & ~read_last & (read_gray != write_gray_sync);
   assign read_binary_next = read_binary + 4'd1;
   assign read_entry = entries[20 * read_binary[2:0] +: 20];
 
@@ -196,9 +214,12 @@ module rrx_sample_fifo (
       read_gray <= 4'd0;
       read_last <= 1'b0;
       smp_valid <= 1'b0;
-    end else if (read_clear) begin
+    end else if (read_zero) begin
       read_binary <= 4'd0;
       read_gray <= 4'd0;
+      read_last <= 1'b0;
+      smp_valid <= 1'b0;
+    end else if (read_hold) begin
       read_last <= 1'b0;
       smp_valid <= 1'b0;
     end else begin

@@ -31,6 +31,30 @@ module sample_fifo_tb;
   reg        held_before;      // smp_valid is registered, so it may still be high in the first held cycle
   reg        overflow_allowed;
 
+  localparam SAMPLE_PERIOD = 25006;
+  integer    core_delay;       // ps added once to a low phase of clk
+  time       sample_rise;
+  integer    skew;             // ps by which read_gray[0] and the clear request reach the write side late
+  reg        late_bit;
+  reg        late_request;
+  reg        late_stage;
+  time       bit_change;
+  time       request_change;
+  time       bit_age;
+  time       request_age;
+  integer    late_captures;
+  reg  [3:0] gray_before;
+  reg  [3:0] gray_now;
+  wire [3:0] gray_captured;
+  integer    torn;
+  integer    race_resets;
+  integer    race_flags;
+  integer    flags_at [0:15];
+  integer    target;
+  integer    phase;
+  integer    round;
+  integer    stretch;
+
   rrx_sample_capture capture (
     .clk(smp_clk),
     .rst_n(write_rst_n),
@@ -67,15 +91,26 @@ module sample_fifo_tb;
 
   // CLOCKS: 40 MHz a little off nominal against 117.5 MHz
   initial smp_clk = 1'b0;
-  always #12503 smp_clk = ~smp_clk;
+  always #(SAMPLE_PERIOD / 2) smp_clk = ~smp_clk;
   initial begin
     clk = 1'b0;
     #3100;
-    forever #4255 clk = ~clk;
+    forever begin
+      #4255;
+      if (core_delay > 0) begin
+        #(core_delay);
+        core_delay = 0;
+      end
+      clk = 1'b1;
+      #4255 clk = 1'b0;
+    end
   end
 
+  always @(posedge smp_clk)
+    sample_rise = $time;
+
   initial begin
-    #200000000;
+    #(64'd5000000000);
     $display("BENCH FAIL watchdog");
     $finish;
   end
@@ -99,6 +134,60 @@ module sample_fifo_tb;
       restart_i <= sample_i;
       restart_known <= 1'b1;
     end
+  end
+
+  // SKEWED READ POINTER CROSSING
+  // read_gray[0] reaches its synchronizer through a transport delay. In Icarus the request's
+  // synchronizer input is the request register itself, so a force there would also hold the
+  // register. The first stage of that synchronizer is forced instead, to a flop on a delayed copy.
+  always @(dut.read_gray[0]) begin
+    bit_change = $time;
+    late_bit <= #(skew) dut.read_gray[0];
+  end
+  always @(dut.clear_request) begin
+    request_change = $time;
+    late_request <= #(skew) dut.clear_request;
+  end
+  always @(posedge smp_clk or negedge write_rst_n) begin
+    if (!write_rst_n)
+      late_stage <= 1'b0;
+    else
+      late_stage <= late_request;
+  end
+
+  // Both first stages must take the value that their source had skew ps before the edge.
+  always @(posedge smp_clk) begin
+    #1;
+    bit_age = $time - 1 - bit_change;
+    request_age = $time - 1 - request_change;
+    if (skew > 0 && bit_age != 0 && bit_age != skew) begin
+      if ((bit_age < skew) !== (dut.read_pointer_sync[0].bit_sync.stage1 !== dut.read_gray[0])) begin
+        $display("ERROR read_gray[0] not skewed at its synchronizer at %0t", $time);
+        errors = errors + 1;
+      end else if (bit_age < skew)
+        late_captures = late_captures + 1;
+    end
+    if (skew > 0 && request_age != 0 && request_age != skew) begin
+      if ((request_age < skew) !== (dut.clear_sync.stage1 !== dut.clear_request)) begin
+        $display("ERROR clear request not skewed at its synchronizer at %0t", $time);
+        errors = errors + 1;
+      end else if (request_age < skew)
+        late_captures = late_captures + 1;
+    end
+  end
+
+  // A torn pointer is a value that the read side never held, captured by the write side.
+  always @(dut.read_gray) begin
+    gray_before = gray_now;
+    gray_now = dut.read_gray;
+  end
+  assign gray_captured = {dut.read_pointer_sync[3].bit_sync.stage1, dut.read_pointer_sync[2].bit_sync.stage1,
+                          dut.read_pointer_sync[1].bit_sync.stage1, dut.read_pointer_sync[0].bit_sync.stage1};
+
+  always @(posedge smp_clk) begin
+    #1;
+    if (skew > 0 && gray_captured !== gray_now && gray_captured !== gray_before)
+      torn = torn + 1;
   end
 
   // READ SIDE CHECKS
@@ -179,6 +268,59 @@ module sample_fifo_tb;
     end
   endtask
 
+  // SOFT RESET AT A CHOSEN PHASE
+  // The low phase of clk before the reset is stretched, so that the core edge that takes the
+  // reset comes offset ps before a rising edge of smp_clk, with the read pointer at pointer.
+  // Each extra sample period of stretch leaves the write pointer one entry further ahead.
+  task race_reset;
+    input integer pointer;
+    input integer offset;
+    input integer extra;
+    time    earliest;
+    time    sample_edge;
+    time    reset_edge;
+    integer flags_before;
+    integer samples_before;
+    integer write_pointer;
+    begin
+      flags_before = overflows;
+      @(negedge clk);
+      while (dut.read_binary != pointer)
+        @(negedge clk);
+      earliest = $time + 4255;
+      sample_edge = sample_rise;
+      while (sample_edge <= earliest)
+        sample_edge = sample_edge + SAMPLE_PERIOD;
+      reset_edge = sample_edge - offset;
+      if (reset_edge < earliest)
+        reset_edge = reset_edge + SAMPLE_PERIOD;
+      core_delay = reset_edge - earliest + extra * SAMPLE_PERIOD;
+      restart_known = 1'b0;
+      clear_seen = 1'b0;
+      soft_reset = 1'b1;
+      read_side_held = 1'b1;
+      @(posedge clk);
+      write_pointer = dut.write_binary;
+      core_cycles(3);
+      soft_reset = 1'b0;
+      read_side_held = 1'b0;
+      expect_restart = 1'b1;
+
+      // back to steady traffic
+      wait (dut.clear_state == 2'd0);
+      samples_before = received;
+      while (received < samples_before + 12)
+        @(posedge clk);
+      race_resets = race_resets + 1;
+      if (overflows != flags_before) begin
+        $display("ERROR fifo_overflow after a soft reset: skew %0d ps, read pointer %0d, write pointer %0d, phase %0d ps",
+                 skew, pointer, write_pointer, offset);
+        race_flags = race_flags + overflows - flags_before;
+        flags_at[pointer] = flags_at[pointer] + overflows - flags_before;
+      end
+    end
+  endtask
+
   initial begin
     sent = 0;
     received = 0;
@@ -193,6 +335,8 @@ module sample_fifo_tb;
     held_before = 1'b0;
     overflow_allowed = 1'b0;
     soft_reset = 1'b0;
+    core_delay = 0;
+    skew = 0;
     smp_data = 10'd0;
     rst_n = 1'b0;
     write_rst_n = 1'b0;
@@ -256,6 +400,38 @@ module sample_fifo_tb;
       $display("ok %0d overflow pulses with the read side stalled", overflows);
     overflow_allowed = 1'b0;
     expect_traffic(500, "after the overflow");
+
+    // soft resets at every read pointer value and phase, with read_gray[0] and the clear request late
+    for (round = 1; round <= 2; round = round + 1) begin
+      skew = 1000 * round;
+      torn = 0;
+      late_captures = 0;
+      race_resets = 0;
+      race_flags = 0;
+      for (target = 0; target < 16; target = target + 1)
+        flags_at[target] = 0;
+      late_bit = dut.read_gray[0];
+      late_request = dut.clear_request;
+      late_stage = dut.clear_sync.stage1;
+      force dut.read_pointer_sync[0].bit_sync.data_in = late_bit;
+      force dut.clear_sync.stage1 = late_stage;
+      for (stretch = 0; stretch < 3; stretch = stretch + 1)
+        for (phase = 250; phase < SAMPLE_PERIOD; phase = phase + 500)
+          for (target = 0; target < 16; target = target + 1)
+            race_reset(target, phase, stretch);
+      release dut.read_pointer_sync[0].bit_sync.data_in;
+      release dut.clear_sync.stage1;
+      $display("skew %0d ps: %0d soft resets, %0d overflow flags, %0d late captures, %0d torn read pointers captured",
+               skew, race_resets, race_flags, late_captures, torn);
+      for (target = 0; target < 16; target = target + 1)
+        if (flags_at[target] != 0)
+          $display("  read pointer %0d: %0d flags", target, flags_at[target]);
+      if (late_captures == 0 || torn == 0) begin
+        $display("ERROR no late capture or no torn read pointer, so the race was not reached");
+        errors = errors + 1;
+      end
+      skew = 0;
+    end
 
     $display("samples sent %0d received %0d", sent, received);
     if (errors == 0)

@@ -45,7 +45,7 @@ Each run starts with a chip reset and sets up its sessions over the ring with `s
 | `+test=stall` | 2.8 ms | 15 s | A strobe while lane 2 is held in soft reset: the swap waits only for lanes 0 and 1, lane 2 stays frozen without a session, and it is restored by the strobe right after its reset ends. A strobe while `smp_clk` is stopped: every lane freezes from input idleness and the swap completes (R6). A strobe with every lane idle and an idle schedule still counts as a swap. Then lane 0 runs session 14 alone, and a reset of lane 0 lands about ten cycles into its save: the chip sets the `NEW_SESSION` bit of session 14, lane 2 restores it in the same swap from start values, and lane 1 restores session 15 from its saved state. Both read back equal to the models after the next save (finding F4 of the swap protocol model). One schedule of this part carries a session number in the field of an idle lane, without effect. The cut is then repeated with lane 1 running session 14, so that lane 0 restores session 15, whose number differs from the cut session's only in bit 0, from its saved state. Lane 0's slot of about 140 us runs on samples scaled by 2.5 and clipped to 10 bits, which drives its filter output past both ends of the I rail's line limit, and both sessions again read back equal to the models. Last, lane 0's reset cuts its own save of session 14 and lane 0 restores session 15 in the same swap. Lane 1 holds the barrier open past the end of the reset (two `CONTROL` writes, 752 cycles apart): it restored session 16 with loop words written by the host (Gardner integrator and interval at their limit, one filter output to skip, the pair phase one symbol late), so on the thinned samples its next coded-pair boundary comes 28 samples after lane 0's first filter output. `NEW_SESSION` then shows session 14 set by the cut, `STATE` shows lane 0 running session 15, and after a slot without samples session 15's saved word 8 reads back equal to its value before the swap, so it was restored from its saved state and not from start values |
 | `+test=soft_resets` | 2.8 ms | 15 s | Output-port soft reset while three aligned two-burst frames are on the port: `out_valid` low, `out_clk` running, the frame in flight abandoned, complete frames kept and sent after. Lane 1 soft reset during it: its frame in progress is dropped uncounted, complete frames are kept, and it decodes again after the next restore. `FLAGS` then shows no flag but `bad_crc`. Sample-path soft reset for 30 us: `fifo_overflow` stays clear and the lanes decode again afterwards (R9). After the last swap 18 more sample-path soft resets, each meeting the FIFO write pointer one sample further on (`smp_clk` stops for one sample more before each), leave `fifo_overflow` clear |
 | `+test=chip_reset` | 1.6 ms | 10 s | `rst_n` asserted in the middle of a ring packet with every lane decoding: the packet is lost, `ring_dout` and `out_valid` stay low. `rst_n` released with `core_clk` and `smp_clk` stopped: a packet whose start bit arrives in the first ring cycle after the ring domain's release is answered refused, as is every access until `core_clk` runs. Then every register holds its reset value, and the sessions decode again from start values after the first strobe (R9) |
-| `+test=reset_edges` | 1.9 ms | 10 s | Each reset alone and with a transfer in the first cycle after it ends, as the interface note's reset test table lists. The core, sample and ring domains are each held alone by stopping their clock across the release of `rst_n`. Writes whose last bit arrives in the first ring cycle after the core domain's release are refused, and those in the second (with the release more than one `core_clk` cycle ahead of the first ring edge), third and fourth are accepted. Lanes restored while the sample path soft reset holds the write side must save the loop state of a slot that begins with the sample captured at the third `smp_clk` edge after the clock runs again, and after the sample domain's release with the ninth, since the FIFO's clear handshake that a core reset leaves open runs first. A read whose start bit arrives in the first ring cycle after the ring domain's release returns the swap made meanwhile. A strobe timed from the write that ends a lane reset puts the restore step in the reset's last cycle (no restore) and, after a second reset, in the first cycle after it (restored, and its saved loop state equal to the models'). Two output port resets end at opposite phases of `clk_half` with frames waiting on lanes 0 and 1 |
+| `+test=reset_edges` | 1.9 ms | 10 s | Each reset alone and with a transfer in the first cycle after it ends, as the interface note's reset test table lists. The core, sample and ring domains are each held alone by stopping their clock across the release of `rst_n`. Writes whose last bit arrives in the first ring cycle after the core domain's release are refused, and those in the second (with the release more than one `core_clk` cycle ahead of the first ring edge), third and fourth are accepted. Lanes restored while the sample path soft reset holds the write side must save the loop state of a slot that begins with the sample captured at the third `smp_clk` edge after the clock runs again, and after the sample domain's release with the eighth, since the FIFO's clear handshake that a core reset leaves open runs first. A read whose start bit arrives in the first ring cycle after the ring domain's release returns the swap made meanwhile. A strobe timed from the write that ends a lane reset puts the restore step in the reset's last cycle (no restore) and, after a second reset, in the first cycle after it (restored, and its saved loop state equal to the models'). Two output port resets end at opposite phases of `clk_half` with frames waiting on lanes 0 and 1 |
 
 All eight runs take about 95 to 160 s of CPU together (154 s in a bench run with `reset_edges`, 94 s in the bench run of chip_mutants_3), against the 40 s that the sign-off bench check allows. The workload alone needs more than 8 ms of signal for its 2,048-byte frames, and the RTL simulates at roughly 5 to 6 s per millisecond while the lanes decode. Stretches in which every lane is idle run with `smp_clk` stopped, which costs about a quarter of that.
 
