@@ -40,7 +40,7 @@ Timing at the ports
    * - ring
      - system-synchronous to ``ring_clk`` (10 MHz): inputs arrive at most 12 ns after the edge and are held 2 ns; ``ring_dout`` valid within 12 ns and held 2 ns
    * - ``slot_strobe``, ``rst_n``
-     - asynchronous; ``slot_strobe`` is synchronized in ``clk_core``
+     - asynchronous; ``slot_strobe`` is synchronized in ``clk_core``, so each of its high and low phases must last at least two ``clk_core`` cycles (interface note, Port timing)
    * - ``status[4:0]``
      - registered in ``clk_core``
 

@@ -145,8 +145,8 @@ Every clocked port is timed against its clock's edge at the chip pin, because th
    * - ``slot_strobe``
      - func, shift
      - none (asynchronous)
-     - reaches its synchronizer within 8.51 ns of the pin
-     - it is synchronized inside
+     - reaches its synchronizer within 8.51 ns of the pin, high for at least two ``clk_core`` cycles (17 ns in func) and then low for at least two before its next rising edge
+     - it is synchronized inside, and a shorter pulse can fall between two edges and be missed
    * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - func
      - none
@@ -302,7 +302,7 @@ The registers are in the core domain. Ring accesses reach them through a request
      - ``STATE``
      - RO
      - 0x0E000000
-     - [4:0] lane 0 session, [5] lane 0 session valid, [12:8] and [13] lane 1, [20:16] and [21] lane 2, [24] swap in progress, [27:25] lane frozen flags
+     - [4:0] lane 0 session, [5] lane 0 session valid, [12:8] and [13] lane 1, [20:16] and [21] lane 2, [24] swap in progress, [27:25] lane frozen flags; a lane's session field has no meaning while its valid bit is clear
    * - 0x04
      - ``SCHEDULE``
      - RW
@@ -364,7 +364,7 @@ The registers are in the core domain. Ring accesses reach them through a request
      - 0
      - [15:0] swaps carried out, wrapping
 
-Reserved bits read zero and are ignored on writes. The register map has fields for three lanes, so ``LANES`` of 2 or 3 is supported as it stands.
+Reserved bits read zero and are ignored on writes. The register map has fields for three lanes, so ``LANES`` of 2 or 3 is supported as it stands. With ``LANES`` = 2, lane 2's fields are reserved and ``STATE`` resets to 0x06000000.
 
 .. list-table:: ``FLAGS`` bits
    :header-rows: 1
@@ -421,7 +421,7 @@ A swap runs as follows.
 4. Once every save is written, each lane's session-valid bit is set from the new schedule, and every enabled lane restores its new session (32 words). A lane scheduled idle, or held in reset, restores nothing and stays frozen without a valid session.
 5. When every restore has been loaded, the lanes with a valid session are released together and the swap ends.
 
-A refused schedule raises no swap and leaves ``status[3]`` low. A strobe during a swap is ignored and flagged ``strobe_ignored``. A strobe while every lane is idle and the schedule is all idle still counts as a swap. From the last participating lane's freeze to the end of the swap takes at most 117 cycles.
+A refused schedule raises no swap and leaves ``status[3]`` low. A strobe during a swap is ignored and flagged ``strobe_ignored``. A strobe that arrives in the last four ``clk_core`` cycles before ``status[3]`` falls may start the next swap instead. A strobe while every lane is idle and the schedule is all idle still counts as a swap. From the last participating lane's freeze to the end of the swap takes at most 117 cycles.
 
 A lane without a valid session is held frozen, with empty pipelines, from reset until a restore has loaded it. Restores only ever load a frozen lane.
 
@@ -430,6 +430,8 @@ Status port
 
 ``status[2:0]`` are the frozen flags of lanes 0 to 2, ``status[3]`` is high from the strobe that starts a swap until every released lane has lowered its frozen flag, and ``status[4]`` is high while any ``FLAGS`` bit is set. All five come from registers in ``clk_core``. A swap's length in cycles is measured at the port from the last rising edge among the frozen flags of the lanes that ran at the strobe to the falling edge of ``status[3]``.
 
+``status[4:0]`` is zero while the core domain is in reset and in the first two cycles after it. ``status[3]`` rises four or five ``clk_core`` cycles after the rising edge of ``slot_strobe``. A lane's frozen flag is high while the lane is in soft reset.
+
 Frames
 ------
 
@@ -437,9 +439,11 @@ Each lane feeds its decoded bits to its own frame unit. The unit searches for th
 
 After the marker, the unit reads the 5-byte transfer frame header. Its frame length field (header bits 21 to 31 counted from the first bit sent, 11 bits) gives the frame length minus one. The unit then takes the remaining bytes and the 32-bit CRC that follows them. The CRC is the CRC-32 of the Proximity-1 Coding and Synchronization Sublayer (annex C), with the polynomial 0x00A00805 and the register preset to zero, computed over the frame bytes most significant bit first, and not inverted at the end. Its check value for the nine ASCII bytes "123456789" is 0x51693C0C. A frame with a bad CRC is sent with ``crc_ok`` clear and counted in ``FRAMES_BAD``. After a frame's CRC, the unit searches for the next marker. A header whose frame length field is under 5 (no data byte) is counted in ``FRAMES_BAD``, nothing is sent, and the unit searches again.
 
-The frame buffer holds 512 words. Words are written as the frame arrives, and a frame's space is freed as its bursts are sent. A word that would overwrite an unread word drops the whole frame: its words written so far are freed, it is counted in ``DROP_FULL``, and the unit skips its remaining bits and CRC before it searches again. Up to eight complete frames can wait in a lane. A ninth is dropped in the same way.
+The frame buffer holds 512 words. Words are written as the frame arrives, and a frame's space is freed as its bursts are sent. A word that would overwrite an unread word drops the whole frame: its words written so far are freed, it is counted in ``DROP_FULL``, and the unit skips its remaining bits and CRC before it searches again. Up to eight complete frames can wait in a lane. A ninth is dropped in the same way. A frame dropped in either case is counted in ``DROP_FULL`` only, not in ``FRAMES_OK`` or ``FRAMES_BAD``.
 
 At a slot boundary the decoder flushes the old session's remaining bits and marks the last one. Only then does the frame unit return to marker search and take the new session's number for its frames, which the sequencer shows from the strobe on. Until the first such mark after a reset, the unit follows the lane's current session number. A frame still incomplete at that point is dropped and counted in ``DROP_SLOT``. After the lane is released, it delivers bits only once it holds a full traceback depth of the new session's decisions.
+
+The time from a new session's first release to correct bits is not specified. A frame that begins before the loops and node synchronization have settled may be lost or reported bad, and a damaged length field can make the unit skip up to 2,048 bytes.
 
 Resets
 ------

@@ -76,6 +76,8 @@ where ``m`` is the mid interpolant between on-time interpolants ``k - 1`` and ``
 
 ``dT_next`` takes effect at the next on-time run, so a mid run never meets a half-finished update.
 
+The lane tracks a lander whose symbol clock is within 0.5% of 4.096 Msym/s.
+
 Costas loop
 -----------
 
@@ -225,7 +227,7 @@ Loop state words belong to the lane and are saved and restored. All zero is the 
    * - 10, [49]
      - the next run is on-time
 
-Words 11 to 22 are reserved and saved as zero.
+Unused bits are saved as zero. Words 11 to 22 are reserved and saved as zero.
 
 Set-up for a lander
 -------------------
@@ -252,7 +254,7 @@ The test vectors use the words that ``setup_words(offset_hz)`` in the model retu
      - 0x0707_0707_0707_0400
      - 0x0000_0000_0004_0707
 
-For another amplitude the on-time level ``A`` scales with it, and ``setup_words(offset_hz, amplitude)`` moves the Costas shifts up and the Gardner shifts down by ``log2`` of the level ratio, within their 0 to 15 range, and recomputes the soft shift as ``round(log2(A / 4))``.
+For another amplitude the on-time level ``A`` scales with it, and ``setup_words(offset_hz, amplitude)`` moves the Costas shifts up and the Gardner shifts down by ``log2`` of the ratio of the reference level 93 to the lander's level ``A``, within their 0 to 15 range, and recomputes the soft shift as ``round(log2(A / 4))``.
 
 Acquisition
 -----------

@@ -114,7 +114,7 @@ Node synchronization
 
 Symbols are paired as they arrive. The first symbol of a pair is held (``half`` set), and the second completes the pair and starts a pass. ``pair_boundary`` is high while no first symbol is held.
 
-With normalized branch metrics the best metric does not grow while the pairing is right and the channel is clean, and it grows by about one per pair when the pairing is one symbol off. At 10 dB the model measures a growth of 0 over every 256 pairs in phase and 213 to 252 one symbol off. After every pass the growth of the best metric (modulo 256) is registered, and in the next cycle it is added to a saturating 16-bit accumulator. When the window count reaches the window from word 7, a slip is armed if the accumulator exceeds the threshold, and the accumulator and count clear. An armed slip acts on the next pair: its second symbol becomes the held first symbol of a new pair, no pass runs, and the slip clears. A window of 0 turns node synchronization off. The start values are a window of 256 pairs and a threshold of 64.
+With normalized branch metrics the best metric does not grow while the pairing is right and the channel is clean, and it grows by about one per pair when the pairing is one symbol off. At 10 dB the model measures a growth of 0 over every 256 pairs in phase and 213 to 252 one symbol off. After every pass the growth of the best metric (modulo 256) is registered, and in the next cycle it is added to a saturating 16-bit accumulator. When the window count reaches the window from word 7, a slip is armed if the accumulator exceeds the threshold, and the accumulator and count clear. An armed slip acts on the next pair: its second symbol becomes the held first symbol of a new pair, no pass runs, and the slip clears. A window of 0 turns node synchronization off. We recommend a window of 256 pairs and a threshold of 64.
 
 Polarity
 ~~~~~~~~
@@ -143,10 +143,10 @@ Word 7 is set-up and is loaded only. Words 23 to 31 are loop state, read for a s
      - meaning
    * - [15:0]
      - ``threshold``
-     - growth over a window above which a slip is armed (start value 64)
+     - growth over a window above which a slip is armed (recommended 64)
    * - [27:16]
      - ``window``
-     - window in pairs, 0 turns node synchronization off (start value 256)
+     - window in pairs, 0 turns node synchronization off (recommended 256)
 
 .. list-table:: Word 23 (pair phase, polarity, node synchronization)
    :header-rows: 1
