@@ -469,8 +469,8 @@ The unit testbench in ``tests/unit/datapath`` runs in Icarus Verilog and compare
      - what it covers
      - checked against
    * - ``fifo``
-     - capture and FIFO with a 40 MHz clock a little off nominal against ``clk_core``: chip reset with either domain released first, soft resets of 20 and 1 cycles, a second soft reset during ``RELEASE``, and a forced read stall that overflows the FIFO. Then 2,400 soft resets for each of two skews, 1 ns and 2 ns, by which ``read_gray[0]`` and the request reach the write side's synchronizers late. They meet every read pointer value with the write pointer one to four entries ahead, and the core edge that takes each reset is placed 0.25 to 24.75 ns before a rising edge of ``smp_clk`` in steps of 0.5 ns
-     - the sample sequence: no lost or repeated sample, pairs intact, no output while held, the first sample after each clear is the first written after it, ``smp_valid`` never in successive cycles, ``fifo_overflow`` only on the stall. The skewed bits must reach their synchronizers late, and the write side must capture a read pointer that the read side never held
+     - capture and FIFO with a 40 MHz clock a little off nominal against ``clk_core``: chip reset with either domain released first, soft resets of 20 and 1 cycles, a second soft reset during ``RELEASE``, and a forced read stall that overflows the FIFO. Then three rounds of 2,400 soft resets with a skew at the write side's synchronizers: ``read_gray[0]`` and the request both late by 1 ns, then by 2 ns, and ``read_gray[3:2]`` late by 8 ns with the request on time. Each round meets every read pointer value with the write pointer one to four entries ahead, and the core edge that takes each reset is placed 0.25 to 24.75 ns before a rising edge of ``smp_clk`` in steps of 0.5 ns
+     - the sample sequence: no lost or repeated sample, pairs intact, no output while held, the first sample after each clear is the first written after it, ``smp_valid`` never in successive cycles, ``fifo_overflow`` only on the stall. The skewed bits must reach their synchronizers late and the others on time, and the write side must capture a read pointer that the read side never held. In the 8 ns round it must also see a read pointer other than zero after the request has fallen, and ``write_clear`` must stay high until that pointer reads zero
    * - ``frame markers``
      - markers with up to 2 errors at tolerance 2, a missed marker with 3, complement hits at tolerance 2 and 3, a bad CRC, a length field under 5, frames cut by ``bit_end`` (one at the marker's last bit), a lane soft reset in mid-frame followed by a marker in the first cycle after it, tolerance 0, session changes
      - the frame model: every frame, word, counter pulse and ``pol_flip``

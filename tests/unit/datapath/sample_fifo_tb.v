@@ -34,25 +34,27 @@ module sample_fifo_tb;
   localparam SAMPLE_PERIOD = 25006;
   integer    core_delay;       // ps added once to a low phase of clk
   time       sample_rise;
-  integer    skew;             // ps by which read_gray[0] and the clear request reach the write side late
-  reg        late_bit;
+  reg        skewed;
+  reg  [3:0] late_bits;        // read_gray bits that reach the write side late
+  integer    bit_skew;         // ps
+  integer    request_skew;     // ps
   reg        late_request;
   reg        late_stage;
-  time       bit_change;
   time       request_change;
-  time       bit_age;
   time       request_age;
   integer    late_captures;
   reg  [3:0] gray_before;
   reg  [3:0] gray_now;
   wire [3:0] gray_captured;
   integer    torn;
+  integer    stale;
+  reg        clearing;         // the write side took a clear request and has not yet seen the read pointer at zero
+  integer    released;
   integer    race_resets;
   integer    race_flags;
   integer    flags_at [0:15];
   integer    target;
   integer    phase;
-  integer    round;
   integer    stretch;
 
   rrx_sample_capture capture (
@@ -110,7 +112,7 @@ module sample_fifo_tb;
     sample_rise = $time;
 
   initial begin
-    #(64'd5000000000);
+    #(64'd8000000000);
     $display("BENCH FAIL watchdog");
     $finish;
   end
@@ -137,16 +139,51 @@ module sample_fifo_tb;
   end
 
   // SKEWED READ POINTER CROSSING
-  // read_gray[0] reaches its synchronizer through a transport delay. In Icarus the request's
-  // synchronizer input is the request register itself, so a force there would also hold the
-  // register. The first stage of that synchronizer is forced instead, to a flop on a delayed copy.
-  always @(dut.read_gray[0]) begin
-    bit_change = $time;
-    late_bit <= #(skew) dut.read_gray[0];
-  end
+  // Each bit of read_gray in late_bits reaches its synchronizer through a transport delay of
+  // bit_skew ps. In Icarus the request's synchronizer input is the request register itself, so a
+  // force there would also hold the register. The first stage of that synchronizer is forced
+  // instead, to a flop on a copy delayed by request_skew ps.
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : late_pointer
+      reg  value;
+      time change;
+      time age;
+      integer delay;
+
+      always @(dut.read_gray[k]) begin
+        change = $time;
+        value <= #(bit_skew) dut.read_gray[k];
+      end
+
+      // One round can end and the next begin in the same time step, so the force follows the
+      // final state of both controls rather than an edge of either.
+      always @(skewed or late_bits[k]) begin
+        if (skewed && late_bits[k])
+          force dut.read_pointer_sync[k].bit_sync.data_in = value;
+        else
+          release dut.read_pointer_sync[k].bit_sync.data_in;
+      end
+
+      // The first stage must take the value that its source had delay ps before the edge.
+      always @(posedge smp_clk) begin
+        #1;
+        age = $time - 1 - change;
+        delay = late_bits[k] ? bit_skew : 0;
+        if (skewed && age != 0 && age != delay) begin
+          if ((age < delay) !== (dut.read_pointer_sync[k].bit_sync.stage1 !== dut.read_gray[k])) begin
+            $display("ERROR read_gray[%0d] not delayed by %0d ps at its synchronizer at %0t", k, delay, $time);
+            errors = errors + 1;
+          end else if (age < delay)
+            late_captures = late_captures + 1;
+        end
+      end
+    end
+  endgenerate
+
   always @(dut.clear_request) begin
     request_change = $time;
-    late_request <= #(skew) dut.clear_request;
+    late_request <= #(request_skew) dut.clear_request;
   end
   always @(posedge smp_clk or negedge write_rst_n) begin
     if (!write_rst_n)
@@ -155,23 +192,14 @@ module sample_fifo_tb;
       late_stage <= late_request;
   end
 
-  // Both first stages must take the value that their source had skew ps before the edge.
   always @(posedge smp_clk) begin
     #1;
-    bit_age = $time - 1 - bit_change;
     request_age = $time - 1 - request_change;
-    if (skew > 0 && bit_age != 0 && bit_age != skew) begin
-      if ((bit_age < skew) !== (dut.read_pointer_sync[0].bit_sync.stage1 !== dut.read_gray[0])) begin
-        $display("ERROR read_gray[0] not skewed at its synchronizer at %0t", $time);
+    if (skewed && request_age != 0 && request_age != request_skew) begin
+      if ((request_age < request_skew) !== (dut.clear_sync.stage1 !== dut.clear_request)) begin
+        $display("ERROR clear request not delayed by %0d ps at its synchronizer at %0t", request_skew, $time);
         errors = errors + 1;
-      end else if (bit_age < skew)
-        late_captures = late_captures + 1;
-    end
-    if (skew > 0 && request_age != 0 && request_age != skew) begin
-      if ((request_age < skew) !== (dut.clear_sync.stage1 !== dut.clear_request)) begin
-        $display("ERROR clear request not skewed at its synchronizer at %0t", $time);
-        errors = errors + 1;
-      end else if (request_age < skew)
+      end else if (request_age < request_skew)
         late_captures = late_captures + 1;
     end
   end
@@ -186,8 +214,22 @@ module sample_fifo_tb;
 
   always @(posedge smp_clk) begin
     #1;
-    if (skew > 0 && gray_captured !== gray_now && gray_captured !== gray_before)
+    if (skewed && gray_captured !== gray_now && gray_captured !== gray_before)
       torn = torn + 1;
+  end
+
+  // A stale pointer is a read pointer other than zero that the write side still sees after the
+  // request has fallen. Against the cleared write pointer 1100 reads full, so the write side must
+  // stay clear until every bit reads zero. Inside the crossing bound a stale pointer lasts one
+  // edge, at which the capture has no valid pair yet, so write_clear is checked as well as
+  // fifo_overflow.
+  always @(posedge smp_clk) begin
+    if (skewed && clearing && !dut.clear_request_sync && dut.read_gray_sync != 4'd0) begin
+      stale = stale + 1;
+      if (!write_clear)
+        released = released + 1;
+    end
+    clearing <= dut.clear_request_sync | (clearing & (dut.read_gray_sync != 4'd0));
   end
 
   // READ SIDE CHECKS
@@ -313,11 +355,65 @@ module sample_fifo_tb;
         @(posedge clk);
       race_resets = race_resets + 1;
       if (overflows != flags_before) begin
-        $display("ERROR fifo_overflow after a soft reset: skew %0d ps, read pointer %0d, write pointer %0d, phase %0d ps",
-                 skew, pointer, write_pointer, offset);
+        $display("ERROR fifo_overflow after a soft reset: read pointer %0d, write pointer %0d, phase %0d ps",
+                 pointer, write_pointer, offset);
         race_flags = race_flags + overflows - flags_before;
         flags_at[pointer] = flags_at[pointer] + overflows - flags_before;
       end
+    end
+  endtask
+
+  // SOFT RESETS WITH A SKEWED CROSSING
+  // Every read pointer value, the write pointer one to four entries ahead, and every phase.
+  task skew_round;
+    input [3:0]   bits;
+    input integer pointer_delay;
+    input integer request_delay;
+    begin
+      late_bits = bits;
+      bit_skew = pointer_delay;
+      request_skew = request_delay;
+      torn = 0;
+      stale = 0;
+      released = 0;
+      late_captures = 0;
+      race_resets = 0;
+      race_flags = 0;
+      for (target = 0; target < 16; target = target + 1)
+        flags_at[target] = 0;
+      late_request = dut.clear_request;
+      late_stage = dut.clear_sync.stage1;
+      skewed = 1'b1;
+      if (request_skew > 0)
+        force dut.clear_sync.stage1 = late_stage;
+
+      for (stretch = 0; stretch < 3; stretch = stretch + 1)
+        for (phase = 250; phase < SAMPLE_PERIOD; phase = phase + 500)
+          for (target = 0; target < 16; target = target + 1)
+            race_reset(target, phase, stretch);
+
+      skewed = 1'b0;
+      if (request_skew > 0)
+        release dut.clear_sync.stage1;
+      $display("read_gray %b late by %0d ps, request late by %0d ps: %0d soft resets, %0d overflow flags, %0d late captures, %0d torn and %0d stale read pointers",
+               late_bits, bit_skew, request_skew, race_resets, race_flags, late_captures, torn, stale);
+      for (target = 0; target < 16; target = target + 1)
+        if (flags_at[target] != 0)
+          $display("  read pointer %0d: %0d flags", target, flags_at[target]);
+      if (late_captures == 0 || torn == 0) begin
+        $display("ERROR no late capture or no torn read pointer, so the race was not reached");
+        errors = errors + 1;
+      end
+      if (bit_skew > request_skew && stale == 0) begin
+        $display("ERROR no stale read pointer after the request fell, so the race was not reached");
+        errors = errors + 1;
+      end
+      if (released != 0) begin
+        $display("ERROR the write side left the clear at %0d of %0d stale read pointers", released, stale);
+        errors = errors + 1;
+      end
+      bit_skew = 0;
+      request_skew = 0;
     end
   endtask
 
@@ -336,7 +432,11 @@ module sample_fifo_tb;
     overflow_allowed = 1'b0;
     soft_reset = 1'b0;
     core_delay = 0;
-    skew = 0;
+    skewed = 1'b0;
+    clearing = 1'b0;
+    late_bits = 4'd0;
+    bit_skew = 0;
+    request_skew = 0;
     smp_data = 10'd0;
     rst_n = 1'b0;
     write_rst_n = 1'b0;
@@ -401,37 +501,13 @@ module sample_fifo_tb;
     overflow_allowed = 1'b0;
     expect_traffic(500, "after the overflow");
 
-    // soft resets at every read pointer value and phase, with read_gray[0] and the clear request late
-    for (round = 1; round <= 2; round = round + 1) begin
-      skew = 1000 * round;
-      torn = 0;
-      late_captures = 0;
-      race_resets = 0;
-      race_flags = 0;
-      for (target = 0; target < 16; target = target + 1)
-        flags_at[target] = 0;
-      late_bit = dut.read_gray[0];
-      late_request = dut.clear_request;
-      late_stage = dut.clear_sync.stage1;
-      force dut.read_pointer_sync[0].bit_sync.data_in = late_bit;
-      force dut.clear_sync.stage1 = late_stage;
-      for (stretch = 0; stretch < 3; stretch = stretch + 1)
-        for (phase = 250; phase < SAMPLE_PERIOD; phase = phase + 500)
-          for (target = 0; target < 16; target = target + 1)
-            race_reset(target, phase, stretch);
-      release dut.read_pointer_sync[0].bit_sync.data_in;
-      release dut.clear_sync.stage1;
-      $display("skew %0d ps: %0d soft resets, %0d overflow flags, %0d late captures, %0d torn read pointers captured",
-               skew, race_resets, race_flags, late_captures, torn);
-      for (target = 0; target < 16; target = target + 1)
-        if (flags_at[target] != 0)
-          $display("  read pointer %0d: %0d flags", target, flags_at[target]);
-      if (late_captures == 0 || torn == 0) begin
-        $display("ERROR no late capture or no torn read pointer, so the race was not reached");
-        errors = errors + 1;
-      end
-      skew = 0;
-    end
+    // read_gray[0] and the request late together, so the write side can capture torn pointers
+    skew_round(4'b0001, 1000, 1000);
+    skew_round(4'b0001, 2000, 2000);
+
+    // read_gray[3:2] late by most of a core period and the request on time, so a pointer of 8 to 11
+    // is still seen as 1100 after the request has fallen
+    skew_round(4'b1100, 8000, 0);
 
     $display("samples sent %0d received %0d", sent, received);
     if (errors == 0)
