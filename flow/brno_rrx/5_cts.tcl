@@ -673,6 +673,7 @@ foreach pad [[block] getInsts] {
         lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
     }
     set best {}
+    set early {}
     foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 15] {
         set net [lindex $candidate 1]
         $feed disconnect
@@ -683,12 +684,19 @@ foreach pad [[block] getInsts] {
             $branch_buffer swapMaster [[ord::get_db] findMaster $branch_master]
             estimate_parasitics -placement
             set arrival [pin_arrival $clock]
-            if {$arrival < $target - 0.05} continue
+            set choice [list $net $arrival $driver_x [expr {$driver_y + [dbu 6.0]}] $branch_master]
+            if {$arrival < $target - 0.05} {
+                if {$early eq "" || $arrival > [lindex $early 1]} { set early $choice }
+                continue
+            }
             if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-                set best [list $net $arrival $driver_x [expr {$driver_y + [dbu 6.0]}] $branch_master]
+                set best $choice
             }
         }
     }
+    # Where every point arrives too early, the latest of them serves, because an earlier
+    # status register only gains output setup and is listed as clocked apart.
+    if {$best eq ""} { set best $early }
     if {$best eq ""} { error "no tree point early enough for [$register getName]" }
     lassign $best net arrival branch_x branch_y branch_master
     $feed disconnect
