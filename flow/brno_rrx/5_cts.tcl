@@ -36,9 +36,22 @@ foreach macro [concat $lanes $srams] {
 # clk_core is built from the core_clk pad over the chip's registers and clock gates, and
 # clk_half, clk_sample and clk_ring get trees of their own below their muxes. Leaves hold at
 # most 8 sinks because the kit's fanout limit of 8 binds clock nets too.
+set placed_wires [dict create]
+foreach inst [[block] getInsts] {
+    if {[string match wire* [$inst getName]]} { dict set placed_wires [$inst getName] 1 }
+}
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+
+# The builder's long-wire repair names its buffers wire*, like the placement's repair, while
+# the steps below know the tree's buffers by their clkbuf prefix. A wire buffer left out cut
+# the tree in two, and the status registers below it found no tree point of their own root.
+foreach inst [[block] getInsts] {
+    if {![string match wire* [$inst getName]] || [dict exists $placed_wires [$inst getName]]} continue
+    puts "CLOCK WIRE BUFFER [$inst getName] renamed clkbuf_[$inst getName]"
+    $inst rename clkbuf_[$inst getName]
+}
 split_clock_fanout 8
 
 # LEAVES ACROSS A MACRO
@@ -673,7 +686,6 @@ foreach pad [[block] getInsts] {
         lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
     }
     set best {}
-    set early {}
     foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 15] {
         set net [lindex $candidate 1]
         $feed disconnect
@@ -684,19 +696,12 @@ foreach pad [[block] getInsts] {
             $branch_buffer swapMaster [[ord::get_db] findMaster $branch_master]
             estimate_parasitics -placement
             set arrival [pin_arrival $clock]
-            set choice [list $net $arrival $driver_x [expr {$driver_y + [dbu 6.0]}] $branch_master]
-            if {$arrival < $target - 0.05} {
-                if {$early eq "" || $arrival > [lindex $early 1]} { set early $choice }
-                continue
-            }
+            if {$arrival < $target - 0.05} continue
             if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-                set best $choice
+                set best [list $net $arrival $driver_x [expr {$driver_y + [dbu 6.0]}] $branch_master]
             }
         }
     }
-    # Where every point arrives too early, the latest of them serves, because an earlier
-    # status register only gains output setup and is listed as clocked apart.
-    if {$best eq ""} { set best $early }
     if {$best eq ""} { error "no tree point early enough for [$register getName]" }
     lassign $best net arrival branch_x branch_y branch_master
     $feed disconnect
