@@ -233,7 +233,13 @@ proc buffer_drivers {names} {
         }
         set index [incr ::driver_buffers]
         incr count
-        lassign [[$driver getInst] getLocation] x y
+        # A macro's origin can lie 750 um from its pin, and a buffer there left the SRAM's
+        # read data pin with the long wire (125 fF against its 64 fF), so it goes to the pin.
+        if {[[[$driver getInst] getMaster] isBlock]} {
+            lassign [$driver getAvgXY] found x y
+        } else {
+            lassign [[$driver getInst] getLocation] x y
+        }
         # the resizer's own command, so that its parasitics stay consistent (an odb edit
         # ahead of repair_timing stopped it with EST-0104)
         insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
