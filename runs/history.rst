@@ -1,4 +1,4 @@
-Chip releases and closure steps, release 1.0 to 1.3 (history)
+Chip releases and closure steps, release 1.0 to 1.4 (history)
 =============================================================
 
 The lane has been signed off since rrx_lane_signoff_2, and every release below signed it off again. The chip's closure went through the releases and the runs between them. This note puts them in order. Each run's own record holds its reports, causes and figures, so only the figures that decided the next step are given here.
@@ -87,6 +87,17 @@ From release 1.1 to release 1.3
 - brno_rrx_signoff_9: hold rounds after the antenna rounds. Only the routing tool row stayed open, and flat timing passed once it counted the board's side of the pads apart.
 - release_1_3: the same flow from an empty folder gave brno_rrx_signoff_9's DEF byte for byte.
 - brno_rrx_cts_2: a tree-stage step that moves the leaf to its loads removed the slew at its cause, but that build missed setup on lane 0's reset path, so the step is not in the flow.
+
+From release 1.3 to release 1.4
+-------------------------------
+
+- brno_rrx_place_14: the lane reset cone placed beside each lane's ``rst_n`` pin and brno_rrx_cts_2's tree-stage step, in a trial to global route. The reset paths gained 1.0 to 2.7 ns.
+- chip_mutants_3 and mutant_proofs_2: tests for chip mutants 9 and 98 and the proof of the decoder's timing under lane mutant 99.
+- release_1_4_stopped: the first clean build of commit 015ee81, stopped in the detailed route to land in time. The lane was signed off.
+- brno_rrx_setup_stage_1: the post-route procedure file gave the same session scripts.
+- chip_repairs_1: the frame CRC-32 preset to zero, as the Proximity-1 sublayer computes it, and the sample FIFO's read pointer kept until the write side is held clear. Both are chip-level RTL, so the lane is unchanged.
+- brno_rrx_cts_3: the first clean builds with the repairs stopped in the tree stage, where a long-wire buffer of the tree builder cut the tree in two.
+- brno_rrx_signoff_10: the flow of 015ee81 to the end. Every own check passed, with lane reset paths of +3.4 to +3.8 ns, but sign-off's electrical check failed on three SRAM read data pins, which the setup stage's driver buffers left with the long wire.
 
 Pending rows
 ------------

@@ -87,3 +87,6 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_setup_stage_1 | ECO and setup stages of the shared procedure file on a rebuild of 985a12c's routed database (route 128 min beside other builds): every session script identical to before, ECO func setup before repair -1.652 ns as in release 1.3; each routing round routes all 67 clock trunks again and spends most of its time in the router's last passes over a few markers; setup stage and its shift hold round not reached | -1.652 (ECO, before repair) | -33.955 | -0.091 (shift, fast, before repair) | 0 | 0 after each ECO round | see record |
 | release_1_4_stopped | first clean `make signoff THREADS=11` of commit 015ee81 (reset cone, tree-stage leaf step, lane views at the chip's clock slew, post-route procedure file, mutant tests), stopped in the chip's detailed route after 26 passes and 2 h 4 min: lane SIGNOFF PASS; chip reset paths +3.86/+3.93/+3.78 ns at global route; no chip sign-off | -0.659 (global route, check session) | -4.615 | +0.033 (shift, global route) | 0 | 2 router violations at the stop | see record |
 | chip_mutants_3 | tests for the chip's survivors and the decoder timing under lane mutant 99: `stall` gains lane 0's reset in its own save with lane 1 holding the barrier open, and sign-off's mutant check catches 9 (29 of 30, 19 of 20 in control); the own reset check asserts `rst_n` with `clk_core` stopped and fails on 98, which still survives sign-off's bench; `decoder_timing.sby` proves the three decoder assumptions of mutant 99's miter (`make mutant-proofs`, 28 runs) | - | - | - | - | - | - |
+| chip_repairs_1 | RTL repairs of the chip level, unit and chip benches before and after: frame CRC-32 preset to zero (old RTL fails every chip run), sample FIFO read pointer kept until the write side is clear (old RTL: 8 and 16 overflow flags at 1 and 2 ns of skew, new: none); bench, coverage and mutants pass | - | - | - | - | - | - |
+| brno_rrx_signoff_10 | clean `make signoff THREADS=11` of commit 21a1258 (flow of 015ee81) under `nice`, to the end: lane SIGNOFF PASS; chip SIGNOFF FAIL on electrical (three SRAM read data pins at 79 to 125 fF, a driver buffer at the macro's corner), routing tool row open; every own check passes, lane reset paths +3.398 to +3.763 ns | +0.255 (sign-off, slow) | 0 | +0.051 (sign-off, fast) | 0 | 0 router markers, DRC and LVS pass | 358,370 um2 of cells |
+| brno_rrx_cts_3 | clean builds of f97037f and 33eba35 with the chip repairs stopped in the tree stage (no tree point for status_core[0]): a long-wire buffer of the tree builder cut the tree; renamed into the tree in 4829f0a | -0.422 (placement) | -0.422 | -0.694 (placement) | not routed | not run | - |
