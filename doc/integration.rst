@@ -155,7 +155,7 @@ The slew figures stand in ``lane_clock_slew`` (flow/common/settings.tcl), which 
      - 0.609 rising, 0.621 falling
      - 0.749 rising, 0.754 falling
 
-These arcs are those of the views built from commit 015ee81 (run release_1_4_stopped). The chip's clock-tree stage takes the lane's insertion delay as the mean of the slow and of the fast view's latest arcs (1.749 and 0.752 ns), and joins each lane's ``clk`` at the point of the ``clk_core`` tree that arrives that much ahead of the chip registers' mean arrival. Since commit a430898 the ECO adds one ``sg13g2_buf_2`` at each lane's ``clk`` pin, chosen at slow against the chip registers' mean. On the finished chip of release 1.1 (own check ``clock-tree`` with sign-off's parasitics) lanes 0 and 1 lie +0.066 and +0.073 ns from the chip registers' mean of 2.780 ns at slow and +0.162 and +0.164 ns at fast, and lane 2 lies +0.295 and +0.317 ns, outside the check's 0.25 ns, because the ECO routed the root trunk again after its buffer was chosen (runs/release_1_1.rst). An integrator who moves a lane or its clock buffer changes these figures and must run the check again.
+These arcs are those of the views built from commit 015ee81 (run release_1_4_stopped). The chip's clock-tree stage takes the lane's insertion delay as the mean of the slow and of the fast view's latest arcs (1.749 and 0.752 ns), and joins each lane's ``clk`` at the point of the ``clk_core`` tree that arrives that much ahead of the chip registers' mean arrival. The ECO adds one ``sg13g2_buf_2`` at each lane's ``clk`` pin, chosen at slow against the chip registers' mean. On the finished chip of run brno_rrx_signoff_10 (commit 21a1258, own check ``clock-tree`` with sign-off's parasitics) the three lanes lie -0.010 to +0.003 ns from the chip registers' mean at slow, +0.041 to +0.053 ns at typical and +0.065 to +0.076 ns at fast. Their ``clk`` pins see 0.398 to 0.405 ns of slew at slow, 0.248 to 0.257 ns at typical and 0.160 to 0.173 ns at fast, a sharper edge than the views', so on that chip the views give the lanes' insertion somewhat long. An integrator who moves a lane or its clock buffer changes these figures and must run the check again.
 
 An integrator must not change these:
 
