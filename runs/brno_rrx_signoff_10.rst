@@ -1,7 +1,7 @@
 Chip sign-off 10: the flow of 015ee81 to the end, and a driver buffer at an SRAM's corner
 =========================================================================================
 
-``make signoff THREADS=11`` of commit 21a1258 (the flow and RTL of 015ee81, which release_1_4_stopped had stopped in the detailed route) ran in a fresh clone with an empty build folder and HOME from 11:07 to 14:34. From 11:41 it ran under ``nice -n 15`` beside the builds of the two chip repairs, so its stage times say little. Every stage it shares with release_1_4_stopped gave the same figures (placement wns -0.500 ns, global route after func repair -0.869 ns, shift hold +0.033 ns). The detailed route ended with 0 violations after 30 passes.
+``make signoff THREADS=11`` of commit 21a1258 (the flow and RTL of 015ee81, which release_1_4_stopped had stopped in the detailed route) ran in a fresh clone with an empty build folder and HOME from 11:07 to 14:34. From 11:41 it ran under ``nice -n 15`` beside the builds of the two chip repairs, so its stage times say little. Every stage it shares with release_1_4_stopped gave the same figures (placement wns -0.500 ns, global route after func repair -0.869 ns, shift hold +0.033 ns). The detailed route ended with 0 violations after 29 passes.
 
 Result
 ------

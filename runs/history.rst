@@ -98,6 +98,7 @@ From release 1.3 to release 1.4
 - chip_repairs_1: the frame CRC-32 preset to zero, as the Proximity-1 sublayer computes it, and the sample FIFO's read pointer kept until the write side is held clear. Both are chip-level RTL, so the lane is unchanged.
 - brno_rrx_cts_3: the first clean builds with the repairs stopped in the tree stage, where a long-wire buffer of the tree builder cut the tree in two.
 - brno_rrx_signoff_10: the flow of 015ee81 to the end. Every own check passed, with lane reset paths of +3.4 to +3.8 ns, but sign-off's electrical check failed on three SRAM read data pins, which the setup stage's driver buffers left with the long wire.
+- release_1_4_stopped_2: the release build with the repairs and both flow fixes, stopped in the detailed route, whose last violations sat in one window at the mouth of the channel between banks 2 and 3. The lane was signed off again.
 
 Pending rows
 ------------

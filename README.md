@@ -8,7 +8,7 @@ The finished chip (`make chip-layout-picture`), drawn from the GDS of brno_rrx_s
 
 ## Targets and results
 
-The figures are those of release 1.3, commit 3c63e60 (runs/release_1_3.rst), and each figure cell of that release is marked. A row that names another run takes its figure from that run's record.
+The figures are those of release 1.3, commit 3c63e60 (runs/release_1_3.rst), the last complete release. A row that names another run takes its figure from that run's record. The RTL and the flow on main have changed since (below), and the chip on main has not been through sign-off yet.
 
 | target | limit | measured |
 |---|---|---|
@@ -43,36 +43,39 @@ Both sign-offs read the installed kit's cell Liberty (revision 0.1.4), as the fl
 
 ## What is signed off
 
-- `rrx_lane` is signed off: SIGNOFF PASS, 27 checks (release_1_3, and again at commit 015ee81 in release_1_4_stopped).
-- `brno_rrx` is not signed off. Its verdict is SIGNOFF OPEN: 28 checks pass, and only routing is open, on its `tool:` row top_layer below. Every own check passes.
+- `rrx_lane` is signed off: SIGNOFF PASS, 27 checks, in release_1_3 and again in every build since (release_1_4_stopped, brno_rrx_signoff_10 and the release 1.4 build of commit 8fa69ba). Its RTL and views have not changed since release 1.3.
+- `brno_rrx` is not signed off. Release 1.3 ended SIGNOFF OPEN, with only the routing tool row below open and every own check passing. The chip RTL on main has changed since, and no build of it has reached sign-off: the release 1.4 build of commit 8fa69ba was stopped in the detailed route (release_1_4_stopped_2).
+- The last complete chip build, brno_rrx_signoff_10 (commit 21a1258, the present flow but for its last fix, and the RTL before the two repairs), ended SIGNOFF FAIL: electrical failed on three SRAM read data pins (up to 124.9 fF against 64 fF), whose cause the flow fixes since commit 8fa69ba, and the routing tool row was open. Slack, clocks (90.6 ps of clock slew at typical), antennas, DRC and LVS passed, every own check passed, and the lanes' reset paths met setup by +3.40 to +3.76 ns at slow.
 - The specification (doc/plan.rst), the interface, the design review table and the integration notes are written, with bit-accurate models of the lane front end, the decoder, the frame unit and the output port, a lander model, and the two Murphi models of the swap.
-- The RTL of both levels is frozen at commit df4a311. After freeze it gained the scan links between the lanes, with the reason in commit 27f229a.
+- The RTL of both levels was frozen at commit df4a311. After freeze it gained the scan links between the lanes (reason in commit 27f229a) and two chip-level repairs: the frame CRC-32 is preset to zero as the Proximity-1 sublayer computes it (9ff6964), and the sample FIFO keeps its read pointer until the write side is held clear, so a sample-path soft reset can no longer raise `fifo_overflow` (7cf46c0). The lane is unchanged (chip_repairs_1).
 - `make handoff` writes each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode (doc/integration.rst).
 
-Changed since release 1.3, at commit 015ee81, not yet through the chip's sign-off. The first build of that commit from an empty folder (release_1_4_stopped) gave SIGNOFF PASS for the lane (setup +0.008 ns, hold +0.005 ns) and was stopped in the chip's detailed route, so release 1.4 is still to be built:
+Changed on main since release 1.3, not yet through the chip's sign-off (runs/history.rst):
 
-- Each lane's reset release cone (synchronizer, release flop and the two gates of the scan bypass) is placed beside the lane's `rst_n` pin. Release 1.3's worst path, lane 0's reset release at +0.268 ns, had crossed 1.7 mm of wire through gates that global placement left behind. At global route the three lanes' reset paths gain 1.0 to 2.7 ns (brno_rrx_place_14).
-- The tree stage moves a clock leaf that lies over 100 um from its registers' centre, and splits one whose registers straddle a macro, so the setup stage no longer moves lane 1's frame unit leaf after routing (brno_rrx_place_14).
-- The lane's timing views are characterised with the chip's clock slew at the lanes' `clk` pins (0.518, 0.401 and 0.331 ns at slow, typical and fast) in place of a sharp edge, and the own check clock-tree holds the finished chip to that edge (doc/integration.rst).
-- The `stall` run catches chip mutant 9, the own reset check catches mutant 98 (which still survives sign-off's bench), and the three decoder assumptions of lane mutant 99 are proved (chip_mutants_3).
-- The ECO and setup stages share one file of procedures (flow/brno_rrx/post_route.tcl).
+- The two chip repairs above, each with a test that fails on the old RTL (chip_repairs_1).
+- The flow places each lane's reset release cone beside its `rst_n` pin, moves or splits clock leaves far from their registers, takes the tree builder's long-wire buffers into the tree, and places a driver buffer after a macro at its pin. The lane's views are characterised at the chip's clock slew at their `clk` pins (brno_rrx_place_14, brno_rrx_cts_3, brno_rrx_signoff_10, doc/integration.rst).
+- Chip mutants 9 and 98 have tests, and lane mutant 99's decoder assumptions are proved (chip_mutants_3).
+- The interface note and the plan close the points that a verifier of the ports had to guess (strobe width, `status` timing, `STATE` with two lanes, dropped-frame counts, symbol-clock tolerance).
 
 Known weak points that sign-off does not hold against a limit:
 
-- Margins are thin. The lane's setup is +0.008 ns and its hold +0.005 ns, and flat fast hold is +0.005 ns (release 1.3).
-- The lanes' clock slew that the views use was measured at global route with placement parasitics, before any routed chip of the changed flow existed.
-- Mutant survivors of sign-off's draw: 22 and 98 in the chip (chip_mutants_3), 19, 23 and 99 in the lane (rrx_lane_mutants_1). Our miters (`make mutant-proofs`) prove 22, 23 and 99 equivalent, 98 fails the own reset check, and 19 fails the lane front end's four-state bench while it passes sign-off's two-state bench (mutant_proofs_2).
+- Margins are thin. The lane's setup is +0.008 ns and its hold +0.005 ns, and flat fast hold is +0.005 ns (release 1.3, and again in brno_rrx_signoff_10).
+- The views' clock slew (0.518, 0.401 and 0.331 ns) came from global route with placement parasitics. On the routed chip of brno_rrx_signoff_10 the lanes' `clk` pins see a sharper edge (0.25 ns at typical), so the views give the lanes' insertion somewhat long.
+- The detailed route of the release 1.4 build did not converge in time: its last violations sat in one 60 x 70 um window at the west mouth of the channel between banks 2 and 3, on Metal2 (release_1_4_stopped_2).
+- Mutant survivors of sign-off's draw: 23 (numbered 22 before the FIFO repair) and 98 in the chip (chip_repairs_1), 19, 23 and 99 in the lane (rrx_lane_mutants_1). Our miters (`make mutant-proofs`) prove the chip's 23 and the lane's 23 and 99 equivalent, 98 fails the own reset check, and 19 fails the lane front end's four-state bench while it passes sign-off's two-state bench (mutant_proofs_2).
+- Only the FIFO's unit bench drives skew between its synchronizers' inputs; the chip bench has none (chip_repairs_1).
 - Two pieces of lane logic can never act (the Costas loop's first limiter and one arm of the context port's bank prediction). They stay until the lane is rebuilt from RTL (doc/plan/own_checks.rst).
-- The chip bench's runs took 91.9 s of simulation in release 1.3 and 94 s with the longer `stall` run, over the 40 s beyond which sign-off notes that gatesim and mutants slow down.
+- The chip bench's runs took 71 to 80 s of simulation on the repaired RTL (chip_repairs_1), over the 40 s beyond which sign-off notes that gatesim and mutants slow down.
 
 ## Pending rows
 
-signoff/pending holds two rows, and there is no tb/pending.
+signoff/pending holds three rows, and there is no tb/pending.
 
 | key | reason |
 |---|---|
-| `brno_rrx:routing:top_layer` | `tool:` row. The check counts the chip's 34 signal port pins, which the pad ring puts on the bond pads in TopMetal2, as signal nets above Metal5, so no chip with bond pads can pass it. No routed wire is above Metal5. It fails the same way in signoff 1.6d. |
-| `top_layer` | The own check that stands in for that row (scripts/top_layer.py on the finished DEF). It passes: every routed net stays on Metal1 to Metal5, and the 34 port pins above Metal5 all lie on bond pads. The row is kept until sign-off itself can judge the layers. |
+| `brno_rrx:routing:top_layer` | `tool:` row. The check counts the chip's 34 signal port pins, which the pad ring puts on the bond pads in TopMetal2, as signal nets above Metal5, so no chip with bond pads can pass it. No routed wire is above Metal5. It failed the same way again in brno_rrx_signoff_10 (signoff 1.6d). |
+| `top_layer` | The own check that stands in for the top_layer row (scripts/top_layer.py on the finished DEF). It passes: every routed net stays on Metal1 to Metal5, and the 34 port pins above Metal5 all lie on bond pads. The row is kept until sign-off itself can judge the layers. |
+| `brno_rrx:electrical` | The last complete chip build (brno_rrx_signoff_10) had three context bank read data pins over 64 fF, each left with the long wire by a setup-stage driver buffer placed at the macro's corner. The flow places it at the pin since commit 8fa69ba, which has not been through sign-off yet. |
 
 The earlier pending rows, and every try of the top_layer row, are in runs/history.rst.
 
@@ -80,9 +83,9 @@ The earlier pending rows, and every try of the top_layer row, are in runs/histor
 
 Tools the project needs: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off); Yosys, OpenROAD and OpenSTA, Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with NumPy, Tcl, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On a clean clone of commit 015ee81 with an empty HOME and 3 parallel jobs (`CI_JOBS=3`) it took 51.9 minutes (15 passed, 0 failed), beside a release build and a second chip route on the same 15-core machine; on commit 2e8fc5e, with less beside it, 25.4 minutes.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On clean clones with an empty HOME and 3 parallel jobs (`CI_JOBS=3`) on the 15-core machine it took 30.4 minutes on commit f97037f and 24.5 minutes on commit 4829f0a (15 passed, 0 failed each), beside release builds, and 25.4 minutes on commit 2e8fc5e with less beside it.
 
-`make signoff THREADS=11` builds both levels from RTL to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. From an empty build folder on the 15-core machine it took 3 hours 37 minutes in release 1.3, with a second chip build (brno_rrx_cts_2) beside it for part of the run. On the 15-core machine of release_1_4_stopped the chip's detailed route alone took over 2 hours, most of it in the router's last passes on one core, so a whole build there takes about 5 hours.
+`make signoff THREADS=11` builds both levels from RTL to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. On a 15-core machine the two complete builds from an empty folder took 3 hours 37 minutes (release 1.3) and 3 hours 27 minutes (brno_rrx_signoff_10, under `nice` beside other builds), most of it in the chip's detailed route. That route ran past 2 hours and was stopped in release_1_4_stopped (on a slower machine) and in release_1_4_stopped_2 (on a placement whose last violations did not clear), so a build can take 5 hours or more.
 
 Other targets:
 
