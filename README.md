@@ -43,7 +43,7 @@ Both sign-offs read the installed kit's cell Liberty (revision 0.1.4), as the fl
 
 ## What is signed off
 
-- `rrx_lane` is signed off: SIGNOFF PASS, 27 checks, in release_1_3 and again in every build since (release_1_4_stopped, brno_rrx_signoff_10 and the release 1.4 build of commit 8fa69ba). Its RTL and views have not changed since release 1.3.
+- `rrx_lane` is signed off: SIGNOFF PASS, 27 checks, in release_1_3 and again in every build since (release_1_4_stopped, brno_rrx_signoff_10 and release_1_4_stopped_2). Its RTL and views have not changed since release 1.3.
 - `brno_rrx` is not signed off. Release 1.3 ended SIGNOFF OPEN, with only the routing tool row below open and every own check passing. The chip RTL on main has changed since, and no build of it has reached sign-off: the release 1.4 build of commit 8fa69ba was stopped in the detailed route (release_1_4_stopped_2).
 - The last complete chip build, brno_rrx_signoff_10 (commit 21a1258, the present flow but for its last fix, and the RTL before the two repairs), ended SIGNOFF FAIL: electrical failed on three SRAM read data pins (up to 124.9 fF against 64 fF), whose cause the flow fixes since commit 8fa69ba, and the routing tool row was open. Slack, clocks (90.6 ps of clock slew at typical), antennas, DRC and LVS passed, every own check passed, and the lanes' reset paths met setup by +3.40 to +3.76 ns at slow.
 - The specification (doc/plan.rst), the interface, the design review table and the integration notes are written, with bit-accurate models of the lane front end, the decoder, the frame unit and the output port, a lander model, and the two Murphi models of the swap.
