@@ -30,7 +30,7 @@ Commit 4829f0a notes the ``wire*`` buffers that placement left, and after the tr
    CLOCK WIRE BUFFER wire2548 renamed clkbuf_wire2548
    STATUS status_core\[0\]$_DFF_PN0_ at 2.20 ns, target 2.18 ns, on a branch of sg13g2_buf_4 1399 um long from clknet_0_core_clk_core_regs
 
-The release build continued in the same clone after the stop at 33eba35, so its lane and chip placement come from that build, whose inputs are the same by content (runs/release_1_4.rst).
+The release build continued in the same clone after the stop at 33eba35, so its lane and chip placement come from that build, whose inputs are the same by content (release_1_4_stopped_2).
 
 .. list-table::
    :header-rows: 1
