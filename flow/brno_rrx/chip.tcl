@@ -101,7 +101,7 @@ proc clock_net {net} {
 set channel_buffers 0
 proc buffer_channel_mouths {master margin} {
     set master [[ord::get_db] findMaster $master]
-    set inset [dbu 8.0]
+    set inset [dbu 4.0]
     set count 0
     foreach box $::channel_boxes {
         lassign $box x0 fence_y0 x1 fence_y1
@@ -128,17 +128,24 @@ proc buffer_channel_mouths {master margin} {
             lappend splits [list [expr {$total / [llength $inside]}] $net $inside [lindex $driver 1]]
         }
 
-        # The buffers stand just west of the mouth, in the order of their pins' height, spread
-        # evenly over the fenced rows. Placed at their pins' own height, those of a bank's pin
-        # edge piled up at the channel's edge and overflowed the spine there.
+        # The buffers stand inside the mouth, in the order of their pins' height, spread
+        # evenly over the fenced rows, and each row's share goes east from the mouth with one
+        # buffer's width between them. Placed at their pins' own height, those of a bank's pin
+        # edge piled up at the channel's edge and overflowed the spine there. Placed in one
+        # column, each row's dozen buffers were spread by the legalizer to both sides of it,
+        # and half of them stood in the spine in front of the mouth.
         set splits [lsort -integer -index 0 $splits]
-        set pitch [expr {($fence_y1 - $fence_y0) / double(max(1, [llength $splits]))}]
+        set rows [expr {max(1, ($fence_y1 - $fence_y0) / [$master getHeight])}]
+        set per_row [expr {max(1, ([llength $splits] + $rows - 1) / $rows)}]
         foreach split $splits index [lsearch -all $splits *] {
             lassign $split average net inside driven_inside
-            set y [expr {round($fence_y0 + ($index + 0.5) * $pitch)}]
+            set row [expr {$index / $per_row}]
+            set column [expr {$index % $per_row}]
+            set x [expr {$x0 + $inset + 2 * $column * [$master getWidth]}]
+            set y [expr {$fence_y0 + $row * [$master getHeight]}]
             set name chanbuf_[incr ::channel_buffers]
             set buffer [odb::dbInst_create [block] $master $name]
-            $buffer setLocation [expr {$x0 + $inset}] $y
+            $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             set channel_net [odb::dbNet_create [block] ${name}_net]
             foreach iterm $inside { $iterm disconnect; $iterm connect $channel_net }
@@ -159,9 +166,12 @@ proc buffer_channel_mouths {master margin} {
 # Once the fences are gone, repair and legalization drop other cells into a channel's free
 # rows (fanout buffers of the request buses, the requester selects, lane port registers),
 # and each of them adds wires across the mouth. A cell in a channel that is not fenced
-# there, not a mouth buffer and not wired only to the channel goes back to the spine just
-# west of the mouth, where the legalizer finds it a site. Nets of more than 16 pins (reset,
-# scan enable) and clock nets do not decide.
+# there, not a mouth buffer and not wired only to the channel goes back to the spine, at its
+# own height and at the mean x of its pins outside the channel, held between 12 and 120 um
+# west of the mouth. Sent to one column just west of the mouth, the lane ports' read selects
+# from the channel between banks 2 and 3 stood at 65% density there, and the detailed router
+# stopped converging on the Metal2 tracks of that spot. Nets of more than 16 pins (reset,
+# scan enable, select lines) and clock nets do not decide.
 proc evict_from_channels {margin} {
     set moved 0
     foreach box $::channel_boxes members $::channel_members {
@@ -190,7 +200,22 @@ proc evict_from_channels {margin} {
                 if {!$internal} break
             }
             if {$internal} continue
-            $inst setLocation [expr {$x0 - [dbu 12.0] - [$master getWidth]}] [[$inst getBBox] yMin]
+            set sum 0
+            set pins 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $inst} continue
+                    lassign [inst_center [$other getInst]] other_x other_y
+                    if {$other_x > $x0 && $other_y > $y0 && $other_y < $y1} continue
+                    incr sum $other_x
+                    incr pins
+                }
+            }
+            set east [expr {$x0 - [dbu 12.0] - [$master getWidth]}]
+            set target [expr {$pins ? $sum / $pins : $east}]
+            $inst setLocation [expr {max($x0 - [dbu 120.0], min($east, $target))}] [[$inst getBBox] yMin]
             incr moved
         }
     }
