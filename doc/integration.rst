@@ -155,7 +155,7 @@ The slew figures stand in ``lane_clock_slew`` (flow/common/settings.tcl), which 
      - 0.609 rising, 0.621 falling
      - 0.749 rising, 0.754 falling
 
-These arcs are those of the views built from commit 015ee81 (run release_1_4_stopped). The chip's clock-tree stage takes the lane's insertion delay as the mean of the slow and of the fast view's latest arcs (1.749 and 0.752 ns), and joins each lane's ``clk`` at the point of the ``clk_core`` tree that arrives that much ahead of the chip registers' mean arrival. The ECO adds one ``sg13g2_buf_2`` at each lane's ``clk`` pin, chosen at slow against the chip registers' mean. On the finished chip of run brno_rrx_signoff_10 (commit 21a1258, own check ``clock-tree`` with sign-off's parasitics) the three lanes lie -0.010 to +0.003 ns from the chip registers' mean at slow, +0.041 to +0.053 ns at typical and +0.065 to +0.076 ns at fast. Their ``clk`` pins see 0.398 to 0.405 ns of slew at slow, 0.248 to 0.257 ns at typical and 0.160 to 0.173 ns at fast, a sharper edge than the views', so on that chip the views give the lanes' insertion somewhat long. An integrator who moves a lane or its clock buffer changes these figures and must run the check again.
+These arcs are those of the views built from commit 015ee81 (run release_1_4_stopped). The chip's clock-tree stage takes the lane's insertion delay as the mean of the slow and of the fast view's latest arcs (1.749 and 0.752 ns), and joins each lane's ``clk`` at the point of the ``clk_core`` tree that arrives that much ahead of the chip registers' mean arrival. The ECO adds an ``sg13g2_buf_2`` at a lane's ``clk`` pin only where the lane comes more than 0.25 ns ahead of the chip registers' mean at slow. On the finished chip of release 1.4 (run release_1_4, commit 38ae18f, own check ``clock-tree`` with sign-off's parasitics) no lane needed one, and the three lanes lie +0.013 to +0.038 ns from the chip registers' mean at slow, +0.061 to +0.084 ns at typical and +0.082 to +0.103 ns at fast. Their ``clk`` pins see 0.382 to 0.398 ns of slew at slow, 0.236 to 0.257 ns at typical and 0.152 to 0.176 ns at fast, a sharper edge than the views', so on that chip the views give the lanes' insertion somewhat long. An integrator who moves a lane or its clock buffer changes these figures and must run the check again.
 
 An integrator must not change these:
 

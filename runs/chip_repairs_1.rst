@@ -1,7 +1,7 @@
 Chip repairs 1: frame CRC-32 preset and the sample FIFO's clear crossing
 =======================================================================
 
-Two faults of the chip level, both outside the lane, so the hardened ``rrx_lane`` is unchanged. The repairs are commits 9ff6964 and 7cf46c0. Their first layout, release_1_4_stopped_2, was stopped in the detailed route.
+Two faults of the chip level, both outside the lane, so the hardened ``rrx_lane`` is unchanged. The repairs are commits 9ff6964 and 7cf46c0. Their first layout, release_1_4_stopped_2, was stopped in the detailed route, and release_1_4 laid them out and signed them off.
 
 Frame CRC-32 preset
 -------------------

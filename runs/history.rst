@@ -99,6 +99,7 @@ From release 1.3 to release 1.4
 - brno_rrx_cts_3: the first clean builds with the repairs stopped in the tree stage, where a long-wire buffer of the tree builder cut the tree in two.
 - brno_rrx_signoff_10: the flow of 015ee81 to the end. Every own check passed, with lane reset paths of +3.4 to +3.8 ns, but sign-off's electrical check failed on three SRAM read data pins, which the setup stage's driver buffers left with the long wire.
 - release_1_4_stopped_2: the release build with the repairs and both flow fixes, stopped in the detailed route, whose last violations sat in one window at the mouth of the channel between banks 2 and 3. The lane was signed off again.
+- release_1_4: the mouth buffers laid out inside the channels and the cells evicted from a channel sent toward their pins (38ae18f) took the strip in front of the stalled mouth from 64% to 43% cell density. The detailed route stalled on a knot of read selects there for a few passes and then converged. Both repairs are signed off with only the routing tool row open, and the electrical row is gone (e4baeb1).
 
 Pending rows
 ------------
@@ -120,8 +121,10 @@ Rows taken out of signoff/pending, with the run that let them go:
      - the setup stage of commit 3012805 (brno_rrx_signoff_9)
    * - own ``flat_timing``
      - brno_rrx_signoff_9
+   * - ``brno_rrx:electrical`` (listed again after brno_rrx_signoff_10)
+     - release_1_4 (commit e4baeb1)
 
 The routing tool row
 --------------------
 
-``routing:top_layer`` has failed the same way in every whole chip sign-off since brno_rrx_signoff_1. It counts the 34 signal ports on the bond pads in TopMetal2 as nets above Metal5. The records that report it again are brno_rrx_signoff_4, release_1_0, release_1_1, brno_rrx_signoff_6, brno_rrx_signoff_7 (also with ``--only routing`` on brno_rrx_signoff_6's database), release_1_2, brno_rrx_signoff_8, brno_rrx_signoff_9 and release_1_3. The records of brno_rrx_signoff_7, release_1_2, brno_rrx_signoff_9 and release_1_3 name signoff 1.6d. We read the row as a locked limit that states signals on Metal1 to Metal5 for every net of a chip whose signal ports can only be bond pads, so it stays pending with the own check top-layer in its place.
+``routing:top_layer`` has failed the same way in every whole chip sign-off since brno_rrx_signoff_1. It counts the 34 signal ports on the bond pads in TopMetal2 as nets above Metal5. The records that report it again are brno_rrx_signoff_4, release_1_0, release_1_1, brno_rrx_signoff_6, brno_rrx_signoff_7 (also with ``--only routing`` on brno_rrx_signoff_6's database), release_1_2, brno_rrx_signoff_8, brno_rrx_signoff_9, release_1_3, brno_rrx_signoff_10 and release_1_4. The records of brno_rrx_signoff_7, release_1_2, brno_rrx_signoff_9, release_1_3 and release_1_4 name signoff 1.6d. We read the row as a locked limit that states signals on Metal1 to Metal5 for every net of a chip whose signal ports can only be bond pads, so it stays pending with the own check top-layer in its place.

@@ -91,3 +91,4 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_signoff_10 | clean `make signoff THREADS=11` of commit 21a1258 (flow of 015ee81) under `nice`, to the end: lane SIGNOFF PASS; chip SIGNOFF FAIL on electrical (three SRAM read data pins at 79 to 125 fF, a driver buffer at the macro's corner), routing tool row open; every own check passes, lane reset paths +3.398 to +3.763 ns | +0.255 (sign-off, slow) | 0 | +0.051 (sign-off, fast) | 0 | 0 router markers, DRC and LVS pass | 358,370 um2 of cells |
 | brno_rrx_cts_3 | clean builds of f97037f and 33eba35 with the chip repairs stopped in the tree stage (no tree point for status_core[0]): a long-wire buffer of the tree builder cut the tree; renamed into the tree in 4829f0a | -0.422 (placement) | -0.422 | -0.694 (placement) | not routed | not run | - |
 | release_1_4_stopped_2 | release build of the chip repairs (33eba35, then 4829f0a and 8fa69ba in the same folder): lane SIGNOFF PASS; chip through global route (overflow 0), detailed route stopped after 17 passes and 2 h 1 min, not converging in one 60 x 70 um window at the mouth of the channel between banks 2 and 3 (155 violations after pass 16, 769 after pass 17) | -0.568 (global route, func repaired) | -5.626 | +0.031 (global route, shift) | 0 | 769 router violations after pass 17 | core 1,839.8 x 1,837.1 um |
+| release_1_4 | release 1.4 (38ae18f, mouth buffers inside the channels, evicted cells toward their pins): clean `make signoff THREADS=11` from an empty build folder under `nice`, 2 h 59 min, no stop: lane SIGNOFF PASS; chip SIGNOFF FAIL only on the stale electrical pending row, SIGNOFF OPEN on the same build after its removal (e4baeb1, routing tool row open); detailed route 0 violations after 28 passes (84 min); every own check passes, lane reset paths +2.630 to +3.620 ns | +0.126 (sign-off, slow) | 0 | +0.029 (sign-off, shift, fast) | 0 | 0 router markers, DRC and LVS pass | 356,279 um2 of cells |
