@@ -87,9 +87,9 @@ Every pin was within its limits, so the only failing item was the pending row th
    PASS  drc          3 of 3 items passed, 1414 s
    SIGNOFF OPEN brno_rrx (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, faults, record
 
-It ran from 18:59 to 19:29, beside the release build's own sign-off and own checks. Every other figure equals that of the release build's own chip sign-off. runs/signoff.csv holds the release build's figures of both levels, which the second run repeats for the chip.
+It ran from 18:59 to 19:29, beside the release build's own sign-off and own checks. Every other figure equals that of the release build's own chip sign-off but the bench's simulation time (64.2 s against 66.8 s). runs/signoff.csv holds the release build's figures of both levels, which the second run repeats for the chip.
 
-routing:top_layer stays open under its ``tool:`` row, as in release 1.3: the 34 signal ports lie on their bond pads in TopMetal2, and no routed wire is above Metal5. Antennas, electrical, clocks (clock slew 82.486 ps at typical), DRC and LVS pass. Power 56.80 mW (macros 28.83, pads 9.58, clock 6.83), IR drop 0.244%, cell area 356,279 um2, wire 2,074,978 um. The bench's runs took 67 s of simulation.
+routing:top_layer stays open under its ``tool:`` row, as in release 1.3: the 34 signal ports lie on their bond pads in TopMetal2, and no routed wire is above Metal5. Antennas, electrical, clocks (clock slew 82.486 ps at typical), DRC and LVS pass. Power 56.80 mW (macros 28.83, pads 9.58, clock 6.83), IR drop 0.244%, cell area 356,279 um2, wire 2,074,978 um. The bench's runs took 66.8 s of simulation.
 
 Worst path of each mode and corner in sign-off's slack check (scripts/worst_paths.py):
 

@@ -83,7 +83,7 @@ The earlier pending rows (the electrical row last, removed after release_1_4), a
 
 Tools the project needs: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off); Yosys, OpenROAD and OpenSTA, Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with NumPy, Tcl, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On clean clones with an empty HOME and 3 parallel jobs (`CI_JOBS=3`) on the 15-core machine it took 30.4 minutes on commit f97037f and 24.5 minutes on commit 4829f0a beside release builds, and 25.9 minutes on commit 14dab79 with nothing beside it (15 passed, 0 failed each time).
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On clean clones with an empty HOME and 3 parallel jobs (`CI_JOBS=3`) on the 15-core machine it took 25.9 minutes on commit 14dab79 with nothing beside it, and 24.3 minutes on commit 38ae18f and 21.5 minutes on commit e4baeb1 beside the release 1.4 build and its sign-off (15 passed, 0 failed each time). The commits after e4baeb1 change only documents and run records.
 
 `make signoff THREADS=11` builds both levels from RTL to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. On a 15-core machine the complete builds from an empty folder took 3 hours 37 minutes (release 1.3), 3 hours 27 minutes (brno_rrx_signoff_10) and 2 hours 59 minutes (release 1.4), the last two under `nice` beside other work, with the chip's detailed route the longest stage (84 minutes in release 1.4). That route ran past 2 hours and was stopped in release_1_4_stopped (on a slower machine) and in release_1_4_stopped_2 (on a placement whose last violations did not clear), so a build can take 5 hours or more.
 
