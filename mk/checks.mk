@@ -1,8 +1,8 @@
 # OWN CHECKS
 # Targets that signoff does not measure. Each script fails when it cannot run.
-.PHONY: own-checks reset-xcheck context-read chip-utilization scan-shift scan-shift-lane scan-shift-chip scan-shift-final flat-timing clock-tree top-layer context-read-timing lane-reset-paths
+.PHONY: own-checks reset-xcheck context-read chip-utilization scan-shift scan-shift-lane scan-shift-chip scan-shift-final flat-timing clock-tree top-layer tm2-wide-spacing tm2-wide-spacing-selftest context-read-timing lane-reset-paths
 
-own-checks: reset-xcheck context-read chip-utilization scan-shift-final flat-timing clock-tree top-layer
+own-checks: reset-xcheck context-read chip-utilization scan-shift-final flat-timing clock-tree top-layer tm2-wide-spacing
 
 reset-xcheck:
 	bash scripts/reset_xcheck.sh
@@ -45,6 +45,15 @@ clock-tree:
 # signal layers of the finished chip: routing on Metal1 to Metal5, port pins above only on bond pads
 top-layer:
 	python3 scripts/top_layer.py build/brno_rrx/7_finish.def
+
+# the kit's TopMetal2 wide-line spacing (TM2.bR) on the finished chip's GDS, which holds the
+# lanes' GDS; the lane alone has no TopMetal2
+tm2-wide-spacing:
+	python3 scripts/tm2_wide_spacing.py --gds build/brno_rrx/brno_rrx.gds --top brno_rrx
+
+# the same check on small layouts, where it must fail on the spacings that break the rule
+tm2-wide-spacing-selftest:
+	bash tests/tm2_wide_spacing/selftest.sh
 
 # the read from bank 3 to lane 0, the farthest pair, stage by stage on the finished chip, with
 # sign-off's slow parasitics

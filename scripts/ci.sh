@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: bench and mutants at both levels, pad connectivity, mutant proofs, lane placement, early sign-off, floorplan targets.
+# Landing checks: bench and mutants at both levels, pad connectivity, mutant proofs, the TM2.bR check's self-test, lane placement, early sign-off, floorplan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -59,6 +59,7 @@ signoff_step lane_function signoff/rrx_lane.toml --only lock,design,bench,mutant
 signoff_step chip_function signoff/brno_rrx.toml --only lock,design,bench,coverage,mutants -j "$jobs"
 step pad_connectivity make pads-proof
 step mutant_proofs make mutant-proofs
+step tm2_wide_spacing_selftest make tm2-wide-spacing-selftest
 step lane_place make lane-place
 step lane_floorplan_targets make lane-check
 signoff_step lane_early signoff/rrx_lane.toml --early build/rrx_lane/4_place.odb

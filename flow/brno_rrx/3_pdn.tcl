@@ -14,9 +14,12 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # CORE GRID
 # A TopMetal1 and TopMetal2 mesh over Metal1 rails, inside a core ring that takes the
 # supply from the pad ring on the west, north and east edges. Widths and pitch are derived
-# in the chip floorplan note.
+# in the chip floorplan note. The ring's TopMetal2 segments (north and south) run the whole
+# core side, so their two nets stand 5 um apart, the kit's TopMetal2 space beside a line wider
+# than 5 um over a run of more than 50 um (TM2.bR), and are 8.5 um wide, so that the ring keeps
+# its outer edge and its straps to the pads. TopMetal1 has no such rule.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {2.0 2.0} \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 8.5} -spacings {2.0 5.0} \
     -core_offsets {4.5 4.5} -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
