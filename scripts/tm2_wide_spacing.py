@@ -12,6 +12,9 @@ marker with KLayout 0.30.8, make tm2-wide-spacing-selftest), so this script chec
             more than 50.0 um, where at least one of the two edges runs along the wide part for
             more than 50.0 um
 
+As in the kit's deck, TopMetal2 is the drawing layer 134/0; the kit's TopMetal2 fill (134/22)
+has rules of its own (TM2Fil) and is not read here.
+
 Prints each marker's centre and gap in um, then TM2.bR PASS or TM2.bR FAIL. A missing file,
 no top cell or no TopMetal2 shape at all fails.
 """
