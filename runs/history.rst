@@ -1,4 +1,4 @@
-Chip releases and closure steps, release 1.0 to 1.4 (history)
+Chip releases and closure steps, release 1.0 to 1.5 (history)
 =============================================================
 
 The lane has been signed off since rrx_lane_signoff_2, and every release below signed it off again. The chip's closure went through the releases and the runs between them. This note puts them in order. Each run's own record holds its reports, causes and figures, so only the figures that decided the next step are given here.
@@ -41,6 +41,16 @@ Every build ran ``make signoff THREADS=11`` in a fresh clone on the 15-core mach
      - empty folder, 3 h 37 min beside brno_rrx_cts_2, make exit status 0
      - SIGNOFF OPEN, 28 passed
      - routing tool row only; every own check passes
+   * - release_1_4
+     - 38ae18f
+     - empty folder, 2 h 59 min under ``nice``, make exit status 2
+     - SIGNOFF FAIL on the stale electrical row; SIGNOFF OPEN, 28 passed, on the same build at e4baeb1
+     - routing tool row only; every own check passes
+   * - release_1_5
+     - d398d9f
+     - empty folder, 3 h 2 min under ``nice``, make exit status 0
+     - SIGNOFF OPEN, 28 passed
+     - routing tool row only; every own check passes, the TM2.bR check among them
 
 The lane gave SIGNOFF PASS in every one of these runs. On the cell Liberty that sign-off took by default it read setup +0.153 ns and hold +0.023 ns (brno_rrx_signoff_5, release_1_1, release_1_2), and on the kit's +0.008 ns and +0.005 ns (brno_rrx_signoff_8, release_1_3).
 
@@ -53,6 +63,8 @@ CI times on a clean clone with ``CI_JOBS=3``, before the one that the README giv
 
 - commit 2a58e77, beside the 12-thread ECO of brno_rrx_signoff_6: 22.9 minutes.
 - commit 3012805, beside a 12-thread setup stage and a sign-off run: 28.9 minutes, 15 passed, 0 failed.
+- commit 14dab79, with nothing beside it: 25.9 minutes, 15 passed, 0 failed.
+- commits 38ae18f and e4baeb1, beside the release 1.4 build and its sign-off: 24.3 and 21.5 minutes, 15 passed, 0 failed each time.
 
 Cell Liberty
 ------------
@@ -101,6 +113,12 @@ From release 1.3 to release 1.4
 - release_1_4_stopped_2: the release build with the repairs and both flow fixes, stopped in the detailed route, whose last violations sat in one window at the mouth of the channel between banks 2 and 3. The lane was signed off again.
 - release_1_4: the mouth buffers laid out inside the channels and the cells evicted from a channel sent toward their pins (38ae18f) took the strip in front of the stalled mouth from 64% to 43% cell density. The detailed route stalled on a knot of read selects there for a few passes and then converged. Both repairs are signed off with only the routing tool row open, and the electrical row is gone (e4baeb1).
 
+From release 1.4 to release 1.5
+-------------------------------
+
+- tm2_wide_spacing_1: the core ring's TopMetal2 nets stood 2 um apart over the whole core width, under the kit's TM2.bR, which sign-off's DRC did not mark. The ring's TopMetal2 segments became 8.5 um wide and 5 um apart, and an own check of the rule went in.
+- release_1_5: the same flow with the new ring. Every figure that sign-off records, and the detailed route pass for pass, came out as in release_1_4.
+
 Pending rows
 ------------
 
@@ -127,4 +145,4 @@ Rows taken out of signoff/pending, with the run that let them go:
 The routing tool row
 --------------------
 
-``routing:top_layer`` has failed the same way in every whole chip sign-off since brno_rrx_signoff_1. It counts the 34 signal ports on the bond pads in TopMetal2 as nets above Metal5. The records that report it again are brno_rrx_signoff_4, release_1_0, release_1_1, brno_rrx_signoff_6, brno_rrx_signoff_7 (also with ``--only routing`` on brno_rrx_signoff_6's database), release_1_2, brno_rrx_signoff_8, brno_rrx_signoff_9, release_1_3, brno_rrx_signoff_10 and release_1_4. The records of brno_rrx_signoff_7, release_1_2, brno_rrx_signoff_9, release_1_3 and release_1_4 name signoff 1.6d. We read the row as a locked limit that states signals on Metal1 to Metal5 for every net of a chip whose signal ports can only be bond pads, so it stays pending with the own check top-layer in its place.
+``routing:top_layer`` has failed the same way in every whole chip sign-off since brno_rrx_signoff_1. It counts the 34 signal ports on the bond pads in TopMetal2 as nets above Metal5. The records that report it again are brno_rrx_signoff_4, release_1_0, release_1_1, brno_rrx_signoff_6, brno_rrx_signoff_7 (also with ``--only routing`` on brno_rrx_signoff_6's database), release_1_2, brno_rrx_signoff_8, brno_rrx_signoff_9, release_1_3, brno_rrx_signoff_10, release_1_4 and release_1_5. The records of brno_rrx_signoff_7, release_1_2, brno_rrx_signoff_9, release_1_3, release_1_4 and release_1_5 name signoff 1.6d. We read the row as a locked limit that states signals on Metal1 to Metal5 for every net of a chip whose signal ports can only be bond pads, so it stays pending with the own check top-layer in its place.

@@ -25,6 +25,7 @@ One row for each run that decided something, with its record of the same name be
 | release_1_2 (lane) | whole sign-off run of the lane in release 1.2: SIGNOFF PASS, 27 checks, on sign-off's default cell Liberty (revision 0.1.3) | +0.153 (sign-off) | 0 | +0.023 (sign-off) | 0 | 0 | 230,933 um2 of cells |
 | brno_rrx_signoff_8 (lane) | whole sign-off run of the same lane on the kit's cell Liberty (revision 0.1.4): SIGNOFF PASS, 27 checks | +0.008 (sign-off) | 0 | +0.005 (sign-off) | 0 | 0 | 230,933 um2 of cells |
 | release_1_3 (lane) | whole sign-off run of the lane in release 1.3 (3c63e60), built from an empty folder, on the kit's cell Liberty: SIGNOFF PASS, 27 checks | +0.008 (sign-off) | 0 | +0.005 (sign-off) | 0 | 0 | 230,933 um2 of cells |
+| release_1_5 (lane) | whole sign-off run of the lane in release 1.5 (d398d9f), built from an empty folder, lane unchanged since release 1.3: SIGNOFF PASS, 27 checks | +0.008 (sign-off) | 0 | +0.005 (sign-off) | 0 | 0 | 230,933 um2 of cells |
 
 ## Chip (brno_rrx)
 
@@ -92,3 +93,5 @@ One row for each run that decided something, with its record of the same name be
 | brno_rrx_cts_3 | clean builds of f97037f and 33eba35 with the chip repairs stopped in the tree stage (no tree point for status_core[0]): a long-wire buffer of the tree builder cut the tree; renamed into the tree in 4829f0a | -0.422 (placement) | -0.422 | -0.694 (placement) | not routed | not run | - |
 | release_1_4_stopped_2 | release build of the chip repairs (33eba35, then 4829f0a and 8fa69ba in the same folder): lane SIGNOFF PASS; chip through global route (overflow 0), detailed route stopped after 17 passes and 2 h 1 min, not converging in one 60 x 70 um window at the mouth of the channel between banks 2 and 3 (155 violations after pass 16, 769 after pass 17) | -0.568 (global route, func repaired) | -5.626 | +0.031 (global route, shift) | 0 | 769 router violations after pass 17 | core 1,839.8 x 1,837.1 um |
 | release_1_4 | release 1.4 (38ae18f, mouth buffers inside the channels, evicted cells toward their pins): clean `make signoff THREADS=11` from an empty build folder under `nice`, 2 h 59 min, no stop: lane SIGNOFF PASS; chip SIGNOFF FAIL only on the stale electrical pending row, SIGNOFF OPEN on the same build after its removal (e4baeb1, routing tool row open); detailed route 0 violations after 28 passes (84 min); every own check passes, lane reset paths +2.630 to +3.620 ns | +0.126 (sign-off, slow) | 0 | +0.029 (sign-off, shift, fast) | 0 | 0 router markers, DRC and LVS pass | 356,279 um2 of cells |
+| tm2_wide_spacing_1 | TopMetal2 wide-line spacing (kit rule TM2.bR) on the chip's grid stage: 2 markers between the core ring's TopMetal2 nets (2 um apart) before d398d9f, none after (8.5 um wide, 5 um apart, pad straps unchanged); the kit deck's TM2.bR gave no marker on two 10 um lines 2 um apart | - | - | - | - | 2 -> 0 TM2.bR markers | - |
+| release_1_5 | release 1.5 (d398d9f, core ring's TopMetal2 nets 5 um apart): clean `make signoff THREADS=11` from an empty build folder under `nice`, 3 h 2 min, make exit status 0: lane SIGNOFF PASS; chip SIGNOFF OPEN, 28 passed, routing tool row open; detailed route as in release_1_4 pass for pass; every own check passes, TM2.bR 0 markers, lane reset paths +2.630 to +3.620 ns | +0.126 (sign-off, slow) | 0 | +0.029 (sign-off, shift, fast) | 0 | 0 router markers, DRC and LVS pass | 356,279 um2 of cells |
