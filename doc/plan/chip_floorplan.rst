@@ -333,7 +333,7 @@ The RTL chains the lanes (lane 0, 1, 2) through one ``clk_core`` link flop after
 Power grid
 ----------
 
-The core grid is a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) straps, 4 um wide at a 60 um pitch for each net, over Metal1 rails, inside a core ring of two nets on both top layers. Its west and east segments are TopMetal1, 10 um wide and 2 um apart. Its north and south segments are TopMetal2, which run the whole core side: beside a TopMetal2 line wider than 5 um over a run of more than 50 um the kit asks 5 um of space (rule TM2.bR), so these are 8.5 um wide and 5 um apart, and the ring keeps its outer edge and its straps to the pad ring. Our own check of TM2.bR on the finished GDS (``make tm2-wide-spacing``) stands in for that rule, since the kit's KLayout deck codes the rule as a separation between TopMetal2 and its own wide part, which gave no marker on two 10 um lines 2 um apart under KLayout 0.30.8 (run tm2_wide_spacing_1). The check's self-test (``make tm2-wide-spacing-selftest``) must fail on that pair. The ring is joined to the pad ring's supply pins, so the 12 VDD and 12 VSS pads on the west, north and east edges feed it. Over every SRAM, Metal5 straps 2 um wide and 20 um apart for each net cross the SRAM's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and the TopMetal1 straps of the core grid pick them up. The lanes end their own grid at TopMetal1 straps, and the chip's TopMetal2 straps cross and join them.
+The core grid is a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) straps, 4 um wide at a 60 um pitch for each net, over Metal1 rails, inside a core ring of two nets on both top layers. Its west and east segments are TopMetal1, 10 um wide and 2 um apart. Its north and south segments are TopMetal2, which run the whole core side: beside a TopMetal2 line wider than 5 um over a run of more than 50 um the kit asks 5 um of space (rule TM2.bR), so these are 8.5 um wide and 5 um apart. Both layers' rings then span the same 26.5 um outside the core, and the grid generator joins them to the pad ring's supply rails on every edge (148 TopMetal2 straps). Our own check of TM2.bR on the finished GDS (``make tm2-wide-spacing``) stands in for that rule, since the kit's KLayout deck codes the rule as a separation between TopMetal2 and its own wide part, which gave no marker on two 10 um lines 2 um apart under KLayout 0.30.8 (run tm2_wide_spacing_1). The check's self-test (``make tm2-wide-spacing-selftest``) must fail on that pair. The ring is joined to the pad ring's supply pins, so the 12 VDD and 12 VSS pads on the west, north and east edges feed it. Over every SRAM, Metal5 straps 2 um wide and 20 um apart for each net cross the SRAM's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and the TopMetal1 straps of the core grid pick them up. The lanes end their own grid at TopMetal1 straps, and the chip's TopMetal2 straps cross and join them.
 
 TopMetal1 has 0.021 ohm per square and TopMetal2 0.0145, so a 4 um strap every 60 um gives 0.32 and 0.22 ohm per square for each direction of one net. For a core fed on all four sides, the drop at the middle is about 0.074 x I x R. At an assumed 100 mA per rail that is 0.074 x 0.1 x 0.27 = 2 mV, 0.2% of 1.08 V, well inside the chip level's 1.5% share, and the Metal1 rails add tens of microvolts between straps. The signed-off figure comes from the workload's power.
 

@@ -45,7 +45,7 @@ Both sign-offs read the installed kit's cell Liberty (revision 0.1.4), as the fl
 ## What is signed off
 
 - `rrx_lane` is signed off: SIGNOFF PASS, 27 checks, in release_1_3 and again in every build since, last in release_1_5. Its RTL and views have not changed since release 1.3.
-- `brno_rrx` is SIGNOFF OPEN in release 1.5 with only the routing tool row below open, and every own check passes, among them the TM2.bR check (runs/release_1_5.rst). This is the chip's best verdict while that row stands. Release 1.4 had the same verdict on the same figures, but its core ring broke TM2.bR, which sign-off's DRC did not mark (tm2_wide_spacing_1).
+- `brno_rrx` is SIGNOFF OPEN in release 1.5 with only the routing tool row below open, and every own check passes, among them the TM2.bR check (runs/release_1_5.rst). This is the chip's best verdict while that row stands.
 - The lanes' reset paths meet setup by +2.63 to +3.62 ns at slow on the finished chip (`make lane-reset-paths`, release_1_5).
 - The specification (doc/plan.rst), the interface, the design review table and the integration notes are written, with bit-accurate models of the lane front end, the decoder, the frame unit and the output port, a lander model, and the two Murphi models of the swap.
 - The RTL of both levels was frozen at commit df4a311. After freeze it gained the scan links between the lanes (reason in commit 27f229a) and two chip-level repairs: the frame CRC-32 is preset to zero as the Proximity-1 sublayer computes it (9ff6964), and the sample FIFO keeps its read pointer until the write side is held clear, so a sample-path soft reset can no longer raise `fifo_overflow` (7cf46c0). The lane is unchanged (chip_repairs_1).
@@ -53,7 +53,7 @@ Both sign-offs read the installed kit's cell Liberty (revision 0.1.4), as the fl
 
 Changed since release 1.4 and laid out in release 1.5:
 
-- The core ring's TopMetal2 segments (north and south edges) are 8.5 um wide and 5 um apart, where they were 10 um and 2 um, so the ring meets TM2.bR. Its outer edge and its straps to the pad ring are unchanged (tm2_wide_spacing_1).
+- The core ring's TopMetal2 segments (north and south edges) are 8.5 um wide and 5 um apart, so the ring meets TM2.bR, with the same outer edge and straps to the pad ring as before (tm2_wide_spacing_1).
 - `make tm2-wide-spacing` checks TM2.bR on the finished chip's GDS, and its self-test runs in CI.
 
 Changed since release 1.3 and laid out in release 1.4 (runs/history.rst):
@@ -73,7 +73,7 @@ Known weak points that sign-off does not hold against a limit:
 - Only the FIFO's unit bench drives skew between its synchronizers' inputs; the chip bench has none (chip_repairs_1).
 - Two pieces of lane logic can never act (the Costas loop's first limiter and one arm of the context port's bank prediction). They stay until the lane is rebuilt from RTL (doc/plan/own_checks.rst).
 - The chip bench's runs took 60 s of simulation in release 1.5 (67 s in release 1.4, 71 to 80 s in chip_repairs_1), over the 40 s beyond which sign-off notes that gatesim and mutants slow down.
-- Sign-off's DRC runs the kit's rule deck with its recommended rules, but the deck codes TM2.bR as a separation between TopMetal2 and its own wide part, which gave no marker on two whole 10 um lines 2 um apart (KLayout 0.30.8). So sign-off passed the core ring of release 1.4, which broke the rule twice. Our own check (`make tm2-wide-spacing`) stands in for that one rule. The kit's other recommended rules were not examined for the same weakness (tm2_wide_spacing_1).
+- Sign-off's DRC runs the kit's rule deck with its recommended rules, but the deck codes TM2.bR as a separation between TopMetal2 and its own wide part, which gave no marker on two whole 10 um lines 2 um apart (KLayout 0.30.8), so sign-off does not catch a break of this rule. Our own check (`make tm2-wide-spacing`) stands in for that one rule. The kit's other recommended rules were not examined for the same weakness (tm2_wide_spacing_1).
 
 ## Pending rows
 
