@@ -90,7 +90,7 @@ The earlier pending rows (the electrical row last, removed after release_1_4), a
 
 Tools the project needs: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off); Yosys, OpenROAD and OpenSTA, Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with NumPy and the `klayout` module, Tcl, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the self-test of our TM2.bR check, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On a clean clone with an empty HOME and 3 parallel jobs (`CI_JOBS=3`) on the 15-core machine it took 25.7 minutes on commit d398d9f beside the release 1.5 build (16 passed, 0 failed). Earlier times are in runs/history.rst.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs `signoff run --only lock,design,bench,mutants` on both levels (with coverage on the chip), the pad connectivity proof, the mutant proofs, the self-test of our TM2.bR check, the lane's flow through placement with its floorplan check, `signoff run --early` on the placed lane and the synthesized chip, the chip floorplan, and our own checks of utilization, reset, the context read and the lane's scan chains. On a clean clone with an empty HOME and 3 parallel jobs (`CI_JOBS=3`) on the 15-core machine it took 25.7 minutes on commit d398d9f beside the release 1.5 build and 24.6 minutes on commit 491d420 with nothing beside it (16 passed, 0 failed each time). Earlier times are in runs/history.rst.
 
 `make signoff THREADS=11` builds both levels from RTL to GDS, runs `signoff run --record` on each level (`make signoff-lane`, `make signoff-chip`) and then every own check. On a 15-core machine the complete builds from an empty folder took 3 hours 37 minutes (release 1.3), 3 hours 27 minutes (brno_rrx_signoff_10), 2 hours 59 minutes (release 1.4) and 3 hours 2 minutes (release 1.5), the last three under `nice` beside other work, with the chip's detailed route the longest stage (84 minutes in releases 1.4 and 1.5). That route ran past 2 hours and was stopped in release_1_4_stopped (on a slower machine) and in release_1_4_stopped_2 (on a placement whose last violations did not clear), so a build can take 5 hours or more.
 
